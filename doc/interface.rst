@@ -1,0 +1,529 @@
+Colne-HTE interface specification
+=================================
+
+Colne-HTE is one slice of an exact-match flow table. A 104-bit flow key is looked up in four
+d-left sub-tables and a flop-based overflow CAM, and the block returns a hit flag and a 23-bit
+action. A learning unit inserts and deletes entries, and a background rebalancer moves entries
+between their candidate places. Configuration and counters are on APB, and production test is
+reached through scan ports and an IEEE 1149.1 TAP.
+
+This document states what is seen at the ports and registers. It is the reference for the
+testbench and its reference model. A cycle is one period of ``clk`` unless another clock is
+named. "Edge" means a rising edge of the clock named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``tck``
+     - in
+     -
+     - TAP clock, 50 MHz, asynchronous to ``clk`` and ``pclk``
+   * - ``trst_n``
+     - in
+     - async
+     - TAP reset, active low
+   * - ``lkp_valid``
+     - in
+     - clk
+     - Lookup request valid. There is no ready: a request is taken in every cycle.
+   * - ``lkp_key[103:0]``
+     - in
+     - clk
+     - Lookup key
+   * - ``lkp_tag[7:0]``
+     - in
+     - clk
+     - Tag returned with the result
+   * - ``res_valid``
+     - out
+     - clk
+     - Result valid, one cycle per request
+   * - ``res_tag[7:0]``
+     - out
+     - clk
+     - The request's tag
+   * - ``res_hit``
+     - out
+     - clk
+     - The key was found
+   * - ``res_action[22:0]``
+     - out
+     - clk
+     - The entry's action on a hit, zero on a miss
+   * - ``lrn_valid``
+     - in
+     - clk
+     - Learning command valid
+   * - ``lrn_ready``
+     - out
+     - clk
+     - The block takes the command at this edge
+   * - ``lrn_op[1:0]``
+     - in
+     - clk
+     - 0 insert, 1 delete, 2 and 3 reserved
+   * - ``lrn_key[103:0]``
+     - in
+     - clk
+     - Key of the command
+   * - ``lrn_action[22:0]``
+     - in
+     - clk
+     - Action of an insert
+   * - ``lrn_rsp_valid``
+     - out
+     - clk
+     - Response valid, one cycle per command, no back-pressure
+   * - ``lrn_rsp_status[2:0]``
+     - out
+     - clk
+     - Response status (see below)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - pclk
+     - APB control
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB address and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - APB read data, ready and error
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - tck
+     - TAP mode select and data in, sampled on the rising edge of ``tck``
+   * - ``tap_tdo``
+     - out
+     - tck
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - all
+     - Scan shift enable
+   * - ``scan_in[15:0]``
+     - in
+     - all
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - all
+     - Scan chain outputs
+
+Ports are on these edges of the block: lookup west, results east, learning north, and APB, TAP,
+scan, clocks and resets south.
+
+Table organization
+------------------
+
+The table holds four sub-tables of 512 buckets, each bucket two slots. An entry is
+``{valid, action[22:0], key[103:0]}``. Sub-table ``s`` places key ``K`` in bucket
+``h_s(K)``: the low nine bits of a CRC-16 of ``K``, fed most significant key bit first, with an
+initial value of zero, no reflection and no final XOR. The polynomials are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-table
+     - Polynomial
+   * - 0
+     - 0x1021
+   * - 1
+     - 0x8005
+   * - 2
+     - 0x3D65
+   * - 3
+     - 0x8BB7
+
+The overflow CAM holds ``CAM_DEPTH`` entries (40 in this build; see the plan). A key can
+therefore be in nine places: two slots in each of its four buckets, or the CAM.
+
+Lookup
+------
+
+A request is taken in every cycle in which ``lkp_valid`` is high at the edge. Its result appears
+exactly six cycles later: if the request is sampled at edge ``n``, ``res_valid`` is high in the
+cycle that follows edge ``n+6``, with the request's tag. Results leave in request order, one per
+request, and a lookup is never stalled. Other lookups, learning commands and moves never change
+the latency.
+
+``res_hit`` is 1 when a valid entry with an equal key is in one of the key's buckets or in the
+CAM. When several copies exist, the action is taken from the first in this order: sub-table 0 to
+3, slot 0 before slot 1 in a bucket, then the CAM entry with the lowest index. On a miss
+``res_action`` is zero.
+
+Lookups are answered as misses (``res_valid`` high, ``res_hit`` low) while the table is cleared
+after a core reset, and from the start of a BIST run until the clear that follows it ends
+(``STATUS.INIT_BUSY`` or ``STATUS.BIST_ACTIVE`` set).
+
+Learning port
+-------------
+
+A command is taken at an edge where ``lrn_valid`` and ``lrn_ready`` are both high. The learning
+unit may drive ``lrn_valid`` in any cycle and must hold the command until it is taken.
+``lrn_ready`` does not depend on ``lrn_valid``. Every command gets exactly one response, and
+responses leave in command order. A response is given only after every table and count write of
+its command has landed.
+
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - INSERTED
+     - The entry was written to a bucket
+   * - 1
+     - INSERTED_CAM
+     - All four buckets were full; the entry was written to the CAM
+   * - 2
+     - FULL
+     - All four buckets and the CAM were full; nothing changed
+   * - 3
+     - DELETED
+     - At least one copy of the key was removed
+   * - 4
+     - NOT_FOUND
+     - A delete found no copy; nothing changed
+   * - 5
+     - BAD_OP
+     - Reserved ``lrn_op`` value; nothing changed
+
+Insert
+~~~~~~
+
+An insert does not search for the key. It takes the key's four buckets and their occupancy
+(the number of valid slots, 0 to 2) as left by every earlier command and move, picks the bucket
+with the lowest occupancy, the lowest sub-table on a tie, and writes the entry to the lowest free
+slot there. If all four buckets hold two entries, the entry goes to the lowest free CAM entry
+(INSERTED_CAM). If the CAM is full too, the status is FULL.
+
+Inserting a key that is already present is an error of the learning unit, but it is defined: both
+copies stay, a lookup returns the action of the copy that comes first in the priority order, and
+one delete removes both. A rebalancer move of one copy can change which copy comes first, so
+after a duplicate insert a lookup may return either action.
+
+Delete
+~~~~~~
+
+A delete removes every copy of the key from its four buckets and the CAM and answers DELETED,
+or NOT_FOUND when there was none. A delete is ordered after every earlier command: it sees every
+earlier insert, and no later command is decided before its invalidations have landed.
+
+Ordering
+~~~~~~~~
+
+Commands take effect in the order they were taken. For a lookup and a command on the same key:
+
+* a lookup sampled after the cycle in which the command's response is given sees the change;
+* a lookup sampled between the command being taken and its response may see either the old or
+  the new state, and sees each key in exactly one of them;
+* a lookup is never answered with a miss for a key that is present throughout, even while a
+  move of that key is in progress.
+
+The following cases have fixed outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two inserts back to back to one bucket or one count word
+     - The second sees the first's occupancy; two inserts to an empty bucket fill slot 0 then slot
+       1, a third goes to the next least-loaded bucket
+   * - Delete of a key with an insert of the same key still pending ahead of it
+     - The insert lands first; the delete then removes it and answers DELETED
+   * - Insert of a key right behind its delete
+     - The delete's invalidations land first; the insert then takes a free slot, and the key is
+       present afterwards
+   * - Delete of an absent key followed at once by its insert
+     - NOT_FOUND, then INSERTED or INSERTED_CAM; the key is present afterwards
+   * - Duplicate insert
+     - Both copies stay; see Insert
+   * - Table and CAM full
+     - FULL, in order behind the responses of earlier commands
+   * - A learning command while a move is in progress
+     - If the move has written nothing yet it is abandoned and the command goes ahead; otherwise
+       the command waits until the move has finished. Either way the command's outcome is that of
+       the table as the finished or abandoned move left it.
+
+Rate
+~~~~
+
+``lrn_ready`` falls when the command queue is full, and stays low while the table is cleared,
+during BIST and while the core is in reset.
+
+Writes to a bucket use a cycle in which the lookup of that cycle does not read the bucket's bank
+(bank = bucket bit 8). A lookup whose bucket in a sub-table equals one of the last two distinct
+buckets that lookups read there, with no write to it since, reads no bank. With this:
+
+* random lookup keys leave each bank idle about half the time, and the port takes an insert every
+  four cycles or faster;
+* one repeated flow, or two alternating flows, read no bank after their first lookups, and inserts
+  go at the same rate;
+* lookups that read one bank of a sub-table with a different bucket in every cycle leave no cycle
+  for a write to that bank. Such a write waits, and ``lrn_ready`` falls when the queue is full,
+  until the lookup stream leaves a cycle free. No result is delayed. This is the worst case.
+
+Rebalancer
+----------
+
+When ``CTRL.REBAL_EN`` is set, the rebalancer moves entries while the learning port is idle. A
+move starts only when no learning command has been offered for ``REBAL_IDLE`` cycles and every
+earlier command has been answered. It moves a CAM entry to one of its key's buckets that has a
+free slot (the least-loaded, lowest sub-table on a tie), or the slot-1 entry of a full bucket to
+another of its key's buckets that is empty. The copy is written first and the original is
+invalidated only after the copy has landed, so a lookup finds the key throughout. A move changes
+no action, status or counter other than ``MOVE_COUNT``. A move of a CAM entry frees that CAM
+entry.
+
+APB
+---
+
+The APB port follows AMBA APB (APB3 with ``pready`` and ``pslverr``). Every access waits for the
+core: ``apb_pready`` stays low in the access phase until the core clock domain has acknowledged,
+which takes about 8 to 12 ``pclk`` cycles. ``apb_prdata`` is valid, and ``apb_pslverr`` given,
+in the cycle with ``apb_pready`` high. An access completes with ``apb_pslverr`` set and no effect
+when:
+
+* the address is not in the map below, or ``paddr[1:0]`` is not zero;
+* it writes a read-only register;
+* the core clock domain is in reset (see Resets).
+
+Registers are 32 bits. Unlisted bits read as zero and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4854_4501
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - bit 0 REBAL_EN: rebalancer enabled
+   * - 0x008
+     - REBAL_IDLE
+     - RW
+     - 0x0000_0020
+     - bits 7:0: idle cycles of the learning port before a move may start
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x0000_0001
+     - bit 0 INIT_BUSY, bit 1 BIST_ACTIVE, bit 2 CAM_FULL, bits 15:8 CAM_USED (valid CAM
+       entries)
+   * - 0x010
+     - LOOKUP_COUNT
+     - RO
+     - 0
+     - Results given
+   * - 0x014
+     - HIT_COUNT
+     - RO
+     - 0
+     - Results with ``res_hit`` set
+   * - 0x018
+     - INSERT_COUNT
+     - RO
+     - 0
+     - Responses INSERTED or INSERTED_CAM
+   * - 0x01C
+     - SPILL_COUNT
+     - RO
+     - 0
+     - Responses INSERTED_CAM
+   * - 0x020
+     - FULL_COUNT
+     - RO
+     - 0
+     - Responses FULL
+   * - 0x024
+     - DELETE_COUNT
+     - RO
+     - 0
+     - Responses DELETED
+   * - 0x028
+     - NOT_FOUND_COUNT
+     - RO
+     - 0
+     - Responses NOT_FOUND
+   * - 0x02C
+     - MOVE_COUNT
+     - RO
+     - 0
+     - Moves finished
+   * - 0x030
+     - COUNTER_CLEAR
+     - WO
+     - 0
+     - Writing bit 0 as 1 clears the nine counters; reads as zero
+   * - 0x034
+     - BIST_CYCLES
+     - RO
+     - 0
+     - Core cycles from the start of the last BIST run to its end
+
+Counters are 32 bits and wrap. A counter counts at the cycle of the result or response that it
+counts. A read returns the value at the cycle in which the core domain takes the access, and a
+counter event in the same cycle as COUNTER_CLEAR is lost.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Test-Logic-Reset, by
+``trst_n`` low or five ``tap_tms`` ones, loads IDCODE and clears the SCAN_MODE and BIST_RUN
+registers. The instruction register captures 0b0101. Data registers shift least significant bit
+first, and ``tap_tdo`` is driven from the falling edge of ``tck``.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - Code
+     - Name
+     - DR bits
+     - Function
+   * - 0b0001
+     - IDCODE
+     - 32
+     - Captures 0x1C0E_5001 (version 1, part 0xC0E5; the manufacturer field is zero and is set by
+       the chip team)
+   * - 0b0010
+     - SCAN_MODE
+     - 1
+     - Update-DR sets or clears scan mode; Capture-DR reads it back
+   * - 0b0011
+     - BIST_RUN
+     - 1
+     - Update-DR sets or clears the BIST run level; Capture-DR reads it back
+   * - 0b0100
+     - BIST_STATUS
+     - 173
+     - Captures the BIST results (below); Update-DR has no effect
+   * - 0b1111 and every other code
+     - BYPASS
+     - 1
+     - Captures 0
+
+BIST
+~~~~
+
+Setting BIST_RUN starts a March C- run on all twenty macros in parallel: sixteen 256-word entry
+macros and four 64-word count macros, whose read and write ports are both used. The elements
+are: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and
+write 0 down; read 0 down. "0" and "1" are all-zero and all-one words. The run ends in fewer
+than 3,000 cycles. Clearing BIST_RUN before the end aborts the run; clearing it after the end
+has no effect on the results, which hold until the next run starts or the core is reset. A core
+reset during a run stops it; if BIST_RUN is still set when the reset ends, a new run starts.
+
+From the start of a run until the table has been cleared after it (about 260 cycles after the
+run ends or is aborted), ``lrn_ready`` is low and lookups return misses. The table is empty
+afterwards, as after a core reset.
+
+BIST_STATUS holds, from bit 0: DONE; then for each entry macro ``m`` = 0 to 15 a FAIL bit and the
+first failing address (8 bits); then for each count macro ``c`` = 0 to 3 a FAIL bit and the
+first failing address (6 bits). DONE is set when the last run ended and cleared when a run starts
+or the core is reset. Entry macro ``m`` belongs to sub-table ``m / 4``, bank ``(m / 2) mod 2`` and
+slot ``m mod 2``; count macro ``c`` to sub-table ``c``. A failing address is zero when FAIL is
+clear. The fields are valid only when DONE is set.
+
+Scan
+----
+
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``. The chains are defined in the
+hand-off file written when they are stitched. Scan mode is set through the TAP's SCAN_MODE
+instruction, which also holds every reset synchronizer's output to its reset input, so that the
+resets are controlled from their ports. ``scan_en`` high shifts the chains. In scan mode the
+macros' read data is replaced by their write data, and their inputs are observed by scan flops.
+In functional operation ``scan_en`` must be low, and ``scan_in`` is ignored.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 24 ``clk`` cycles (20 ns)
+     - Resets the core domain: lookup pipeline, CAM (all entries invalid), learning queue, engine,
+       rebalancer, BIST controller and results, counters, CTRL and REBAL_IDLE. Commands in flight
+       get no response. After release the table is cleared (``STATUS.INIT_BUSY``, about 260
+       cycles) and then accepts commands.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (20 ns)
+     - Resets the APB slave. An access in progress is dropped; core registers and counters keep
+       their values.
+   * - ``trst_n``
+     - 2 ``tck`` cycles (40 ns)
+     - Resets the TAP to Test-Logic-Reset: IDCODE selected, scan mode and BIST_RUN cleared. A BIST
+       run in progress is aborted and the table is cleared.
+
+Behaviour at the ports around a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Lookup while ``rst_n`` is low, and in the first three cycles after it rises
+     - Not taken; no result
+   * - Lookup from the fourth cycle after ``rst_n`` rises
+     - Taken; a miss until the clear has ended
+   * - Results in flight when ``rst_n`` falls
+     - ``res_valid`` is low from the first edge at which ``rst_n`` is low; those results are lost
+   * - Learning command during and after ``rst_n``
+     - ``lrn_ready`` is low while ``rst_n`` is low and until the clear has ended
+   * - APB access while ``rst_n`` is low
+     - Completes with ``apb_pslverr`` set, no effect
+   * - APB access starting within 6 ``pclk`` cycles after ``rst_n`` rises
+     - Either completes with ``apb_pslverr`` set and no effect, or completes normally
+   * - APB access in progress when ``presetn`` falls
+     - Dropped; the core may or may not have performed it
+   * - APB access in the first cycle after ``presetn`` rises
+     - Completes normally
+   * - TAP while ``trst_n`` is low
+     - ``tap_tdo`` is low; the controller holds Test-Logic-Reset

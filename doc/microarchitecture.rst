@@ -1,0 +1,278 @@
+Colne-HTE microarchitecture
+===========================
+
+This note fixes the units, their ports and the cycle on which each signal is valid. Names of
+types and constants are those of ``hte_pkg``. A signal named ``lN_*`` is the output of a register
+loaded at edge N of the lookup pipeline, counting edge 0 as the one that samples the request.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_core_reset``, ``u_apb_reset``
+     - ``reset_sync``
+     - Reset synchronizers of ``clk`` and ``pclk``
+   * - ``u_lookup``
+     - ``lookup_front``
+     - Request registers, key copies, four hash units
+   * - ``u_sub[0..3]``
+     - ``subtable``
+     - Four ``entry_ram_wrap`` (bank 0 slot 0, bank 0 slot 1, bank 1 slot 0, bank 1 slot 1),
+       reuse registers, lookup and maintenance compares, maintenance queue, clear sequencer
+   * - ``u_cam``
+     - ``cam``
+     - ``CAM_DEPTH`` entries, two-stage match, search, read-out
+   * - ``u_merge``
+     - ``result_merge``
+     - Priority select and result registers
+   * - ``u_learn``
+     - ``learn_front``
+     - Learning port, command queue, four hash units shared with moves
+   * - ``u_engine``
+     - ``insert_engine``
+     - Four ``count_ram_wrap``, count stage, decisions, write issue, responses
+   * - ``u_rebal``
+     - ``rebalancer``
+     - CAM and full-bucket scan, move sequencing
+   * - ``u_mbist``
+     - ``mbist``
+     - March C- controller, fail flags and first failing addresses
+   * - ``u_apb``
+     - ``apb_regs``
+     - APB slave, clock-domain handshake, registers and counters
+   * - ``u_tap``
+     - ``tap``
+     - 1149.1 controller and its data registers
+
+Leaf wrappers: ``clock_gate`` (ICG cell with functional and test enable), ``sync_2ff`` (two-flop
+synchronizer), ``reset_sync``, ``entry_ram_wrap`` and ``count_ram_wrap`` (macro, BIST collar,
+scan shadow logic).
+
+Common signals
+--------------
+
+* ``rst`` is the active-high synchronous core reset from ``u_core_reset``. Every core flop is
+  reset by it or has no reset.
+* ``scan_mode`` (static, from the TAP) and ``scan_en`` (port) go to every ``clock_gate`` and
+  every macro wrapper.
+* ``init_start`` is a one-cycle pulse from the top: one cycle after ``rst`` falls, and when
+  ``bist_end`` pulses. ``init_busy`` is the OR of the units' own busy flags.
+* ``hold_traffic`` = ``init_busy | bist_active``: lookups answer misses and ``lrn_ready`` is low.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 0
+     - ``lookup_front``: request registers at the west edge
+   * - 1
+     - ``lookup_front``: ``l1_valid``, ``l1_tag``, ``l1_bucket[s]`` (hash of the key), key copies
+       ``l1_key_sub[s]`` and ``l1_key_cam[g]``
+   * - 2
+     - ``subtable``: macro address sampled by the macro (address comes through the collar from
+       ``l1_bucket`` and the reuse decision); ``cam``: stage-1 partial matches against the entries
+       as they stand at this edge
+   * - 3
+     - ``subtable``: read data into a reuse register set (or held); ``cam``: hit vector
+   * - 4
+     - ``subtable``: ``l4_hit``, ``l4_action``; ``cam``: ``l4_hit``, ``l4_action`` (lowest index)
+   * - 5
+     - ``result_merge``: priority select
+   * - 6
+     - ``result_merge``: ``res_*`` port registers
+
+``lookup_front`` ports: ``lkp_*`` in; ``l1_valid``, ``l1_tag[7:0]``, ``l1_bucket[4][8:0]``,
+``l1_key_sub[4][103:0]``, ``l1_key_cam[CAM_GROUPS][103:0]`` out. ``CAM_GROUPS`` is 4: the CAM's
+entries are split into four groups, each fed by its own key copy.
+
+``result_merge`` ports: ``l1_valid``, ``l1_tag`` in (it delays them to edge 5 itself);
+``sub_l4_hit[4]``, ``sub_l4_action[4][22:0]``, ``cam_l4_hit``, ``cam_l4_action[22:0]``,
+``hold_traffic`` in (sampled with ``l1_valid`` at edge 1 and delayed alongside it, so that a
+lookup's miss is decided once); ``res_*`` out; ``event_lookup``, ``event_hit`` out (one-cycle
+pulses with ``res_valid``).
+
+Sub-table
+---------
+
+Each sub-table has two reuse register sets, each holding a bucket tag and the 256 bits of both
+slots. At edge 2 a lookup whose bucket equals a valid tag reads no bank and selects that set;
+otherwise its bank is read and the data lands at edge 3 in the least recently used set, whose
+tag becomes the bucket. A maintenance write to a bucket clears the tag of any set holding it in
+the cycle in which the write is given to the macro. Maintenance reads do not touch the reuse sets:
+they compare the macro's output directly and load their own response registers.
+
+Maintenance port (one per sub-table, from ``insert_engine``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``mnt_valid``, ``mnt_ready``
+     - in, out
+     - Request handshake; a request is taken at an edge where both are high. The queue holds 2.
+   * - ``mnt_write``
+     - in
+     - 1 write ``mnt_entry`` to ``mnt_bucket`` slot ``mnt_slot``; 0 read ``mnt_bucket``
+   * - ``mnt_bucket[8:0]``, ``mnt_slot``
+     - in
+     - Bucket and slot
+   * - ``mnt_entry[127:0]``
+     - in
+     - Write data (``entry_t``); an entry with valid clear invalidates the slot
+   * - ``mnt_key[103:0]``
+     - in
+     - Key compared by a read
+   * - ``mnt_wr_done``
+     - out
+     - Pulse at the edge at which a write is performed by the macro (in request order)
+   * - ``mnt_rd_done``
+     - out
+     - Pulse when a read's results are valid
+   * - ``mnt_rd_match[1:0]``
+     - out
+     - Per slot: valid and key equal to ``mnt_key``
+   * - ``mnt_rd_used[1:0]``
+     - out
+     - Per slot: valid bit
+   * - ``mnt_rd_entry[127:0]``
+     - out
+     - The entry of slot ``mnt_slot`` of the read
+   * - ``mnt_idle``
+     - out
+     - Queue empty and nothing in flight
+
+A request is performed in the first cycle in which the lookup of that cycle does not read the
+request's bank, in queue order. The clear sequencer (``init_start``) writes all 256 rows of the
+four macros to zero and holds ``init_busy`` meanwhile; maintenance requests wait for it.
+
+Lookup ports: ``l1_valid``, ``l1_bucket[8:0]``, ``l1_key[103:0]`` in; ``l4_hit``,
+``l4_action[22:0]`` out (slot 0 before slot 1).
+
+CAM
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``l1_valid``, ``l1_key_cam[4][103:0]``
+     - in
+     - Lookup key copies at edge 1
+   * - ``l4_hit``, ``l4_action[22:0]``
+     - out
+     - Lowest-index hit at edge 4
+   * - ``cw_valid``, ``cw_index``, ``cw_entry[127:0]``
+     - in
+     - Write one entry; lands at the next edge
+   * - ``clr_mask[CAM_DEPTH-1:0]``
+     - in
+     - Clear the valid bit of each marked entry at the next edge
+   * - ``cs_start``, ``cs_key[103:0]``
+     - in
+     - Start a search for every entry equal to the key
+   * - ``cs_done``, ``cs_match[CAM_DEPTH-1:0]``
+     - out
+     - Search result, one pulse; entries are compared in groups of 8 per cycle
+   * - ``rd_index``, ``rd_entry[127:0]``
+     - in, out
+     - Entry read-out for moves, registered (valid one cycle after ``rd_index``)
+   * - ``free_valid``, ``free_index``
+     - out
+     - Lowest free entry, registered from the valid bits
+   * - ``valid_vec[CAM_DEPTH-1:0]``, ``used_count[7:0]``
+     - out
+     - Valid bits and their count, registered
+
+Each entry's 128 flops load through a ``clock_gate`` enabled by its write.
+
+Learning front end
+------------------
+
+``learn_front`` takes ``lrn_*`` and move requests from the rebalancer, hashes the key in one
+registered stage and keeps a command queue of two. ``lrn_ready`` is high when the queue has room
+and ``hold_traffic`` and ``rst`` are low. Move requests (``mv_valid``, ``mv_key``, ``mv_action``,
+``mv_source``) are taken only when ``lrn_valid`` is low and the queue is empty. Output to the
+engine: ``cmd_valid``, ``cmd_ready``, ``cmd_op`` (insert, delete, bad, move), ``cmd_key``,
+``cmd_action``, ``cmd_bucket[4][8:0]``, ``cmd_source`` (for moves), plus ``lrn_pending`` (a
+learning command is waiting in the queue or on the port), which abandons a move that has not
+written yet.
+
+Insert engine and count stage
+-----------------------------
+
+The count macros are read one cycle after a command is taken (read address registered by the
+macro at edge ``c``), compared and chosen in the next cycle, and the decision is registered at
+edge ``c+1``. The count write is given to the macro from those registers and lands at edge
+``c+2``. The read of the next command, at edge ``c+1``, misses that write, and the read of the
+one after it, at edge ``c+2``, returns the old word, so the stage keeps the last two count
+writes and merges them into the word it reads, bit by bit. Each count write sets or clears slot
+bits of one bucket field through the write mask.
+
+The engine issues entry writes to the sub-tables' maintenance ports and CAM writes to the CAM,
+and keeps a response queue in command order. A response leaves when its command's writes have
+landed (counted on ``mnt_wr_done``). A delete waits until all four ``mnt_idle`` are high, issues
+four maintenance reads and a CAM search, invalidates every match (writes with valid clear, CAM
+``clr_mask``), clears their count bits, and waits until they have landed before the next
+command is decided.
+
+A move (from the rebalancer, through ``learn_front``) is decided like an insert but excludes the
+source bucket and, for a bucket source, requires an empty target. Its copy is written first; the
+source is invalidated after the copy's ``mnt_wr_done``; the source's count bit is cleared after
+the invalidate. If ``lrn_pending`` is seen before the copy is issued, the move is abandoned. The
+engine tells the rebalancer ``mv_done`` with ``mv_moved`` (0 when abandoned or no target).
+
+Rebalancer
+----------
+
+Enabled by ``rebal_en``. It counts cycles without ``lrn_valid`` and without pending commands or
+responses; at ``rebal_idle`` it looks for a source: the next valid CAM entry in round-robin
+order, else the next full bucket, found by reading count words through the engine's scan port
+(``scan_req``, ``scan_sub``, ``scan_addr[5:0]``, ``scan_word[63:0]`` one cycle later, served only
+when the count stage is idle). For a bucket source it reads the slot-1 entry through the
+engine's maintenance read. It then sends the move to ``learn_front`` and waits for ``mv_done``.
+It drops a source whenever ``lrn_valid`` rises before the move is sent.
+
+BIST and test
+-------------
+
+``mbist`` receives ``bist_run`` synchronized into ``clk`` (``sync_2ff``, reset by ``rst``). A
+rise starts a run, a fall before the end aborts it. Outputs to every collar: ``bist_active``,
+``bist_addr[7:0]``, ``bist_we``, ``bist_re``, ``bist_data`` (the data bit, replicated by the
+collar), ``bist_check``, ``bist_expect``. Each collar returns ``bist_fail`` (read data unequal to
+the expected word in a checked cycle). ``mbist`` keeps per macro a FAIL flag and the first failing
+address, and gives ``bist_done`` (level), ``bist_end`` (pulse on the end or abort of a run),
+``bist_cycles[31:0]`` and ``bist_status[172:0]`` in the order of the TAP's BIST_STATUS register.
+The count macros run the same sequence on addresses 0 to 63, in parallel with the entry macros.
+
+Macro wrappers
+--------------
+
+``entry_ram_wrap`` ports: functional ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
+``rdata[127:0]``; BIST as above; ``scan_mode``, ``scan_en``. In BIST the macro's inputs come from
+the BIST signals. In scan mode ``rdata`` is ``wdata`` (the macro's output is unknown to the
+tester), and the functional inputs are XOR-compacted into 16 observation flops, clocked through
+a ``clock_gate`` enabled by ``scan_mode``. ``count_ram_wrap`` is the same for the 1R1W macro with
+``ren``, ``raddr[5:0]``, ``rdata[63:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``,
+``wmask[63:0]``, and 8 observation flops.
+
+``apb_regs`` ports: APB on ``pclk``; ``apb_rst`` (synchronous, from ``u_apb_reset``); ``clk``
+side: ``rst``, event pulses, status inputs, ``rebal_en``, ``rebal_idle[7:0]``,
+``counter_clear`` out. ``core_in_reset`` is sampled on the ``pclk`` side through ``sync_2ff``.
+
+``tap`` ports: ``tck``, ``trst_n``, ``tap_*``; ``scan_mode``, ``bist_run`` out; ``bist_done``
+(synchronized inside), ``bist_status[172:0]`` in.

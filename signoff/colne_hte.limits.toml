@@ -1,0 +1,87 @@
+# Colne-HTE: the specification's limits for the flat block
+
+kind = "block"
+kit = "asap7"
+cells = 160000                     # ceiling: twice the planned 80,000 placed cells
+
+[limits]
+ir_drop_pct = 2.4                  # 3% at 1.25 times the workload power
+
+[routing]
+top_layer = "M7"                   # M8 and M9 carry the grid
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0, fakeregfile_64x64 = 1.5 }
+
+# CLOCKS
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 0.8333
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func", "bist"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["scan_shift", "scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+# PORTS
+
+[[timing.port]]
+name = ["lkp_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.333]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lrn_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "scan_shift", "scan_capture", "bist"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# GOALS
+
+[[goal]]
+figure = "bench_lookup_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_insert_interval_cycles"
+max = 4.0
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 15000
