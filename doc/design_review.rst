@@ -1,0 +1,192 @@
+Colne-HTE design review
+=======================
+
+The plan was reviewed against the Colne-HTE requirements before design work, by working concrete
+cases through it: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A
+second review covered the revised maintenance paths and the test plan (S). Every finding is kept
+below with its failing case, the fix or the reason for none, and the test or run that covers it.
+A finding is high when it gives a wrong result, loses an entry or hangs a port, and medium when
+it lets a fault escape test or breaks a budget.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - A move's copy waits in a busy bank's write queue while its original is already
+       invalidated, so a lookup of the moved key in between misses.
+     - high
+     - Fixed. The copy is written first, the original is invalidated only after the copy has
+       landed, and its count bit is cleared after that. A move starts only with every queue
+       empty and every command answered.
+     - The bench's moves run (CAM and bucket sources, a lookup of the moved key every cycle);
+       the ordering model, a present key never misses.
+   * - O2
+     - A delete's count write and an insert's count read meet in one cycle; the insert writes
+       back the old field, and a slot leaks or is overwritten.
+     - high
+     - Fixed. Every count change passes one count stage in command order, each write sets or
+       clears one slot bit through the write mask, and recent writes are forwarded (the last
+       two, see S2).
+     - The bench's order run (delete and insert of one key back to back, inserts to one count
+       word in consecutive cycles); the count-stage model, counts equal valid entries.
+   * - O3, L1
+     - One key looked up every cycle keeps its bank busy in every sub-table, so an insert to
+       that bank never lands and the learning port hangs.
+     - high
+     - Fixed by reuse of the read data for repeated buckets, now two sets a sub-table. The
+       forced write of an aged request that the first plan added is removed, since it cannot
+       drain under a sustained stream (S1).
+     - The bench's workload run, phases with one repeated flow and with two alternating flows,
+       insert interval measured in each.
+   * - O4
+     - An insert waiting for its bank answers after a later FULL, and the learning unit,
+       matching in order, marks the wrong command as failed.
+     - high
+     - Fixed. Responses leave in command order.
+     - The bench's order run, a FULL behind a delayed insert.
+   * - O5
+     - At one insert every 4 cycles the rebalancer starts a move in every gap, each insert waits
+       behind a move, and the interval settles near 10 cycles.
+     - medium
+     - Fixed. A move starts only after ``REBAL_IDLE`` idle cycles of the port, longer than a
+       move, and a command abandons a move that has written nothing.
+     - The bench's workload run with the rebalancer enabled, insert interval figure.
+   * - L2
+     - A delete of an absent key waits for its reads while the insert of the same key behind it
+       lands and answers; the delete then removes the acknowledged entry.
+     - high
+     - Fixed. A delete is a barrier and responses leave in command order.
+     - The bench's order run (delete of an absent key, its insert at once, then lookups); the
+       ordering model.
+   * - L3
+     - A TAP reset during BIST drops the raw mode bit at an arbitrary point, the collars switch
+       in different cycles and the start toggle fires again; a core reset alone replays it.
+     - high
+     - Fixed. One BIST run level passes a synchronizer that the core reset clears; a rise
+       starts a run, a fall aborts it to idle, results hold, and the level is timed as an
+       ordinary ``clk`` path.
+     - The bench's BIST reset run (``trst_n``, ``rst_n`` and a BIST_RUN clear during a run,
+       each followed by a new run that ends in a correct status).
+   * - L4, B5
+     - In scan capture all clocks pulse together; the ``pclk`` tree is about 170 ps shorter
+       than the ``clk`` tree at FF, so an APB-to-core path misses hold by about 135 ps, hidden
+       by a hold false path on every crossing.
+     - medium
+     - Fixed. Crossing exceptions apply in ``func`` and ``bist`` only; the scan modes time the
+       three clocks as one group and hold is repaired within the 7% budget. Captures also
+       pulse one domain only (S5).
+     - Sign-off timing, ``scan_capture`` hold at the fast corner with the crossing paths
+       reported; the hold-buffer area check.
+   * - L5
+     - A functional macro input stuck ahead of the collar mux reaches no flop, and BIST uses
+       the other mux input, so a dead macro write escapes both scan and BIST (about 2,800 such
+       inputs).
+     - medium
+     - Fixed. Scan shadow logic in each wrapper observes the macro inputs in scan flops, and
+       the read registers load from a write-data bypass in scan mode.
+     - A scan capture simulation in which a forced fault on a macro input reaches a scan
+       output.
+   * - B1
+     - The pocket above the keep-out was to hold the count macros and units of about 10,500
+       cells: 72% local density, 106% with halos, where the one-cycle count loop lives.
+     - high
+     - Fixed. Only the count macros and the insert engine with its count stage stay in the
+       north pocket; the learning front end and rebalancer move to the west region, and region
+       widths follow from the core width. Planned density is now 30% (estimate).
+     - The first placement's density map per region, recorded against the plan's region
+       table.
+   * - B2
+     - The CAM is counted far below the requirements' figure of about 670 cells an entry and the
+       BIST collars are left out, so the design is near 96,000 cells at 64 entries and the
+       keep-out column moves with the outline.
+     - high
+     - Fixed. The cell table carries both, ``CAM_DEPTH`` is set from the first synthesis
+       (planned 40), and the keep-out column is placed from the core width.
+     - The first synthesis's per-unit count against the plan's table.
+   * - B3
+     - The output budgets were computed with the full clock insertion delay added to the
+       output paths.
+     - rejected in part
+     - Port budgets count from the mean clock arrival at the registers, so insertion cancels.
+       What stands is that the port registers must be clocked within 30 ps of the mean at
+       every corner, now in the plan.
+     - Sign-off's clocks check on the port registers at every corner.
+   * - B4
+     - Two interleaved 50 um arrays put VDD and VSS bumps 35 um apart, under the stated pitch,
+       and halve the current a bump.
+     - medium
+     - Fixed. One array at 50 um pitch with the rails in a checkerboard, 10 of each over the
+       core, given to sign-off as feed points.
+     - Sign-off's ir check with those feed points.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Flows A and B alternate every cycle on two buckets of one bank. With reuse of the
+       previous lookup only, the bank is read every cycle; a forced write delays the reads and
+       the backlog never drains, and deletes, which have no forced access and are barriers,
+       block every later command. The learning port hangs.
+     - high
+     - Fixed for two flows: two reuse sets a sub-table, so alternating flows read no bank. Not
+       fixed for lookups that read one bank with a new bucket every cycle: writes to that bank
+       wait and ``lrn_ready`` stays low until the stream leaves a free cycle. This worst case
+       is stated in the interface specification. The design has no forced write access, which
+       is a limitation of the block.
+     - The bench's workload run, with two alternating flows (insert interval) and a phase of
+       rotating flows on one bank that checks every result on time and the port recovering
+       once the stream leaves a free cycle.
+   * - S2
+     - Inserts A, B and C in consecutive cycles share an empty bucket. C reads its count word in
+       the cycle of A's write and gets the old word; with only B forwarded it sees slot 0 free
+       and overwrites A.
+     - high
+     - Fixed. The count stage forwards the last two count writes and merges them bit by bit.
+     - The bench's order run (three inserts to one empty bucket back to back: slot 0, slot 1,
+       then the next bucket); the count-stage model.
+   * - S3
+     - Key K is looked up every cycle from a reuse set. A delete's read of another bucket in the
+       same bank loads the same registers, and the next lookup of K compares against the wrong
+       bucket and misses.
+     - high
+     - Fixed by design. Maintenance reads compare the macro output directly and never load the
+       reuse sets.
+     - The bench's order run (lookups of one key every cycle while deletes read other buckets
+       of the same bank, every result a hit).
+   * - S4
+     - After a TAP reset or a BIST_RUN clear during a run, the macros hold March data (valid
+       bits set, all-one keys) and the counts show full buckets, and the learning port was
+       never stopped during BIST.
+     - high
+     - Fixed in the specification. Traffic is held from the start of a run (``lrn_ready`` low,
+       lookups miss), and the table is cleared in hardware after every end or abort.
+     - The bench's BIST reset run (an abort by each cause, then lookups miss and inserts fill
+       the table as an empty one).
+   * - S5
+     - Scan capture is timed as if the three tester clocks were aligned within the 10 ps hold
+       uncertainty; a tester skew of 300 ps between ``pclk`` and ``clk`` breaks captures across
+       domains.
+     - medium
+     - Fixed. Every capture pulses one clock domain only, with the others held still, as the
+       delivered test sequences state. Shift is covered by the lockup latches. The scan-mode
+       timing still treats the clocks as one group, which is the stricter case.
+     - A scan capture simulation with ``pclk`` skewed 300 ps against ``clk``; sign-off timing in
+       ``scan_capture``.

@@ -1,0 +1,618 @@
+Colne-HTE plan
+==============
+
+Colne-HTE is one slice of a switch's exact-match flow table in ASAP7 at 1.2 GHz. A 104-bit key
+is looked up in four d-left sub-tables and a flop-based overflow CAM, one lookup every cycle, and
+a learning unit inserts and deletes entries while a background rebalancer moves them. The
+sub-tables hold their entries in sixteen ``fakeram_256x128`` macros and their bucket occupancy
+in four ``fakeregfile_64x64`` macros. The block carries its own production test: full scan,
+March C- memory BIST and an IEEE 1149.1 TAP. It is signed off as one flat level of about 80,000
+placed cells and 20 macros.
+
+This plan fixes the sizes, budgets, floorplan and clocking. What is seen at the ports and
+registers is in the interface specification, and the units, their ports and their cycle timing
+are in the microarchitecture note. Figures marked *estimate* rest on hand calculation or on the
+macros' typical-only timing views, and are replaced by the run named beside them once it exists.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - Value
+     - Judged by
+   * - Core clock ``clk``
+     - 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 25 ps setup,
+       10 ps hold
+     - sign-off timing, every mode
+   * - ``pclk``, ``tck``
+     - 200 MHz and 50 MHz, asynchronous to ``clk`` and to each other
+     - sign-off timing and crossings
+   * - Modes
+     - ``func``; ``scan_shift`` and ``scan_capture`` at 100 MHz on all clocks; ``bist`` at 1.2 GHz
+     - sign-off timing, one SDC a mode
+   * - Port budgets
+     - lookup and results 333 ps, learning 417 ps, APB 2.5 ns, TAP and scan 45% of the period
+     - sign-off sdc and slack
+   * - Clock skew, core domain
+     - under 60 ps
+     - clock figures of the sign-off run
+   * - Hold buffers
+     - under 7% of cell area
+     - project check on the final layout
+   * - SLVT cells
+     - at most 32% of cells
+     - project check on the final netlist
+   * - Outline
+     - 63% utilization, width 1.4 times height, fixed at RTL freeze
+     - placement figures of the sign-off run
+   * - Pin edges
+     - lookup west, results east, learning north; APB, TAP, scan, clocks and resets south
+     - floorplan script
+   * - Keep-out
+     - 30 x 30 um, off center: no cells, no routing below M5
+     - project check on the final layout
+   * - Layers
+     - signals M1 to M7, grid on M8 and M9
+     - sign-off routing
+   * - Static IR drop
+     - under 3% per rail at 1.25 times the workload power, so 2.4% at the workload power; bumps
+       at 50 um pitch; 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeregfile_64x64``
+     - sign-off power and ir
+   * - Lookup latency
+     - at most 8 cycles; we build 6
+     - the bench's latency figure
+   * - Insert rate
+     - one insert every 4 cycles at one lookup a cycle
+     - the bench's insert interval figure
+   * - BIST
+     - passes on the final netlist within 15,000 core cycles
+     - the bench's BIST cycles figure, on the final netlist
+   * - Scan
+     - 16 chains balanced to within one flop, lockup latch at every domain change
+     - scan shift simulation of every chain
+   * - Size
+     - about 80,000 placed cells and 20 macros
+     - sign-off size and placement figures
+
+Table organization and sizing
+-----------------------------
+
+Each sub-table has 512 buckets of two slots. Bucket bit 8 selects the bank and bits 7:0 the macro
+row, so a bank is two macros side by side (slot 0 and slot 1) and a sub-table is four macros. An
+entry is exactly one 128-bit macro word, so every entry write is a full-word write. The count
+macro of a sub-table holds eight 8-bit bucket fields a word, addressed by bucket bits 8:3; only
+the two slot-occupied bits of a field are used. The hash, entry layout and field layout are those
+of the interface specification and of ``hte_pkg``.
+
+``CAM_DEPTH`` is the one parameter that moves the size. The planned unit figures below give
+about 667 cells a CAM entry and 53,900 cells for everything else, buffers included. The depth for
+80,000 placed cells is therefore (80,000 - 53,900) / 667 = 39.1. We keep the depth a multiple of
+8, so that the CAM search compares full groups of 8 a cycle and the four key-copy groups are of
+equal size, and build 40 until the first synthesis has measured the design.
+
+The measured depth is derived as follows. The first synthesis at 40 entries gives the CAM's cell
+count and the rest; the CAM count divided by 40 gives cells an entry. Both are scaled to placed
+cells by the growth from synthesis to the routed layout (scan, clock tree, hold and repair),
+taken as 13% (the table's 9,500 buffers on 71,100 other cells) until the first routed layout
+measures it. The depth is the multiple of 8, within 24 to 72, that brings the placed total
+nearest 80,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Cells a CAM entry (synthesis)
+     - 667 (estimate)
+     - *open: from the first synthesis*
+   * - Cells outside the CAM (placed)
+     - 53,900 (estimate)
+     - *open: from the first synthesis and the first routed layout*
+   * - Growth, synthesis to placed
+     - 13% (estimate)
+     - *open: from the first routed layout*
+   * - ``CAM_DEPTH``
+     - 40
+     - *open: set from the first synthesis by the rule above*
+
+Units and cell budget
+---------------------
+
+The planned counts include the corrections of the design review: the CAM is counted at about 670
+cells an entry (the requirements' figure that 24 entries take a third off), and the 20 macro
+wrappers carry their BIST collars and scan shadow logic. The first synthesis replaces the column
+"at 40" with measured counts. No logic is added or removed to reach the size; if the design is
+still off 80,000 with the depth inside its range, the planned size is corrected instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Unit
+     - Contents
+     - At 64
+     - At 40
+   * - ``lookup_front``
+     - input registers, key copies, four hash units
+     - 4,000
+     - 4,000
+   * - ``cam``
+     - entries of 128 flops, two-stage match, search, read-out
+     - 42,700
+     - 26,700
+   * - ``subtable`` (4)
+     - reuse sets, compares, maintenance queue, clear sequencer
+     - 16,000
+     - 16,000
+   * - macro wrappers (20)
+     - BIST collars, scan shadow logic
+     - 5,900
+     - 5,900
+   * - ``result_merge``
+     - priority select, result registers
+     - 1,000
+     - 1,000
+   * - ``learn_front``
+     - learning port, command queue, four hash units
+     - 3,500
+     - 3,500
+   * - ``insert_engine``
+     - count stage, decisions, entry and CAM writes, responses
+     - 4,000
+     - 4,000
+   * - ``rebalancer``
+     - source scan, move sequencing
+     - 3,000
+     - 3,000
+   * - ``mbist``
+     - March C- controller, fail flags, first failing addresses
+     - 3,000
+     - 3,000
+   * - ``apb_regs``
+     - APB slave, handshake, registers, counters
+     - 3,000
+     - 3,000
+   * - ``tap``
+     - 1149.1 controller and data registers
+     - 1,000
+     - 1,000
+   * - buffers, clock tree, hold repair
+     -
+     - 9,500
+     - 9,500
+   * - Total
+     -
+     - 96,600
+     - 80,600
+
+There are about 14,000 flops at 64 entries, 8,192 of them in the CAM, so about 10,900 at 40
+(estimate).
+
+Lookup latency
+--------------
+
+A lookup is never stalled and its result leaves a fixed 6 cycles after the request, with edges
+numbered as in the microarchitecture note. Each stage is bounded by one kind of path, and the
+estimates below leave every stage well inside the 808 ps that remain of the period after the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Stage
+     - Bounding path
+     - Estimate
+   * - 0 to 1
+     - CRC-16 over 104 bits (an XOR tree about six deep) from replicated request registers, key
+       copies to the sub-tables and CAM groups
+     - 350 ps
+   * - 1 to 2
+     - reuse tag compare and collar mux to the macro address, about 225 um to sub-table 3,
+       macro setup 55 ps with derate; CAM stage-1 partial match
+     - 450 ps (estimate, typical-only model)
+   * - 2 to 3
+     - macro clock to output 218 ps, 240 ps with the 10% typical-view derate, into the channel
+       registers
+     - 330 ps (estimate, typical-only model)
+   * - 3 to 4
+     - two 104-bit compares and action select; CAM lowest-index select over 40 entries
+     - 300 ps
+   * - 4 to 5
+     - about 200 um from sub-table 0 to the east edge and the five-way priority select
+     - 300 ps
+   * - 5 to 6
+     - result port registers at the east edge
+     - short
+
+We build 6 stages and not the 8 that the requirements allow, because no path needs the two
+spare cycles. Writes only take a bank that the lookup of that cycle leaves idle, so no lookup
+ever slips behind a write, and the latency is the same for every lookup. The long wire from
+the western sub-tables to the result registers gets a stage of its own (4 to 5), so that the port
+registers at edge 6 drive the outputs with nothing but a buffer. The two spare cycles stay in
+reserve for a timing fix that needs another stage, and each stage of the 104-bit key or the
+256-bit bucket data costs several hundred flops.
+
+Maintenance paths and insert rate
+---------------------------------
+
+A sub-table performs a queued write (or a maintenance read) in the first cycle in which the
+lookup of that cycle does not read the request's bank. Each sub-table has two reuse register
+sets, each holding the data of one bucket. A lookup whose bucket matches a valid set reads no
+bank. A write to a bucket clears the tag of any set holding it, and maintenance reads never load
+the sets. A cycle without a valid lookup reads no bank.
+
+**Random traffic.** A random key's bucket lies in bank 0 or bank 1 of a sub-table with equal
+probability, and matches one of the two reuse sets with probability of about 2/512. A given bank
+is therefore idle in a cycle with probability p = 1/2 + 1/512, about 0.5, independently from
+cycle to cycle. A write waits a geometric number of cycles for its bank, on average 1/p = 2
+cycles, and longer than k cycles with probability 2^-k. Inserts choose the least-loaded bucket
+with the leftmost on a tie, so in a lightly filled table most of them go to sub-table 0. Even
+when every insert goes to one sub-table, that sub-table drains one write every 2 cycles on
+average, so one insert every 4 cycles uses half its write capacity. The count stage takes one
+command a cycle and the count macros have their own write port, so neither limits the rate. The
+two-entry command queue and the two-entry maintenance queue absorb the tail of the wait, so
+``lrn_ready`` falls only after unusually long runs of busy cycles. The rebalancer starts
+no move at this rate, since a move needs ``REBAL_IDLE`` idle cycles on the port (32 after reset).
+The workload run measures the interval against the 4-cycle target.
+
+**One repeated flow.** After its first lookup, a flow looked up every cycle matches a reuse set
+in every sub-table and reads no bank, so both banks are idle and writes go at once. A write to
+the flow's own bucket clears that set, the next lookup reads the bank once and refills it.
+
+**Two alternating flows.** With two reuse sets, two flows looked up in turn (A, B, A, B) both
+stay in the sets, and no bank is read after their first two lookups. Inserts go at the random
+rate or faster.
+
+**Worst case.** Lookups that read one bank of a sub-table with a bucket outside the two sets in
+every cycle (three or more flows in rotation on distinct buckets of one bank, for example) leave
+no cycle for a write or maintenance read of that bank. The write waits, the queues fill and
+``lrn_ready`` stays low until the lookup stream leaves a free cycle. No result is delayed. This
+design has no forced write access, because a forced write would delay lookups and, under a
+sustained stream, the delayed reads never drain. This is a limitation of the block, stated as
+the worst case in the interface specification.
+
+**Deletes and moves.** A delete waits until every write queue is empty, reads its four buckets
+on idle banks and searches the CAM (five cycles of 8 entries at 40), then invalidates every copy.
+A move writes its copy, invalidates the original only after the copy has landed, and clears the
+count bit after that. Both follow the ordering rules of the interface specification, and the
+ordering model checks those rules at the smallest size at which commands collide.
+
+Count stage
+-----------
+
+Every count change (insert, delete and move) passes one count stage in command order. A
+command's count word is read at edge c, the four counts are compared and the bucket chosen in the
+next cycle, the decision is registered at edge c+1, and its count write lands at edge c+2. The
+read-to-write distance is therefore two commands:
+
+* the next command reads at edge c+1, before the write;
+* the one after it reads at edge c+2, in the same cycle as the write, and the 1R1W macro returns
+  the old word;
+* only the third command after reads the written word.
+
+The stage keeps the last two count writes with their masks and merges them bit by bit into the
+word it reads. With only the previous write forwarded, three inserts to one empty bucket in
+consecutive cycles would let the third see slot 0 free and overwrite the first. Because every
+write sets or clears one slot bit through the per-bit mask, the merge is correct whether the
+macro returns the old or the new word on a read during a write. The compare, choice and merge are
+one cycle: macro read data 240 ps (estimate, typical-only model), two levels of merge, four 2-bit
+counts, a four-way minimum with the leftmost on a tie, about 560 ps in all (estimate). The stage
+sits beside the count macros in the north pocket to keep this loop short.
+
+Clocks, crossings and resets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Frequency
+     - Contents
+   * - ``clk``
+     - 1.2 GHz
+     - Everything but the APB slave's ``pclk`` side and the TAP
+   * - ``pclk``
+     - 200 MHz
+     - APB slave, its side of the handshake
+   * - ``tck``
+     - 50 MHz
+     - TAP controller and its data registers
+
+The three clocks are asynchronous in ``func`` and ``bist``. In ``scan_shift`` and
+``scan_capture`` the tester drives all three at 100 MHz and they are timed as one synchronous
+group. The ``clk`` tree is rooted at its pin near the middle of the south edge. The registers at
+every port are clocked within 30 ps of the mean arrival at every corner. The macros' clock pins
+hang on the register tree, not on a tree of their own; we plan them 40 to 60 ps ahead of their
+launching registers, which trades the macros' 50 ps input hold against the setup slack of the
+address and write-data paths into them (estimate, typical-only model). The skew target counts
+the registers; this offset is deliberate and is confirmed at the first clock tree.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - From, to
+     - Signals
+     - Scheme
+   * - ``pclk`` to ``clk``
+     - request; address, write data, write flag
+     - Four-phase handshake, request through a two-flop synchronizer; the payload is held
+       stable by the handshake
+   * - ``clk`` to ``pclk``
+     - acknowledge; read data, error; core in reset
+     - Acknowledge and core-in-reset through two-flop synchronizers; read data held by the
+       handshake
+   * - ``tck`` to ``clk``
+     - BIST run level
+     - Two-flop synchronizer cleared by the core reset; then an ordinary ``clk`` path
+   * - ``tck`` to all
+     - scan mode
+     - Static; held by case analysis in every mode's SDC
+   * - ``clk`` to ``tck``
+     - BIST done; BIST status (173 bits)
+     - Done through a two-flop synchronizer; status is stable once done is set and is read only
+       after it
+   * - ports to ``clk`` and ``pclk``
+     - ``rst_n``, ``presetn``
+     - Asserted asynchronously, released through a two-flop synchronizer in the own domain;
+       bypassed in scan mode
+   * - port to ``tck``
+     - ``trst_n``
+     - Asynchronous reset of the TAP flops, released while ``tck`` is stopped or TMS is high
+
+In ``func`` and ``bist`` every crossing path has a ``set_max_delay -ignore_clock_latency`` of
+833 ps (one period of the faster clock of the pair) and ``set_false_path -hold``. The scan modes
+have no crossing exceptions, and hold on crossing paths is repaired within the hold-buffer
+budget. No chain ends on the first stage of a synchronizer.
+
+Core flops use a synchronous reset from the core synchronizer, since ASAP7 scan flops have no
+asynchronous reset. The clocks must therefore run while a reset is asserted. A flop with a reset
+behind a clock gate is reset only when the gate is open, so every such gate's enable includes the
+reset.
+
+The minimum low time of each reset (stated in the interface specification) is derived from the
+clocks and handshakes it must clear:
+
+* ``rst_n``, 24 ``clk`` cycles (20 ns). The core itself needs one edge for its synchronous
+  resets and two for the release. The binding need is the APB side: the ``pclk`` domain sees the
+  core reset through a two-flop synchronizer, which takes up to three ``pclk`` edges at an
+  unknown phase, and needs one more edge to end a pending access with an error and drop its
+  request before the core leaves reset. That is 4 ``pclk`` periods, 20 ns, or 24 ``clk`` cycles.
+* ``presetn``, 4 ``pclk`` cycles (20 ns). The slave's flops need one ``pclk`` edge in reset. The
+  dropped request reaches the core and its acknowledge falls within 4 ``clk`` cycles (3.3 ns),
+  well before the slave's acknowledge synchronizer leaves reset two ``pclk`` edges after release.
+  One period would do; we take 4 for margin and so that one 20 ns pulse serves both resets.
+* ``trst_n``, 2 ``tck`` cycles (40 ns). The TAP flops reset asynchronously, so the pulse needs
+  only their minimum reset width. The BIST run level falls with it and reaches the core within
+  3 ``clk`` cycles (2.5 ns). Two periods cover both with a wide margin.
+
+Test
+----
+
+**Scan.** Every flop except the TAP's is a scan flop, about 10,900 at 40 entries (estimate), in
+16 chains balanced to within one flop, so about 682 flops and 682 shift cycles a chain, 6.8 us a
+load at 100 MHz (estimate). Chains are stitched in placement order after global placement. The
+``pclk`` flops go at the end of one chain, with a negative-level lockup latch at the change of
+domain. The latch holds the data for half a shift period (5 ns), so shift tolerates skew
+between the tester's clocks of nearly that much. ASAP7's scan flop has only an inverted output,
+so the chain definitions give the inversion of every element. Clock gates are test-enabled by
+``scan_en``, and every wrapper's observation flops (16 for an entry macro, 8 for a count macro)
+observe the macro inputs. In capture, each pulse clocks one domain only, with the other clocks
+held still, so no capture depends on the alignment of the tester's clocks. The delivered test
+sequences (integration notes) state this. The scan-mode SDCs still time the three clocks as one
+group, which is the stricter case.
+
+**BIST.** March C- has six elements with 1, 2, 2, 2, 2 and 1 operations an address, so 10N
+operations. The controller does one operation a cycle on all twenty macros in parallel:
+
+* entry macros, N = 256: 2,560 cycles;
+* count macros, N = 64: 640 cycles, read and write ports both used, within the entry macros'
+  run;
+* read pipeline and start synchronizer: about 6 cycles.
+
+A run takes about 2,570 cycles (estimate; ``BIST_CYCLES`` and the bench's BIST run measure it),
+inside the interface specification's 3,000 and the requirements' 15,000. The table clear after a
+run adds about 260 cycles. Traffic is held from the start of a run until that clear ends. The
+solid all-zero and all-one backgrounds test each bit for stuck-at and transition faults but not
+the per-bit write mask of the count macros; the mask inputs are observed by scan only up to the
+macro pins.
+
+**TAP.** A 4-bit instruction register with IDCODE, BYPASS, SCAN_MODE, BIST_RUN and BIST_STATUS,
+as the interface specification states. The TAP flops are not in the chains, so scan mode stays
+set while the chains shift.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: keys enter west, fan out east across the four sub-tables
+and the CAM, and results leave east.
+
+**Height.** Bank-0 macros stand along the north edge and bank-1 macros along the south edge, each
+84 um tall, with a 28 um central band between them for the key copies going east and the results
+going to the east edge: 2 x 84 + 28 = 196 um.
+
+**Width.** A sub-table is a tower of two macro columns facing each other across a 12 um channel,
+which holds that sub-table's registers and compares: 2 x 16.72 + 12 = 45.44 um. Neighbouring
+towers abut back to back. The keep-out lies in a macro-free column with 4 um clearance on each
+side: 30 + 2 x 4 = 38 um. Sub-tables 0 and 1 lie west of the column and sub-tables 2 and 3 east
+of it, sub-table 3 at the east edge. The east part holds two towers and half the column, 2 x
+45.44 + 19 = 109.88 um, so with the keep-out near 0.6 W the west region is W - 2 x 109.88, about
+0.6 W - 110 um.
+
+**Outline.** The width-to-height ratio of 1.4 gives W = 274.4 um, so the west region is 54.64 um
+and the keep-out is centred at x = 164.52 um (0.6 W to within 0.12 um), y = 98 um. The core is
+274.4 x 196 um (53,782 um2), snapped by the floorplan script to the row and site grid. The macros
+take 16 x 16.72 x 84 + 4 x 8.36 x 28 = 23,408 um2. At 63% utilization the macros and standard
+cells fill 33,883 um2, which leaves 10,475 um2 for standard cells, or 0.13 um2 a cell at 80,000.
+At 40 entries we expect about 9,600 um2: 10,900 scan flops at 0.36 um2 and the remaining 69,700
+cells at an assumed 0.08 um2 (estimate). The outline is fixed at RTL freeze.
+
+.. list-table:: Macro columns (x in um, from the west edge)
+   :header-rows: 1
+
+   * - Column
+     - x
+     - Contents
+   * - West region
+     - 0 to 54.64
+     - lookup input, hash units and CAM in the middle; learning front end and rebalancer to the
+       north; BIST controller to the south
+   * - Sub-table 0
+     - 54.64 to 100.08
+     - slot-0 macros, channel 71.36 to 83.36, slot-1 macros
+   * - Sub-table 1
+     - 100.08 to 145.52
+     - as sub-table 0
+   * - Keep-out column
+     - 145.52 to 183.52
+     - keep-out 149.52 to 179.52, y 83 to 113; north pocket: count macros and insert engine;
+       south pocket: APB slave, registers, counters, TAP
+   * - Sub-table 2
+     - 183.52 to 228.96
+     - as sub-table 0
+   * - Sub-table 3
+     - 228.96 to 274.4
+     - as sub-table 0; result merge at the east end of the central band
+
+The macros' pins lie on one long edge, so the slot-0 macros are mirrored to face the channel.
+Their read-data pins are in the lower part of that edge; the north macros stand upright and the
+south macros are flipped, so that every macro's read data faces the central band where the
+compares sit. In the north pocket the four count macros stand in two columns of two, pins facing
+a 21.28 um channel, from the north edge down to y = 140 um; the insert engine fills that channel
+and the space down to the keep-out's clearance at y = 117 um.
+
+Local density is checked per region against about 60%, from the first synthesis's unit areas and
+again on the first placement's density map. Buffers and hold cells come on top, about 9% of the
+area of each region. The planned figures at 0.12 um2 a cell (0.135 in the CAM) are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - Region
+     - Free area, um2
+     - Units
+     - Density
+   * - West region
+     - 10,709
+     - ``lookup_front``, ``cam``, ``learn_front``, ``rebalancer``, ``mbist`` (40,200 cells)
+     - 49%
+   * - Each tower's channel and band
+     - 3,288
+     - one ``subtable``, four entry wrappers (5,200 cells)
+     - 19%
+   * - North pocket
+     - 2,066
+     - ``insert_engine``, four count wrappers (5,200 cells)
+     - 30%
+   * - South pocket
+     - 3,002
+     - ``apb_regs``, ``tap``, reset synchronizers (4,000 cells)
+     - 16%
+
+The west region is the densest and grows by about 90 um2 (0.8 points) for each CAM entry. The
+rows in the 12 um channels are shorter than the stock tap insertion serves, so the floorplan
+script places taps in every channel row itself; every cell there is then within 6 um of a tap,
+against the kit's 30 um. The keep-out carries placement and routing blockages on M1 to M4, the
+key copies and results cross the column on M5 to M7 over it, and no rows, cells or rails lie in
+it.
+
+Power grid and IR drop
+----------------------
+
+The block has one supply pair, VDD and VSS, for cells and macros. Cell rails on M1 and M2 join
+the mesh on M8 and M9 through via stacks, and M5 straps over the macros connect their M4 supply
+pins to the mesh. The
+grid is fed from one bump array at 50 um pitch with VDD and VSS in a checkerboard, so a rail's
+bumps are 100 um apart along a row and 70.7 um apart diagonally. The core holds 53,782 / 2,500 =
+21.5 bump sites on average, about 11 for each rail. We sign off with the array centred on the
+core, 5 columns by 4 rows, at x = 37.2 + 50i and y = 23 + 50j um (i = 0 to 4, j = 0 to 3): 20
+sites, 10 for each rail, VDD at the south-west site and wherever i + j is even, none over the
+keep-out. Each site feeds the M9 straps of its rail that pass under its 16 um pad, and those
+points are given to sign-off as the power sources.
+
+The limit is 3% of the supply at 1.25 times the workload power. Static drop is linear in the
+current, so the limit at the workload power is 3% / 1.25 = 2.4%, 16.8 mV of the 0.7 V typical
+supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - 16 entry macros at 4 mW
+     - 64 mW
+   * - 4 count macros at 1.5 mW
+     - 6 mW
+   * - Logic, clock tree and flops at 1.2 GHz
+     - about 35 mW (estimate; the sign-off power run replaces it)
+   * - Total
+     - about 105 mW, 150 mA a rail, 15 mA a bump (estimate)
+
+Each tower carries 16 mW of macro power on 8,906 um2 (1.8 W/mm2) plus its channel's logic,
+about 2.2 W/mm2 against the block's average of about 2 W/mm2 (estimate), so the towers set the
+strap pitch. The mesh and strap
+pitches are chosen by the grid script and checked by sign-off's ir run at the workload power.
+
+Port timing budgets
+-------------------
+
+Every input port is sampled by a register at its edge, and every output port is driven by a
+register at its edge with only a buffer between. The budgets count from the mean clock arrival
+at these registers, so the clock insertion delay cancels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 40
+
+   * - Ports
+     - Period
+     - Outside
+     - Inside
+     - Inside covers
+   * - ``lkp_*`` in
+     - 833 ps
+     - 333 ps
+     - 475 ps
+     - input buffer, wire to the west-edge register, setup
+   * - ``res_*`` out
+     - 833 ps
+     - 333 ps
+     - 475 ps
+     - clock to output, buffer, wire to the east-edge pin
+   * - ``lrn_*`` in and out
+     - 833 ps
+     - 417 ps
+     - 391 ps
+     - as above, north edge
+   * - ``apb_*``
+     - 5 ns
+     - 2.5 ns
+     - 2.475 ns
+     - as above, south edge
+   * - ``tap_tms``, ``tap_tdi``
+     - 20 ns
+     - 9 ns
+     - 10.975 ns
+     - as above, south edge
+   * - ``tap_tdo``
+     - 20 ns
+     - 9 ns
+     - 0.975 ns
+     - launched at the falling edge, so half a period less; 0.475 ns in the scan modes
+   * - ``scan_*`` (scan modes)
+     - 10 ns
+     - 4.5 ns
+     - 5.475 ns
+     - as above, south edge
+
+"Inside" is the period less the outside share and the 25 ps setup uncertainty. The learning
+port's neighbour is farther away, so it gets half the period. ``lrn_ready`` is an output and
+therefore a register, so the command queue's room is computed a cycle ahead.
