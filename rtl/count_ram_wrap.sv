@@ -1,0 +1,128 @@
+// Count macro with its BIST collar and scan shadow logic.
+module count_ram_wrap (
+  input  logic        clk,
+
+  // FUNCTIONAL PORTS
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+
+  // BIST
+  input  logic        bist_active,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_we,
+  input  logic        bist_re,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  output logic        bist_fail,
+
+  // SCAN
+  input  logic        scan_mode,
+  input  logic        scan_en
+);
+
+  localparam int INPUT_BITS   = 1 + 6 + 1 + 6 + 64 + 64;
+  localparam int OBSERVE_BITS = 8;
+
+  logic [5:0]  command_addr_q;
+  logic        command_in_range_q;
+  logic        command_we_q;
+  logic        command_re_q;
+  logic        command_data_q;
+  logic        command_check_q;
+  logic        command_expect_q;
+  logic        sample_check_q;
+  logic        sample_expect_q;
+  logic        fail_q;
+
+  logic        macro_ren;
+  logic [5:0]  macro_raddr;
+  logic        macro_wen;
+  logic [5:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_wmask;
+  logic [63:0] macro_rdata;
+
+  logic [INPUT_BITS-1:0]   macro_inputs;
+  logic [OBSERVE_BITS-1:0] observe_d;
+  logic                    observe_clk;
+  // The observation flops are read only by the scan chains, which are stitched after
+  // placement, so synthesis must keep them although nothing reads them yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // BIST COMMAND REGISTERS
+  // The controller walks 256 addresses; this macro takes part only in the first 64 of
+  // every element, so it sees exactly the 64-word March sequence. The select is not
+  // registered, as in the entry wrapper.
+  always_ff @(posedge clk) begin
+    command_addr_q     <= bist_addr[5:0];
+    command_in_range_q <= (bist_addr[7:6] == 2'b00);
+    command_we_q       <= bist_we;
+    command_re_q       <= bist_re;
+    command_data_q     <= bist_data;
+    command_check_q    <= bist_check & bist_active;
+    command_expect_q   <= bist_expect;
+  end
+
+  // INPUT MUXES
+  assign macro_ren   = bist_active ? (command_re_q & command_in_range_q) : ren;
+  assign macro_raddr = bist_active ? command_addr_q : raddr;
+  assign macro_wen   = bist_active ? (command_we_q & command_in_range_q) : wen;
+  assign macro_waddr = bist_active ? command_addr_q : waddr;
+  assign macro_wdata = bist_active ? {64{command_data_q}} : wdata;
+  assign macro_wmask = bist_active ? {64{1'b1}} : wmask;
+
+  // MACRO
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (macro_rdata),
+    .wclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  (macro_wmask)
+  );
+
+  // COMPARATOR
+  always_ff @(posedge clk) begin
+    sample_check_q  <= command_check_q & command_re_q & command_in_range_q;
+    sample_expect_q <= command_expect_q;
+    fail_q          <= sample_check_q & ~scan_mode & (macro_rdata != {64{sample_expect_q}});
+  end
+
+  assign bist_fail = fail_q;
+
+  // READ BYPASS
+  assign rdata = scan_mode ? wdata : macro_rdata;
+
+  // INPUT OBSERVATION
+  assign macro_inputs = {macro_ren, macro_raddr, macro_wen, macro_waddr, macro_wdata, macro_wmask};
+
+  always_comb begin
+    observe_d = '0;
+    for (int i = 0; i < INPUT_BITS; i++) begin
+      observe_d[i % OBSERVE_BITS] = observe_d[i % OBSERVE_BITS] ^ macro_inputs[i];
+    end
+  end
+
+  clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (scan_mode),
+    .test_enable (scan_en),
+    .gated_clk   (observe_clk)
+  );
+
+  always_ff @(posedge observe_clk) begin
+    observe_q <= observe_d;
+  end
+
+endmodule

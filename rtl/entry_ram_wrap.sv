@@ -1,0 +1,121 @@
+// Entry macro with its BIST collar and scan shadow logic.
+module entry_ram_wrap (
+  input  logic         clk,
+
+  // FUNCTIONAL PORT
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+
+  // BIST
+  input  logic         bist_active,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_we,
+  input  logic         bist_re,
+  input  logic         bist_data,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  output logic         bist_fail,
+
+  // SCAN
+  input  logic         scan_mode,
+  input  logic         scan_en
+);
+
+  localparam int INPUT_BITS   = 1 + 1 + 8 + 128;
+  localparam int OBSERVE_BITS = 16;
+
+  logic [7:0]   command_addr_q;
+  logic         command_we_q;
+  logic         command_re_q;
+  logic         command_data_q;
+  logic         command_check_q;
+  logic         command_expect_q;
+  logic         sample_check_q;
+  logic         sample_expect_q;
+  logic         fail_q;
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+  logic [127:0] macro_rdata;
+
+  logic [INPUT_BITS-1:0]   macro_inputs;
+  logic [OBSERVE_BITS-1:0] observe_d;
+  logic                    observe_clk;
+  // The observation flops are read only by the scan chains, which are stitched after
+  // placement, so synthesis must keep them although nothing reads them yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // BIST COMMAND REGISTERS
+  // The commands from the controller are registered here so that the wire across the die
+  // gets a whole cycle. The select (bist_active) is not registered: the controller holds it
+  // around every command it issues, and the functional side takes the macro back in the
+  // cycle after bist_active falls.
+  always_ff @(posedge clk) begin
+    command_addr_q   <= bist_addr;
+    command_we_q     <= bist_we;
+    command_re_q     <= bist_re;
+    command_data_q   <= bist_data;
+    command_check_q  <= bist_check & bist_active;
+    command_expect_q <= bist_expect;
+  end
+
+  // INPUT MUXES
+  assign macro_ce    = bist_active ? (command_we_q | command_re_q) : ce;
+  assign macro_we    = bist_active ? command_we_q : we;
+  assign macro_addr  = bist_active ? command_addr_q : addr;
+  assign macro_wdata = bist_active ? {128{command_data_q}} : wdata;
+
+  // MACRO
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // COMPARATOR
+  // The expected word is sampled with the read address, so it lines up with the macro's
+  // output in the next cycle. Scan mode blocks the compare because the macro's output is
+  // unknown to the tester.
+  always_ff @(posedge clk) begin
+    sample_check_q  <= command_check_q & command_re_q;
+    sample_expect_q <= command_expect_q;
+    fail_q          <= sample_check_q & ~scan_mode & (macro_rdata != {128{sample_expect_q}});
+  end
+
+  assign bist_fail = fail_q;
+
+  // READ BYPASS
+  assign rdata = scan_mode ? wdata : macro_rdata;
+
+  // INPUT OBSERVATION
+  assign macro_inputs = {macro_ce, macro_we, macro_addr, macro_wdata};
+
+  always_comb begin
+    observe_d = '0;
+    for (int i = 0; i < INPUT_BITS; i++) begin
+      observe_d[i % OBSERVE_BITS] = observe_d[i % OBSERVE_BITS] ^ macro_inputs[i];
+    end
+  end
+
+  clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (scan_mode),
+    .test_enable (scan_en),
+    .gated_clk   (observe_clk)
+  );
+
+  always_ff @(posedge observe_clk) begin
+    observe_q <= observe_d;
+  end
+
+endmodule

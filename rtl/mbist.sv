@@ -1,0 +1,259 @@
+// March C- controller for the twenty macros, with per-macro fail flags and first failing addresses.
+module mbist (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         bist_run,      // already synchronized into clk
+
+  // COLLAR CONTROL
+  output logic         bist_active,
+  output logic [7:0]   bist_addr,
+  output logic         bist_we,
+  output logic         bist_re,
+  output logic         bist_data,
+  output logic         bist_check,
+  output logic         bist_expect,
+  input  logic [15:0]  entry_fail,
+  input  logic [3:0]   count_fail,
+
+  // RESULTS
+  output logic         bist_done,
+  output logic         bist_end,
+  output logic [31:0]  bist_cycles,
+  output logic [172:0] bist_status
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_RUN,
+    STATE_DRAIN,
+    STATE_FINISH
+  } state_t;
+
+  // A read issued at edge t is compared in the collar and returns as a fail flag at edge
+  // t+3, so its address travels through three stages here.
+  localparam int RESULT_DELAY = 3;
+
+  state_t       state_q;
+  logic         armed_q;
+  logic [2:0]   element_q;
+  logic [7:0]   address_q;
+  logic         phase_q;
+  logic [1:0]   drain_q;
+
+  logic         active_q;
+  logic         end_q;
+  logic         done_q;
+  logic [31:0]  cycles_q;
+
+  logic [7:0]   command_addr_q;
+  logic         command_we_q;
+  logic         command_re_q;
+  logic         command_data_q;
+  logic         command_expect_q;
+
+  logic [RESULT_DELAY-1:0] result_check_q;
+  logic [7:0]              result_addr_q [RESULT_DELAY];
+
+  logic [15:0]  entry_flag_q;
+  logic [7:0]   entry_first_q [16];
+  logic [3:0]   count_flag_q;
+  logic [5:0]   count_first_q [4];
+
+  logic         start;
+  logic         abort;
+  logic         descending;
+  logic         single_op;
+  logic         last_phase;
+  logic         last_address;
+  logic         last_op;
+  logic         op_write;
+  logic         collect;
+
+  // MARCH SEQUENCE
+  // Elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 down.
+  // Odd elements write ones and read zeros, even elements the reverse.
+  assign descending   = (element_q >= 3'd3);
+  assign single_op    = (element_q == 3'd0) || (element_q == 3'd5);
+  assign last_phase   = single_op || phase_q;
+  assign last_address = descending ? (address_q == 8'd0) : (address_q == 8'd255);
+  assign last_op      = (element_q == 3'd5) && last_address;
+  assign op_write     = (element_q == 3'd0) || (phase_q && !single_op);
+
+  assign start   = (state_q == STATE_IDLE) && bist_run && armed_q;
+  assign abort   = ((state_q == STATE_RUN) || (state_q == STATE_DRAIN)) && !bist_run;
+  assign collect = (state_q == STATE_RUN) || (state_q == STATE_DRAIN);
+
+  // SEQUENCER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q   <= STATE_IDLE;
+      armed_q   <= 1'b1;
+      element_q <= 3'd0;
+      address_q <= 8'd0;
+      phase_q   <= 1'b0;
+      drain_q   <= 2'd0;
+      active_q  <= 1'b0;
+      end_q     <= 1'b0;
+      done_q    <= 1'b0;
+    end else begin
+      end_q <= 1'b0;
+      if (!bist_run) begin
+        armed_q <= 1'b1;
+      end
+
+      case (state_q)
+        STATE_IDLE: begin
+          if (start) begin
+            state_q   <= STATE_RUN;
+            armed_q   <= 1'b0;
+            element_q <= 3'd0;
+            address_q <= 8'd0;
+            phase_q   <= 1'b0;
+            active_q  <= 1'b1;
+            done_q    <= 1'b0;
+          end
+        end
+
+        STATE_RUN: begin
+          if (abort) begin
+            state_q <= STATE_FINISH;
+            end_q   <= 1'b1;
+          end else if (last_op) begin
+            state_q <= STATE_DRAIN;
+            drain_q <= 2'd0;
+          end else if (!last_phase) begin
+            phase_q <= 1'b1;
+          end else begin
+            phase_q <= 1'b0;
+            if (last_address) begin
+              element_q <= element_q + 3'd1;
+              address_q <= (element_q + 3'd1 >= 3'd3) ? 8'd255 : 8'd0;
+            end else if (descending) begin
+              address_q <= address_q - 8'd1;
+            end else begin
+              address_q <= address_q + 8'd1;
+            end
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (abort) begin
+            state_q <= STATE_FINISH;
+            end_q   <= 1'b1;
+          end else if (drain_q == 2'(RESULT_DELAY)) begin
+            state_q <= STATE_FINISH;
+            end_q   <= 1'b1;
+            done_q  <= 1'b1;
+          end else begin
+            drain_q <= drain_q + 2'd1;
+          end
+        end
+
+        default: begin
+          // bist_active stays high through the end pulse so that the hold on traffic
+          // overlaps the clear that bist_end starts.
+          state_q  <= STATE_IDLE;
+          active_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // COMMAND REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_addr_q   <= 8'd0;
+      command_we_q     <= 1'b0;
+      command_re_q     <= 1'b0;
+      command_data_q   <= 1'b0;
+      command_expect_q <= 1'b0;
+    end else if ((state_q == STATE_RUN) && !abort) begin
+      command_addr_q   <= address_q;
+      command_we_q     <= op_write;
+      command_re_q     <= !op_write;
+      command_data_q   <= element_q[0];
+      command_expect_q <= !element_q[0];
+    end else begin
+      command_we_q <= 1'b0;
+      command_re_q <= 1'b0;
+    end
+  end
+
+  assign bist_active = active_q;
+  assign bist_addr   = command_addr_q;
+  assign bist_we     = command_we_q;
+  assign bist_re     = command_re_q;
+  assign bist_data   = command_data_q;
+  assign bist_check  = command_re_q;
+  assign bist_expect = command_expect_q;
+
+  // RESULT ALIGNMENT
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      result_check_q <= '0;
+    end else begin
+      result_check_q <= {result_check_q[RESULT_DELAY-2:0], command_re_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_addr_q[0] <= command_addr_q;
+    for (int i = 1; i < RESULT_DELAY; i++) begin
+      result_addr_q[i] <= result_addr_q[i-1];
+    end
+  end
+
+  // FAIL FLAGS AND FIRST FAILING ADDRESSES
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      entry_flag_q <= '0;
+      count_flag_q <= '0;
+      for (int m = 0; m < 16; m++) begin
+        entry_first_q[m] <= 8'd0;
+      end
+      for (int c = 0; c < 4; c++) begin
+        count_first_q[c] <= 6'd0;
+      end
+    end else if (collect && result_check_q[RESULT_DELAY-1]) begin
+      for (int m = 0; m < 16; m++) begin
+        if (entry_fail[m] && !entry_flag_q[m]) begin
+          entry_flag_q[m]  <= 1'b1;
+          entry_first_q[m] <= result_addr_q[RESULT_DELAY-1];
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (count_fail[c] && !count_flag_q[c]) begin
+          count_flag_q[c]  <= 1'b1;
+          count_first_q[c] <= result_addr_q[RESULT_DELAY-1][5:0];
+        end
+      end
+    end
+  end
+
+  // RUN LENGTH
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      cycles_q <= 32'd0;
+    end else if (active_q) begin
+      cycles_q <= cycles_q + 32'd1;
+    end
+  end
+
+  assign bist_done   = done_q;
+  assign bist_end    = end_q;
+  assign bist_cycles = cycles_q;
+
+  // STATUS REGISTER ORDER
+  always_comb begin
+    bist_status[0] = done_q;
+    for (int m = 0; m < 16; m++) begin
+      bist_status[1 + 9 * m]      = entry_flag_q[m];
+      bist_status[2 + 9 * m +: 8] = entry_first_q[m];
+    end
+    for (int c = 0; c < 4; c++) begin
+      bist_status[145 + 7 * c]      = count_flag_q[c];
+      bist_status[146 + 7 * c +: 6] = count_first_q[c];
+    end
+  end
+
+endmodule
