@@ -1,0 +1,144 @@
+// Learning port, move requests, key hashing and the command queue of the insert engine.
+module learn_front
+  import hte_pkg::*;
+#(
+  parameter int SOURCE_W = 12
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             hold_traffic,
+
+  // LEARNING PORT
+  input  logic                             lrn_valid,
+  output logic                             lrn_ready,
+  input  logic [1:0]                       lrn_op,
+  input  logic [KEY_W-1:0]                 lrn_key,
+  input  logic [ACTION_W-1:0]              lrn_action,
+
+  // MOVE REQUESTS
+  input  logic                             mv_valid,
+  output logic                             mv_ready,
+  input  logic [KEY_W-1:0]                 mv_key,
+  input  logic [ACTION_W-1:0]              mv_action,
+  input  logic [SOURCE_W-1:0]              mv_source,
+
+  // COMMANDS TO THE ENGINE
+  output logic                             cmd_valid,
+  input  logic                             cmd_ready,
+  output logic [1:0]                       cmd_op,
+  output logic [KEY_W-1:0]                 cmd_key,
+  output logic [ACTION_W-1:0]              cmd_action,
+  output logic [NUM_SUB-1:0][BUCKET_W-1:0] cmd_bucket,
+  output logic [SOURCE_W-1:0]              cmd_source,
+  output logic                             lrn_pending
+);
+
+  // Command codes towards the engine
+  localparam logic [1:0] CMD_INSERT = 2'd0;
+  localparam logic [1:0] CMD_DELETE = 2'd1;
+  localparam logic [1:0] CMD_BAD    = 2'd2;
+  localparam logic [1:0] CMD_MOVE   = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]                       op;
+    logic [KEY_W-1:0]                 key;
+    logic [ACTION_W-1:0]              action;
+    logic [NUM_SUB-1:0][BUCKET_W-1:0] bucket;
+    logic [SOURCE_W-1:0]              source;
+  } command_t;
+
+  // INPUT STAGE
+  logic                in_valid;
+  logic [1:0]          in_op;
+  logic [KEY_W-1:0]    in_key;
+  logic [ACTION_W-1:0] in_action;
+  logic [SOURCE_W-1:0] in_source;
+  logic                take_learn;
+  logic                take_move;
+  logic [1:0]          queue_count;
+  logic                queue_empty;
+
+  assign queue_empty = ~in_valid & (queue_count == 2'd0);
+  assign lrn_ready   = ~rst & ~hold_traffic & ((queue_count + {1'b0, in_valid}) < 2'd2);
+  assign mv_ready    = ~rst & ~hold_traffic & ~lrn_valid & queue_empty;
+  assign take_learn  = lrn_valid & lrn_ready;
+  assign take_move   = mv_valid & mv_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= take_learn | take_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_learn) begin
+      in_key    <= lrn_key;
+      in_action <= lrn_action;
+      in_source <= '0;
+      case (lrn_op)
+        OP_INSERT: in_op <= CMD_INSERT;
+        OP_DELETE: in_op <= CMD_DELETE;
+        default:   in_op <= CMD_BAD;
+      endcase
+    end else if (take_move) begin
+      in_key    <= mv_key;
+      in_action <= mv_action;
+      in_source <= mv_source;
+      in_op     <= CMD_MOVE;
+    end
+  end
+
+  // HASH
+  command_t incoming;
+
+  always_comb begin
+    incoming.op     = in_op;
+    incoming.key    = in_key;
+    incoming.action = in_action;
+    incoming.source = in_source;
+    for (int s = 0; s < NUM_SUB; s++) begin
+      incoming.bucket[s] = bucket_hash(s, in_key);
+    end
+  end
+
+  // COMMAND QUEUE
+  command_t queue [2];
+  logic     pop;
+
+  assign cmd_valid = queue_count != 2'd0;
+  assign pop       = cmd_valid & cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, in_valid} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue[0] <= (queue_count == 2'd2) ? queue[1] : incoming;
+    end else if (in_valid && queue_count == 2'd0) begin
+      queue[0] <= incoming;
+    end
+    if (in_valid && queue_count == 2'd1 && !pop) begin
+      queue[1] <= incoming;
+    end
+  end
+
+  assign cmd_op     = queue[0].op;
+  assign cmd_key    = queue[0].key;
+  assign cmd_action = queue[0].action;
+  assign cmd_bucket = queue[0].bucket;
+  assign cmd_source = queue[0].source;
+
+  // PENDING LEARNING COMMANDS
+  assign lrn_pending = lrn_valid
+                     | (in_valid & (in_op != CMD_MOVE))
+                     | ((queue_count != 2'd0) & (queue[0].op != CMD_MOVE))
+                     | (queue_count == 2'd2);
+
+endmodule
