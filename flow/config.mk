@@ -1,0 +1,77 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+export DESIGN_NAME = colne_hte
+export DESIGN_NICKNAME = colne_hte
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The netlist comes from synthesis outside the flow; the make include names it.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/flow/synth/colne_hte.v
+
+# LIBRARIES
+# Every threshold flavour is in use; LVT gives the taps, ties, fillers and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+
+# The macros ship no layout, so their GDS cells stay empty.
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# DFFHQx4 has no scan twin. Scan flops and clock gates stay free for sizing, because only
+# the netlist and the scan hooks put them in. The platform sets this list after this file is
+# read, so the setting is an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# FLOORPLAN
+# The core holds the placed cells, scan flops included, and the macros at 63% utilization,
+# in a 1.4:1 outline. Every position in the hooks is derived from the core box.
+export CORE_WIDTH ?= 278.1
+export CORE_HEIGHT ?= 198.72
+export CORE_UTILIZATION_TARGET = 63
+export CORE_MARGIN = 1.08
+# The die is the core snapped to whole sites and rows, with the margin all round.
+OUTLINE := $(shell awk -v w=$(CORE_WIDTH) -v h=$(CORE_HEIGHT) -v m=$(CORE_MARGIN) 'BEGIN { \
+	x = int(w / 0.054 + 0.5) * 0.054; y = int(h / 0.27 + 0.5) * 0.27; \
+	printf "%.3f %.3f %.3f %.3f", m + x, m + y, 2 * m + x, 2 * m + y }')
+CORE_RIGHT = $(word 1,$(OUTLINE))
+CORE_TOP = $(word 2,$(OUTLINE))
+DIE_RIGHT = $(word 3,$(OUTLINE))
+DIE_TOP = $(word 4,$(OUTLINE))
+export DIE_AREA = 0 0 $(DIE_RIGHT) $(DIE_TOP)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_TOP)
+
+# KEEP-OUT AND MACROS
+export KEEPOUT_SIZE = 30
+export KEEPOUT_X_SHARE = 0.6
+export KEEPOUT_CLEARANCE = 4
+export SLOT_CHANNEL = 12
+
+# HOOKS
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/keep_registers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/keepout_rows.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
