@@ -1,0 +1,109 @@
+FLOW_BUILD ?= build/flow
+FLOW_CPUS ?= 0-7
+FLOW_THREADS ?= 8
+
+SYNTH_TOP ?= colne_hte
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR = $(FLOW_BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(SYNTH_TOP)/base
+FLOW_SETTINGS = $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) $(if $(CORE_HEIGHT),CORE_HEIGHT=$(CORE_HEIGHT))
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) $(FLOW_SETTINGS)
+OPENROAD = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_splash -exit
+GEOMETRY_ENV = $(shell sed -n 's/^export \(KEEPOUT_[A-Z_]*\|SLOT_CHANNEL\) = \(.*\)/\1=\2/p' flow/config.mk)
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each stamp holds
+# the hashes of the inputs and settings and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan place check-floorplan check-floorplan-bad
+
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+MACRO_VIEWS = $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib \
+	$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+cell_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))
+SLOW_LIBS = $(call cell_libs,SS)
+FAST_LIBS = $(call cell_libs,FF)
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+SDC_INPUTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call content_stamp,tools/synth.tcl $(SYNTH_SOURCES) $(SDC_INPUTS) $(SLOW_LIBS) $(MACRO_VIEWS) $(CELL_LEFS),$(SYNTH_TOP) $(SYNTH_SOURCES))
+
+$(NETLIST): $(FLOW_BUILD)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_SOURCES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|Warning" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/unit_counts.txt
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/geometry.tcl flow/keep_registers.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	flow/macro_place.tcl flow/keepout_rows.tcl flow/pdn.tcl $(SDC_INPUTS) $(FAST_LIBS) $(ASAP7)/config.mk
+
+$(FLOW_BUILD)/floorplan.stamp: $(NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.stamp
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SYNTH_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $< $@
+
+floorplan: $(FLOW_BUILD)/floorplan.done
+
+# PLACEMENT
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.stamp flow/config.mk flow/geometry.tcl flow/pins.tcl flow/scan_stitch.tcl \
+	flow/place_repair.tcl flow/write_def.tcl flow/save_image.tcl flow/report_place.tcl
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.done FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.stamp
+	$(ORFS) do-place
+	LAYOUT_ODB=$(ORFS_RESULTS)/3_place.odb LAYOUT_DEF=$(FLOW_BUILD)/place.def \
+		taskset -c $(FLOW_CPUS) laypnr -exit -no_splash flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
+	cp $(ORFS_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+	$(GEOMETRY_ENV) LAYOUT_ODB=$(ORFS_RESULTS)/3_place.odb LAYOUT_SDC=$(ORFS_RESULTS)/3_place.sdc \
+		taskset -c $(FLOW_CPUS) laypnr -exit -no_splash flow/report_place.tcl > $(FLOW_BUILD)/place_report.txt 2>&1
+	@grep -E "^(worst|tns|group)" $(FLOW_BUILD)/place_report.txt
+	LAYOUT_DEF=$(FLOW_BUILD)/place.def IMAGE=$(FLOW_BUILD)/place.png $(OPENROAD) flow/save_image.tcl \
+		> $(FLOW_BUILD)/place_image.log 2>&1
+	cp $< $@
+
+place: $(FLOW_BUILD)/place.done
+
+# FLOORPLAN CHECK
+# The placed layout and the flow's settings against the floorplan and scan targets. The bad
+# case moves one flop into the keep-out, and the check must reject it.
+CHECK_ENV = FLOW_CONFIG=flow/config.mk SCAN_CHAIN_FILE=$(FLOW_BUILD)/scan_chains.txt $(FLOW_SETTINGS)
+
+check-floorplan: $(FLOW_BUILD)/place.done
+	$(CHECK_ENV) LAYOUT_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E "^(MISS|Core|Utilization|Keep-out|Scan|Checked|FLOORPLAN)"
+	@grep -q "FLOORPLAN CHECK PASSED" $(FLOW_BUILD)/check_floorplan.log
+
+check-floorplan-bad: $(FLOW_BUILD)/place.done
+	$(CHECK_ENV) LAYOUT_DEF=$(FLOW_BUILD)/place.def BAD_DEF=$(FLOW_BUILD)/bad_keepout.def $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/bad_keepout.log 2>&1
+	-$(CHECK_ENV) LAYOUT_DEF=$(FLOW_BUILD)/bad_keepout.def $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/check_floorplan_bad.log 2>&1
+	@grep -E "^MISS: instance .* lies in the keep-out" $(FLOW_BUILD)/check_floorplan_bad.log
+	@grep -q "FLOORPLAN CHECK FAILED" $(FLOW_BUILD)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check rejected a flop in the keep-out, as it must"
