@@ -1,0 +1,14 @@
+# BIST runs at the functional clocks, with the collars and the controller timed as clk logic.
+set ::clock_periods {clk 833.3 pclk 5000 tck 20000}
+set ::scan_timing 0
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.tcl]
+
+# CASE ANALYSIS
+# Scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+# Scan mode is clear, and the TAP's scan-mode flop drives its complement on QN
+set_case_analysis 1 [get_pins {u_tap.scan_mode_q$_DFFE_PN0P_/QN}]
+
+source [file join $constraints ports.tcl]
+source [file join $constraints crossings.tcl]
