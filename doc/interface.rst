@@ -309,7 +309,7 @@ APB
 
 The APB port follows AMBA APB (APB3 with ``pready`` and ``pslverr``). Every access waits for the
 core: ``apb_pready`` stays low in the access phase until the core clock domain has acknowledged,
-which takes about 8 to 12 ``pclk`` cycles. ``apb_prdata`` is valid, and ``apb_pslverr`` given,
+which takes about 5 ``pclk`` cycles (7 back to back). ``apb_prdata`` is valid, and ``apb_pslverr`` given,
 in the cycle with ``apb_pready`` high. An access completes with ``apb_pslverr`` set and no effect
 when:
 
@@ -393,7 +393,7 @@ Registers are 32 bits. Unlisted bits read as zero and ignore writes.
      - COUNTER_CLEAR
      - WO
      - 0
-     - Writing bit 0 as 1 clears the nine counters; reads as zero
+     - Writing bit 0 as 1 clears the eight counters; reads as zero
    * - 0x034
      - BIST_CYCLES
      - RO
