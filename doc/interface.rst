@@ -160,7 +160,7 @@ initial value of zero, no reflection and no final XOR. The polynomials are:
    * - 3
      - 0x8BB7
 
-The overflow CAM holds ``CAM_DEPTH`` entries (40 in this build; see the plan). A key can
+The overflow CAM holds ``CAM_DEPTH`` entries (48 in this build; see the plan). A key can
 therefore be in nine places: two slots in each of its four buckets, or the CAM.
 
 Lookup
@@ -241,7 +241,8 @@ Ordering
 
 Commands take effect in the order they were taken. For a lookup and a command on the same key:
 
-* a lookup sampled after the cycle in which the command's response is given sees the change;
+* a lookup sampled at the second edge after the edge that registers the command's response
+  (``lrn_rsp_valid`` high), or later, sees the change;
 * a lookup sampled between the command being taken and its response may see either the old or
   the new state, and sees each key in exactly one of them;
 * a lookup is never answered with a miss for a key that is present throughout, even while a
@@ -302,7 +303,8 @@ free slot (the least-loaded, lowest sub-table on a tie), or the slot-1 entry of 
 another of its key's buckets that is empty. The copy is written first and the original is
 invalidated only after the copy has landed, so a lookup finds the key throughout. A move changes
 no action, status or counter other than ``MOVE_COUNT``. A move of a CAM entry frees that CAM
-entry.
+entry. The search alternates: after a pass over the CAM that finds no move it scans the buckets,
+so every legal move is made while the port stays idle, whatever CAM entries cannot move.
 
 APB
 ---
@@ -450,7 +452,8 @@ macros and four 64-word count macros, whose read and write ports are both used. 
 are: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and
 write 0 down; read 0 down. "0" and "1" are all-zero and all-one words. The run ends in fewer
 than 3,000 cycles. Clearing BIST_RUN before the end aborts the run; clearing it after the end
-has no effect on the results, which hold until the next run starts or the core is reset. A core
+has no effect on the results, which hold until the next run starts or the core is reset. An
+aborted run leaves DONE clear. A core
 reset during a run stops it; if BIST_RUN is still set when the reset ends, a new run starts.
 
 From the start of a run until the table has been cleared after it (about 260 cycles after the
@@ -509,9 +512,11 @@ Behaviour at the ports around a reset:
 
    * - Case
      - Outcome
-   * - Lookup while ``rst_n`` is low, and in the first three cycles after it rises
+   * - Lookup sampled while ``rst_n`` is low, or at the first two ``clk`` edges after it rises
      - Not taken; no result
-   * - Lookup from the fourth cycle after ``rst_n`` rises
+   * - Lookup sampled at the third edge after ``rst_n`` rises
+     - Either taken (a miss) or not taken
+   * - Lookup sampled from the fourth edge after ``rst_n`` rises
      - Taken; a miss until the clear has ended
    * - Results in flight when ``rst_n`` falls
      - ``res_valid`` is low from the first edge at which ``rst_n`` is low; those results are lost
