@@ -61,11 +61,14 @@ module rebalancer
   state_t state;
 
   // IDLE COUNT
+  // The count restarts on a learning command and on engine work seen between moves, but
+  // not on the engine work of a move, so that moves follow each other while the port stays
+  // idle instead of waiting rebal_idle cycles before each one.
   logic [7:0] idle_count;
   logic       idle_reached;
 
   always_ff @(posedge clk) begin
-    if (rst || !rebal_en || lrn_valid || !engine_idle || state != R_WAIT) begin
+    if (rst || !rebal_en || lrn_valid || (state == R_WAIT && !engine_idle)) begin
       idle_count <= '0;
     end else if (!idle_reached) begin
       idle_count <= idle_count + 1'b1;
@@ -74,52 +77,74 @@ module rebalancer
 
   assign idle_reached = idle_count >= rebal_idle;
 
+  // TABLE CHANGES
+  // Only a learning command or a finished move can make a new move possible, so sources
+  // that found no target are not tried again until one of these.
+  logic table_changed;
+
+  assign table_changed = lrn_valid | (state == R_MOVE & mv_done & mv_moved);
+
   // CAM SOURCE
-  // Round robin: the first valid entry at or above the pointer, else the lowest valid one.
-  logic [INDEX_W-1:0] cam_pointer;
-  logic [INDEX_W-1:0] cam_index;
-  logic               cam_found;
-  logic               cam_any;
-  logic               prefer_bucket;
+  // Round robin over the valid entries not yet tried: the first at or above the pointer,
+  // else the lowest.
+  logic [INDEX_W-1:0]   cam_pointer;
+  logic [INDEX_W-1:0]   cam_index;
+  logic                 cam_found;
+  logic [CAM_DEPTH-1:0] cam_tried;
+  logic [CAM_DEPTH-1:0] cam_candidate;
+
+  assign cam_candidate = cam_valid_vec & ~cam_tried;
 
   always_comb begin
     cam_found = 1'b0;
     cam_index = '0;
     for (int i = CAM_DEPTH - 1; i >= 0; i--) begin
-      if (cam_valid_vec[i]) begin
+      if (cam_candidate[i]) begin
         cam_found = 1'b1;
         cam_index = INDEX_W'(i);
       end
     end
     for (int i = CAM_DEPTH - 1; i >= 0; i--) begin
-      if (cam_valid_vec[i] && INDEX_W'(i) >= cam_pointer) begin
+      if (cam_candidate[i] && INDEX_W'(i) >= cam_pointer) begin
         cam_index = INDEX_W'(i);
       end
     end
   end
 
-  assign cam_any = |cam_valid_vec;
-
   // BUCKET SOURCE
   // The scan resumes after the last bucket it chose, so that a full bucket without an
-  // empty alternate does not hide the others in its word.
+  // empty alternate does not hide the others in its word. The full fields of a word are
+  // held while more of them remain, so the next bucket of that word needs no count read.
+  // After a table change the scan visits every word once more, the word it stands in
+  // twice, and then rests.
   logic [1:0]              word_sub;
   logic [COUNT_ADDR_W-1:0] word_addr;
   logic [2:0]              field_pointer;
   logic [8:0]              words_left;
+  logic                    word_held;
+  logic [7:0]              held_full;
+  logic [7:0]              word_full;
   logic [7:0]              field_full;
   logic                    field_found;
   logic [2:0]              field_index;
+  logic                    word_done;
 
   always_comb begin
     for (int f = 0; f < 8; f++) begin
-      field_full[f] = (scan_word[8 * f +: 2] == 2'b11) && (3'(f) >= field_pointer);
+      word_full[f]  = word_held ? held_full[f] : (scan_word[8 * f +: 2] == 2'b11);
+      field_full[f] = word_full[f] && (3'(f) >= field_pointer);
     end
     field_found = |field_full;
     field_index = '0;
     for (int f = 7; f >= 0; f--) begin
       if (field_full[f]) begin
         field_index = 3'(f);
+      end
+    end
+    word_done = 1'b1;
+    for (int f = 0; f < 8; f++) begin
+      if (field_full[f] && (3'(f) > field_index)) begin
+        word_done = 1'b0;
       end
     end
   end
@@ -129,29 +154,52 @@ module rebalancer
   assign scan_addr = word_addr;
 
   // SEQUENCE
-  logic drop;
+  logic [INDEX_W-1:0] read_index;
+  logic               drop;
+  logic               interrupted;
+  logic               start;
+  logic               bucket_turn;
+  logic               held_start;
+  logic               move_next;
+  logic               evaluate;
 
-  assign drop = lrn_valid | ~rebal_en;
+  assign drop        = lrn_valid | ~rebal_en;
+  assign start       = rebal_en & ~lrn_valid & engine_idle & idle_reached;
+  assign bucket_turn = ~(|cam_candidate) & (words_left != '0);
+
+  // A held word is evaluated at once, and after a bucket move that found no target the
+  // next bucket of the held word is read without passing through the wait state.
+  assign held_start = (state == R_WAIT) & start & bucket_turn & word_held;
+  assign move_next  = (state == R_MOVE) & mv_done & ~mv_moved & ~interrupted & ~mv_source[SOURCE_W-1]
+                    & start & bucket_turn & word_held;
+  assign evaluate   = ((state == R_SCAN_WAIT) & scan_valid & ~drop) | held_start | move_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= R_WAIT;
       cam_pointer   <= '0;
-      prefer_bucket <= 1'b0;
       word_sub      <= '0;
       word_addr     <= '0;
       field_pointer <= '0;
-      words_left    <= 9'(WORDS);
     end else begin
+      if (evaluate) begin
+        if (word_done) begin
+          field_pointer         <= '0;
+          {word_sub, word_addr} <= {word_sub, word_addr} + 1'b1;
+        end else begin
+          field_pointer <= field_index + 1'b1;
+        end
+      end
+
       case (state)
         R_WAIT: begin
-          if (rebal_en && !lrn_valid && engine_idle && idle_reached) begin
-            if (cam_any && !prefer_bucket) begin
+          if (start) begin
+            if (|cam_candidate) begin
               state <= R_CAM;
-            end else begin
-              state         <= R_SCAN;
-              prefer_bucket <= 1'b0;
-              words_left    <= 9'(WORDS);
+            end else if (held_start) begin
+              state <= R_READ;
+            end else if (words_left != '0) begin
+              state <= R_SCAN;
             end
           end
         end
@@ -182,21 +230,12 @@ module rebalancer
             state <= R_WAIT;
           end else if (!scan_valid) begin
             state <= R_SCAN;
+          end else if (field_found) begin
+            state <= R_READ;
+          end else if (words_left == 9'd1) begin
+            state <= R_WAIT;
           end else begin
-            if (field_found && field_index != 3'd7) begin
-              field_pointer <= field_index + 1'b1;
-            end else begin
-              field_pointer <= '0;
-              {word_sub, word_addr} <= {word_sub, word_addr} + 1'b1;
-            end
-            if (field_found) begin
-              state <= R_READ;
-            end else if (words_left == 9'd1) begin
-              state <= R_WAIT;
-            end else begin
-              state      <= R_SCAN;
-              words_left <= words_left - 1'b1;
-            end
+            state <= R_SCAN;
           end
         end
 
@@ -217,21 +256,41 @@ module rebalancer
         end
 
         default: begin
-          if (mv_done) begin
+          if (move_next) begin
+            state <= R_READ;
+          end else if (mv_done) begin
             state <= R_WAIT;
-            if (!mv_moved && !interrupted && mv_source[SOURCE_W-1]) begin
-              prefer_bucket <= 1'b1;
-            end
           end
         end
       endcase
     end
   end
 
-  // A CAM entry without a target hands the next search to the bucket scan. A move
-  // abandoned for a learning command does not, so it is retried from the CAM.
-  logic interrupted;
+  // Word visits left in the sweep that follows the last table change
+  always_ff @(posedge clk) begin
+    if (rst || table_changed) begin
+      words_left <= 9'(WORDS + 1);
+    end else if (evaluate && word_done) begin
+      words_left <= words_left - 1'b1;
+    end
+  end
 
+  // Held word, dropped on any table change
+  always_ff @(posedge clk) begin
+    if (rst || table_changed) begin
+      word_held <= 1'b0;
+    end else if (evaluate) begin
+      word_held <= ~word_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate) begin
+      held_full <= word_full;
+    end
+  end
+
+  // A move abandoned for a learning command says nothing about its source.
   always_ff @(posedge clk) begin
     if (rst || state == R_SEND) begin
       interrupted <= 1'b0;
@@ -240,9 +299,16 @@ module rebalancer
     end
   end
 
-  // MOVE REGISTERS
-  logic [INDEX_W-1:0] read_index;
+  // CAM entries that found no target since the last table change
+  always_ff @(posedge clk) begin
+    if (rst || table_changed) begin
+      cam_tried <= '0;
+    end else if (state == R_MOVE && mv_done && !mv_moved && !interrupted && mv_source[SOURCE_W-1]) begin
+      cam_tried[read_index] <= 1'b1;
+    end
+  end
 
+  // MOVE REGISTERS
   always_ff @(posedge clk) begin
     if (state == R_CAM) begin
       read_index <= cam_index;
@@ -256,7 +322,7 @@ module rebalancer
       mv_key    <= cam_rd_entry.key;
       mv_action <= cam_rd_entry.action;
       mv_source <= {1'b1, (SOURCE_W - 1)'(read_index)};
-    end else if (state == R_SCAN_WAIT && scan_valid) begin
+    end else if (evaluate) begin
       mv_source <= {1'b0, word_sub, word_addr, field_index};
     end else if (state == R_READ && mr_done) begin
       mv_key    <= mr_entry.key;

@@ -1435,10 +1435,14 @@ module colne_hte_tb;
     note($sformatf("bucket move expected: key %h from sub-table %0d bucket %0d slot 1 to sub-table %0d bucket %0d",
                    model.pool[moves[0].id].key, moves[0].source_sub, moves[0].source_bucket,
                    moves[0].target_sub, moves[0].target_bucket));
-    wait_moves(2, 400, moved);
+    // One scan pass over about 1,400 full buckets at about 12 cycles each can take 17,000
+    // cycles, and an APB read takes about 42, so 600 reads leave room for a whole pass.
+    wait_moves(2, 600, moved);
     if (moved) begin
       model.apply_move(moves[0]);
     end
+    // The rebalancer is stopped so that no further legal move changes the statuses below.
+    set_rebalancer(0);
     wait_cycles(20);
 
     // deletes and inserts in a full table, predicted exactly
@@ -1662,7 +1666,7 @@ module colne_hte_tb;
         for (int s = 1; s < SUBTABLES; s++) begin
           if (model.occupancy(s, model.pool[triple[k]].bucket[s]) == 0) begin
             int filler;
-            filler = find_key_placed(s, model.pool[triple[k]].bucket[s], 400);
+            filler = find_key_placed(s, model.pool[triple[k]].bucket[s], 4000);
             if (filler == NO_KEY) begin
               fail($sformatf("no filler key found for sub-table %0d", s));
               return;
