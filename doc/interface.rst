@@ -304,7 +304,10 @@ another of its key's buckets that is empty. The copy is written first and the or
 invalidated only after the copy has landed, so a lookup finds the key throughout. A move changes
 no action, status or counter other than ``MOVE_COUNT``. A move of a CAM entry frees that CAM
 entry. The search alternates: after a pass over the CAM that finds no move it scans the buckets,
-so every legal move is made while the port stays idle, whatever CAM entries cannot move.
+so every legal move is made while the port stays idle, whatever CAM entries cannot move. After
+each change of the table every CAM entry and every full bucket is tried once, at about 9 and
+12 cycles an attempt, so a possible move is made within about 17,000 idle cycles of a full
+table.
 
 APB
 ---

@@ -240,12 +240,16 @@ Rebalancer
 ----------
 
 Enabled by ``rebal_en``. It counts cycles without ``lrn_valid`` and without pending commands or
-responses; at ``rebal_idle`` it looks for a source: the next valid CAM entry in round-robin
-order, else the next full bucket, found by reading count words through the engine's scan port
+responses; its own moves do not restart the count. At ``rebal_idle`` it looks for a source: the
+next valid CAM entry in round-robin order, skipping entries that found no target since the table
+last changed, else the next full bucket (the full fields of the count word just read are kept, so
+the next bucket of that word needs no second read), found by reading count words through the engine's scan port
 (``scan_req``, ``scan_sub``, ``scan_addr[5:0]``, ``scan_word[63:0]`` one cycle later, served only
 when the count stage is idle). For a bucket source it reads the slot-1 entry through the
 engine's maintenance read. It then sends the move to ``learn_front`` and waits for ``mv_done``.
-It drops a source whenever ``lrn_valid`` rises before the move is sent.
+It drops a source whenever ``lrn_valid`` rises before the move is sent. After a learning command
+or a finished move, the search visits every CAM entry and every count word once, and then waits
+for the next change.
 
 BIST and test
 -------------
