@@ -29,12 +29,31 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-early: $(PLACED_DEF)
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The whole sign-off: the command on the final layout, then the project's own scripts.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci_steps
+
+# The flow gate must reject metrics with router violations and negative slack
+flow-gate-bad:
+	rm -rf build/probe/flow_gate && mkdir -p build/probe/flow_gate/build/flow/orfs/logs/asap7/colne_hte/base
+	echo '{"detailedroute__route__drc_errors": 3}' > build/probe/flow_gate/build/flow/orfs/logs/asap7/colne_hte/base/5_2_route.json
+	echo '{"finish__timing__setup__ws": -5, "finish__timing__hold__ws": 1}' > build/probe/flow_gate/build/flow/orfs/logs/asap7/colne_hte/base/6_report.json
+	cd build/probe/flow_gate && ! $(CURDIR)/scripts/flow_gate.py
+	@echo "flow-gate-bad: the gate rejected the bad metrics, as it must"
+
+# README PICTURE
+# doc/images/layout.png is generated from the routed layout's picture by this target.
+picture: build/flow/final.png
+	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
