@@ -838,6 +838,28 @@ module colne_hte_tb;
     end
   endtask
 
+  // Shifts the first bits, passes Exit1-DR, Pause-DR and Exit2-DR back to Shift-DR, shifts the
+  // rest, and pauses again before Update-DR, which is reached from Exit2-DR
+  task automatic tap_dr_paused(input int bits, input int first_bits, input logic [255:0] data_in,
+                               output logic [255:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < bits; i++) begin
+      bit out_bit;
+      tap_step(i == first_bits - 1 || i == bits - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+      if (i == first_bits - 1 || i == bits - 1) begin
+        repeat (3) tap_step(0, 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(i == bits - 1, 0, unused);
+      end
+    end
+    tap_step(0, 0, unused);
+  endtask
+
   task automatic tap_select(input logic [3:0] code);
     logic [3:0] captured;
     tap_ir(code, captured);
@@ -1179,33 +1201,36 @@ module colne_hte_tb;
     insert_and_check(10);
     lookup_mode = LOOKUP_RANDOM;
 
-    // stuck bit in an entry macro
-    macro   = $urandom_range(15);
-    address = $urandom_range(255);
-    fault_ram   = macro + 1;
-    fault_addr  = address;
-    fault_bit   = $urandom_range(127);
-    fault_value = 1'($urandom());
-    note($sformatf("stuck-at-%0d on entry macro %0d address %0d bit %0d", fault_value, macro, address, fault_bit));
-    bist_start();
-    bist_wait_end();
-    fault_ram = 0;
-    bist_check(macro, address, "with a stuck bit in an entry macro");
-    bist_stop();
+    // stuck bit in each entry macro
+    // The address is never zero, so that a first failing address that is not recorded shows.
+    for (macro = 0; macro < 16; macro++) begin
+      address     = $urandom_range(255, 1);
+      fault_ram   = macro + 1;
+      fault_addr  = address;
+      fault_bit   = $urandom_range(127);
+      fault_value = 1'($urandom());
+      note($sformatf("stuck-at-%0d on entry macro %0d address %0d bit %0d", fault_value, macro, address, fault_bit));
+      bist_start();
+      bist_wait_end();
+      fault_ram = 0;
+      bist_check(macro, address, "with a stuck bit in an entry macro");
+      bist_stop();
+    end
 
-    // stuck bit in a count macro
-    macro   = $urandom_range(3);
-    address = $urandom_range(63);
-    fault_ram   = 17 + macro;
-    fault_addr  = address;
-    fault_bit   = $urandom_range(63);
-    fault_value = 1'($urandom());
-    note($sformatf("stuck-at-%0d on count macro %0d address %0d bit %0d", fault_value, macro, address, fault_bit));
-    bist_start();
-    bist_wait_end();
-    fault_ram = 0;
-    bist_check(16 + macro, address, "with a stuck bit in a count macro");
-    bist_stop();
+    // stuck bit in each count macro
+    for (macro = 0; macro < 4; macro++) begin
+      address     = $urandom_range(63, 1);
+      fault_ram   = 17 + macro;
+      fault_addr  = address;
+      fault_bit   = $urandom_range(63);
+      fault_value = 1'($urandom());
+      note($sformatf("stuck-at-%0d on count macro %0d address %0d bit %0d", fault_value, macro, address, fault_bit));
+      bist_start();
+      bist_wait_end();
+      fault_ram = 0;
+      bist_check(16 + macro, address, "with a stuck bit in a count macro");
+      bist_stop();
+    end
 
     // core reset clears DONE
     core_reset(RESET_CLK_CYCLES);
@@ -1265,6 +1290,7 @@ module colne_hte_tb;
     int          planned_moves;
     bit          found;
     bit          moved;
+    bit          cam_deleted [CAM_ENTRIES];
     start_clean();
     set_rebalancer(0);
     auto_relax = 0;
@@ -1329,8 +1355,11 @@ module colne_hte_tb;
     end
 
     // a CAM move: free one slot that only one CAM key can use
+    // The highest CAM entry that can be made to move is chosen, so that the passes over the
+    // CAM that follow start above the others and reach each lower entry as the lowest one
+    // not yet tried.
     found = 0;
-    for (int i = 0; i < CAM_ENTRIES && !found; i++) begin
+    for (int i = CAM_ENTRIES - 1; i >= 0 && !found; i--) begin
       cam_key = model.cam_id[i];
       if (cam_key != NO_KEY) begin
         for (int s = 0; s < SUBTABLES && !found; s++) begin
@@ -1373,6 +1402,8 @@ module colne_hte_tb;
     check_status_quiet("after a CAM move");
 
     // a bucket move: empty the one bucket that a single slot-1 entry can move to
+    // The slot that the bucket move frees must be the only place that one CAM key can move
+    // to, so that the CAM move can only follow from the bucket move, with no command between.
     found = 0;
     planned_moves = 0;
     for (int s = 0; s < SUBTABLES && !found; s++) begin
@@ -1401,7 +1432,8 @@ module colne_hte_tb;
                 model.slot_id[moves[0].target_sub][moves[0].target_bucket][0] = NO_KEY;
                 model.slot_id[s][b][1] = id;
                 model.move_count--;
-                if (after.size() == 0) begin
+                if (after.size() == 1 && after[0].kind == 0 && after[0].target_sub == s &&
+                    after[0].target_bucket == b) begin
                   found = 1;
                   victim = first;
                   second_victim = second;
@@ -1420,7 +1452,7 @@ module colne_hte_tb;
       end
     end
     if (!found) begin
-      fail("no full bucket with a single possible move was found");
+      fail("no full bucket with a single possible move that makes one CAM move possible was found");
       return;
     end
     lookup_keys(ids);
@@ -1437,8 +1469,14 @@ module colne_hte_tb;
                    moves[0].target_sub, moves[0].target_bucket));
     // One scan pass over about 1,400 full buckets at about 12 cycles each can take 17,000
     // cycles, and an APB read takes about 42, so 600 reads leave room for a whole pass.
-    wait_moves(2, 600, moved);
+    wait_moves(3, 700, moved);
     if (moved) begin
+      model.apply_move(moves[0]);
+      model.eligible_moves(moves);
+      if (moves.size() != 1 || moves[0].kind != 0) begin
+        fail("bucket move did not leave exactly one CAM move");
+        return;
+      end
       model.apply_move(moves[0]);
     end
     // The rebalancer is stopped so that no further legal move changes the statuses below.
@@ -1457,9 +1495,13 @@ module colne_hte_tb;
         learn_queue.push_back(make_delete(model.add_key(random_key())));
       end
     end
-    for (int i = 0; i < CAM_ENTRIES; i += 7) begin
+    // Every CAM entry is deleted, so that the delete search passes each group of entries.
+    // Entries that the moves left empty are deleted once inserts have filled the CAM again.
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      cam_deleted[i] = 0;
       if (model.cam_id[i] != NO_KEY && !model.pool[model.cam_id[i]].busy) begin
         learn_queue.push_back(make_delete(model.cam_id[i]));
+        cam_deleted[i] = 1;
       end
     end
     learn_drain(8000);
@@ -1467,6 +1509,24 @@ module colne_hte_tb;
       learn_queue.push_back(make_insert(model.add_key(random_key()), random_action()));
     end
     learn_drain(8000);
+    for (int round = 0; round < 40 && model.cam_used() < CAM_ENTRIES; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        learn_queue.push_back(make_insert(model.add_key(random_key()), random_action()));
+      end
+      learn_drain(8000);
+    end
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      if (!cam_deleted[i] && model.cam_id[i] != NO_KEY && !model.pool[model.cam_id[i]].busy) begin
+        learn_queue.push_back(make_delete(model.cam_id[i]));
+        cam_deleted[i] = 1;
+      end
+    end
+    learn_drain(8000);
+    for (int i = 0; i < CAM_ENTRIES; i++) begin
+      if (!cam_deleted[i]) begin
+        fail($sformatf("CAM entry %0d held no key to delete", i));
+      end
+    end
     lookup_mode = LOOKUP_OFF;
     lookups_drain();
     check_status_quiet("after deletes and inserts in a full table");
@@ -1827,11 +1887,18 @@ module colne_hte_tb;
     tap_check_idcode("after five TMS ones");
     tap_select(IR_IDCODE);
     tap_check_idcode("with IDCODE selected");
+    tap_dr_paused(32, 13, 256'(IDCODE_VALUE), out);
+    if (out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h with a pause in Shift-DR, expected %h", out[31:0], IDCODE_VALUE));
+    end
 
-    // BYPASS, for its code and for an unused one
-    for (int variant = 0; variant < 3; variant++) begin
+    // BYPASS, for its code and for every unused one
+    for (int variant = 0; variant < 16; variant++) begin
       logic [3:0] code;
-      code = (variant == 0) ? IR_BYPASS : (variant == 1) ? 4'b0000 : 4'b1010;
+      code = 4'(variant);
+      if (code inside {IR_IDCODE, IR_SCAN_MODE, IR_BIST_RUN, IR_BIST_STATUS}) begin
+        continue;
+      end
       pattern = 8'($urandom());
       tap_select(code);
       tap_dr(9, 256'(pattern), out);
