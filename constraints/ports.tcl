@@ -68,7 +68,13 @@ proc chain_end_clock {port} {
         set cell [get_cells -of_objects $pins]
         foreach pin [get_pins -of_objects $cell] {
             if {[get_property $pin is_register_clock]} {
-                return [get_property [lindex [get_property $pin clocks] 0] name]
+                set clocks [get_property $pin clocks]
+                # A chain may end on a wrapper's observation flop, whose clock gate the functional
+                # mode holds off, so its clock pin carries no clock there.
+                if {[llength $clocks] == 0} {
+                    return clk
+                }
+                return [get_property [lindex $clocks 0] name]
             }
         }
         set through [get_pins -quiet -of_objects $cell -filter "direction == $away"]

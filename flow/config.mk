@@ -22,8 +22,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_64x64.lef
 
-# The macros ship no layout, so their GDS cells stay empty.
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The macros ship no layout, so their GDS cells stay empty. The merge takes one regular
+# expression, matched from the start of each cell name.
+export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin. Scan flops and clock gates stay free for sizing, because only
 # the netlist and the scan hooks put them in. The platform sets this list after this file is
@@ -33,8 +34,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 # FLOORPLAN
 # The core holds the placed cells, scan flops included, and the macros at 63% utilization,
 # in a 1.4:1 outline. Every position in the hooks is derived from the core box.
-export CORE_WIDTH ?= 278.1
-export CORE_HEIGHT ?= 198.72
+export CORE_WIDTH ?= 282.096
+export CORE_HEIGHT ?= 201.42
 export CORE_UTILIZATION_TARGET = 63
 export CORE_MARGIN = 1.08
 # The die is the core snapped to whole sites and rows, with the margin all round.
@@ -75,3 +76,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Every clock gets a tree with its skew bounded, since the builder otherwise spends skew on
+# timing. The macros' clock pins join the register tree after it is built, and the repair
+# after the tree times the scan modes too.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 50 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SCAN_MODE_SDCS = scan_shift $(PROJECT_ROOT)/constraints/scan_shift.sdc \
+	scan_capture $(PROJECT_ROOT)/constraints/scan_capture.sdc
+# Times in ps. The hold margin covers the difference between the estimates and extraction.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# The global route times and repairs all three modes again before detailed routing, and then
+# buffers the test enables of the clock gates once more.
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/timing_modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# FINISHING
+# Filler cells only: decap cells placed after routing can break the spacing to its wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

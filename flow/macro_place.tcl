@@ -65,7 +65,9 @@ foreach entry [lsort -integer -index 1 [count_macros]] {
     set east [expr {$sub >= 2}]
     set x [expr {$east ? $column_east - $count_width : $column_west}]
     place_on_track $inst $x [expr {[dict get $ceiling $east] - $count_height}] [expr {$east ? "R0" : "MY"}]
-    dict set ceiling $east [microns [[$inst getBBox] yMin]]
+    # The next macro below keeps a row halo clear, because the M4 shapes at the two macros'
+    # facing edges break the M4 spacing when they abut.
+    dict set ceiling $east [expr {[microns [[$inst getBBox] yMin]] - $::env(MACRO_ROWS_HALO_Y)}]
 }
 
 foreach inst [[ord::get_db_block] getInsts] {

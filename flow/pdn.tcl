@@ -16,8 +16,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked vias from M5 to M8 and those from M8 to M9 get a wider cut pitch, because the
-# default arrays break the cut spacing of V6 to V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# default arrays break the cut spacing of V6 to V8. The stack from M5 to M8 keeps to five rows
+# of cuts, because its M6 pad, as tall as the M8 strap, broke the deck's largest M6 width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS

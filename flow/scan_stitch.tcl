@@ -124,8 +124,21 @@ proc is_first_stage {flop} {
 }
 
 # Within a chain the flops of one domain stay together, in the order of the serpentine, so
-# that a chain needs one lockup latch for each further domain. A chain never ends on the
-# first stage of a synchronizer.
+# that a chain needs one lockup latch for each further domain. No group of one domain ends on
+# the first stage of a synchronizer, because that stage would then feed the lockup latch or
+# the scan output besides its second stage; the last other flop of the group moves to its end.
+proc group_end {group} {
+    if {![is_first_stage [lindex $group end]]} {
+        return $group
+    }
+    for {set i [expr {[llength $group] - 2}]} {$i >= 0} {incr i -1} {
+        if {![is_first_stage [lindex $group $i]]} {
+            return [linsert [lreplace $group $i $i] end [lindex $group $i]]
+        }
+    }
+    error "the flops of [lindex $group 0 3] in a chain are all synchronizer first stages"
+}
+
 proc chain_order {members} {
     set domains {}
     foreach flop $members {
@@ -136,27 +149,7 @@ proc chain_order {members} {
     }
     set sorted {}
     foreach domain $domains {
-        foreach flop $members {
-            if {[lindex $flop 3] eq $domain} {
-                lappend sorted $flop
-            }
-        }
-    }
-    if {[is_first_stage [lindex $sorted end]]} {
-        set last_domain [lindex $sorted end 3]
-        set pick -1
-        for {set i [expr {[llength $sorted] - 2}]} {$i >= 0} {incr i -1} {
-            set flop [lindex $sorted $i]
-            if {![is_first_stage $flop] && ($pick < 0 || [lindex $flop 3] eq $last_domain)} {
-                set pick $i
-                if {[lindex $flop 3] eq $last_domain} break
-            }
-        }
-        if {$pick < 0} {
-            error "a chain holds only synchronizer first stages"
-        }
-        set flop [lindex $sorted $pick]
-        set sorted [linsert [lreplace $sorted $pick $pick] end $flop]
+        lappend sorted {*}[group_end [lsearch -all -inline -exact -index 3 $members $domain]]
     }
     return $sorted
 }

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] geometry.tcl]
+set block [ord::get_db_block]
+
+# REGISTER TREE LEAVES
+# A leaf is a tree buffer that drives register clock pins and reaches its clock port through
+# buffers alone, so that no clock gate lies on its way.
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver eq "" || $registers == 0} continue
+    set cell [$driver getInst]
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} continue
+    set port [clock_port $net]
+    if {$port eq ""} continue
+    lassign [$cell getLocation] x y
+    lappend leaves [list $cell $port $x $y]
+}
+puts "Register tree leaves: [llength $leaves]"
+
+# MACROS ON THE TREE
+# Each macro gets a buffer of its own beside its clock pin, fed from the same net as the
+# nearest leaf buffer, so that its clock arrives with that leaf's registers. The buffer is the
+# tree's largest, because a macro clock pin takes 25 fF, as much as a whole leaf cluster, and
+# the count macros have two; a twin of the leaf buffer left them 60 ps late at the slow corner.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pins_by_macro [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin port
+    dict lappend pins_by_macro $inst_name [list $pin $port]
+}
+set index 0
+dict for {inst_name pins} $pins_by_macro {
+    set inst [$block findInst $inst_name]
+    set port [lindex $pins 0 1]
+    set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+        lassign $leaf cell leaf_port x y
+        if {$leaf_port ne $port} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $cell
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register tree leaf of $port for $inst_name"
+    }
+    set macro_box [$inst getBBox]
+    set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+    set x [expr {$west ? [$macro_box xMin] - [dbu 2.0] : [$macro_box xMax] + [dbu 0.5]}]
+    set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $net
+    }
+    $buffer setDoNotTouch true
+    incr index
+}
+puts "Macros hung on the register tree: $index"
+global_connect
+
+# TIMING REPAIR
+source [file join [file dirname [info script]] timing_modes.tcl]
+estimate_parasitics -placement
+
+# SCAN ENABLE AT THE CLOCK GATES
+# Every mode holds scan_en by case analysis, and the repairs then leave its net alone, so the
+# test enables of the clock gates would keep the port's slew. They are buffered here.
+repair_design -case_ports
+puts "== Clock skew after the tree"
+report_clock_skew -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "== After repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
