@@ -53,7 +53,7 @@ $(NETLIST): $(FLOW_BUILD)/synth.stamp
 synth: $(NETLIST)
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/geometry.tcl flow/keep_registers.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/geometry.tcl flow/keep_registers.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/fastroute.tcl \
 	flow/macro_place.tcl flow/keepout_rows.tcl flow/pdn.tcl $(SDC_INPUTS) $(FAST_LIBS) $(ASAP7)/config.mk
 
 $(FLOW_BUILD)/floorplan.stamp: $(NETLIST) FORCE
@@ -107,3 +107,109 @@ check-floorplan-bad: $(FLOW_BUILD)/place.done
 	@grep -E "^MISS: instance .* lies in the keep-out" $(FLOW_BUILD)/check_floorplan_bad.log
 	@grep -q "FLOORPLAN CHECK FAILED" $(FLOW_BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check rejected a flop in the keep-out, as it must"
+
+# CLOCK TREE
+CTS_INPUTS = $(FLOW_BUILD)/place.stamp flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_modes.tcl \
+	$(SDC_INPUTS)
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.done FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.stamp
+	$(ORFS) do-cts
+	cp $< $@
+
+cts: $(FLOW_BUILD)/cts.done
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, judged in grt_report.txt.
+GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/config.mk flow/timing_modes.tcl flow/route_repair.tcl flow/fastroute.tcl
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.done FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/grt.stamp
+	$(ORFS) do-5_1_grt
+	cp $< $@
+
+grt: $(FLOW_BUILD)/grt.done
+
+# DETAILED ROUTE
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/config.mk
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.done FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.stamp
+	$(ORFS) do-5_2_route
+	cp $< $@
+
+route: $(FLOW_BUILD)/route.done
+
+.PHONY: cts grt route
+
+# FINISHING
+# Filler cells, the final database, DEF, netlist and parasitics, and the GDS merge. Sign-off
+# reads the DEF and the GDS copied to build/flow.
+FINAL_INPUTS = $(FLOW_BUILD)/route.stamp flow/config.mk flow/final_prepare.tcl flow/save_routed_image.tcl
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/route.done FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/final.done: $(FLOW_BUILD)/final.stamp
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	for kind in def gds v odb spef sdc; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_BUILD)/final.$$kind; done
+	LAYOUT_DEF=$(FLOW_BUILD)/final.def IMAGE=$(FLOW_BUILD)/final.png $(OPENROAD) flow/save_routed_image.tcl \
+		> $(FLOW_BUILD)/final_image.log 2>&1
+	cp $< $@
+
+final: $(FLOW_BUILD)/final.done
+
+.PHONY: final targets targets-bad
+
+# TARGETS
+# The specification's targets that sign-off does not measure, on the final layout, each with
+# a short report in build/flow. Every check runs, and the target fails if one of them missed.
+UTILIZATION_TARGET = $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' flow/config.mk)
+TARGET_ENV = LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_SPEF=$(FLOW_BUILD)/final.spef \
+	FUNC_SDC=constraints/func.sdc UTILIZATION_TARGET=$(UTILIZATION_TARGET)
+TARGET_CHECKS = utilization hold_buffers threshold
+SKEW_CORNERS = slow typical fast
+
+targets: $(FLOW_BUILD)/final.done
+	@status=0; \
+	for check in $(TARGET_CHECKS); do \
+		$(TARGET_ENV) REPORT=$(FLOW_BUILD)/$${check}_report.txt $(OPENROAD) scripts/check_$$check.tcl \
+			> $(FLOW_BUILD)/$${check}_check.log 2>&1 || status=1; \
+		cat $(FLOW_BUILD)/$${check}_report.txt 2>/dev/null || { echo "$$check: no report"; status=1; }; \
+	done; \
+	rm -f $(FLOW_BUILD)/skew_report.txt; \
+	for corner in $(SKEW_CORNERS); do \
+		$(TARGET_ENV) CORNER=$$corner REPORT=$(FLOW_BUILD)/skew_$$corner.txt $(OPENROAD) scripts/check_skew.tcl \
+			> $(FLOW_BUILD)/skew_$$corner.log 2>&1 || status=1; \
+		cat $(FLOW_BUILD)/skew_$$corner.txt >> $(FLOW_BUILD)/skew_report.txt 2>/dev/null || { echo "skew $$corner: no report"; status=1; }; \
+	done; \
+	cat $(FLOW_BUILD)/skew_report.txt; \
+	if grep -l -- '-clock_path' constraints/*.sdc constraints/*.tcl; then \
+		echo "The constraints limit the clock-path slew, and no check measures it yet"; status=1; \
+	else \
+		echo "Clock-path slew: the constraints set no set_max_transition -clock_path, so it is not measured" \
+			| tee $(FLOW_BUILD)/clock_slew_report.txt; \
+	fi; \
+	exit $$status
+
+# Each check must reject a copy of the final layout damaged in the one way that it judges.
+targets-bad: $(FLOW_BUILD)/final.done
+	@mkdir -p $(FLOW_BUILD)/bad
+	@for check in $(TARGET_CHECKS) skew; do \
+		$(TARGET_ENV) CORNER=slow BAD_DEF=$(FLOW_BUILD)/bad/$$check.def REPORT=/dev/null $(OPENROAD) scripts/check_$$check.tcl \
+			> $(FLOW_BUILD)/bad/$${check}_make.log 2>&1 || exit 1; \
+		if $(TARGET_ENV) CORNER=slow LAYOUT_DEF=$(FLOW_BUILD)/bad/$$check.def REPORT=$(FLOW_BUILD)/bad/$${check}_report.txt \
+			$(OPENROAD) scripts/check_$$check.tcl > $(FLOW_BUILD)/bad/$$check.log 2>&1; then \
+			echo "$$check: the check passed a damaged layout"; exit 1; \
+		fi; \
+		grep -E "FAILED" $(FLOW_BUILD)/bad/$${check}_report.txt || { echo "$$check: no failure reported"; exit 1; }; \
+	done
+	@echo "targets-bad: every check rejected its damaged layout, as it must"
+
+include tools/scan.mk
