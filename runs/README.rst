@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in ps; hold is the worst
+hold slack over both corners. "Flow" figures are the flow's own reports; "sign-off" figures are
+from the sign-off command's report of that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 8 9 10 8 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis, serial hash chains
+     - before ``c3276f0``
+     - synthesis
+     - -714 (estimate)
+     - not kept
+     - not timed
+     - n/a
+     - n/a
+     - not kept
+     - `2026-12-23-synth-hash-trees.rst`
+   * - Placement, CAM_DEPTH 40
+     - ``c3276f0``
+     - placement
+     - +40.2
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 9,064 (synthesis)
+     - `2026-12-23-place-cam-depth.rst`
+   * - Placement, CAM_DEPTH 48
+     - ``d2567ae``
+     - placement
+     - +11.2
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - not kept
+     - `2026-12-23-place-cam-depth.rst`
+   * - First routed layout and whole sign-off
+     - ``c5c92af``
+     - GDS, sign-off
+     - +29.8 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0 router, 444 deck
+     - 13,184
+     - `2026-12-24-first-signoff.rst`
