@@ -994,6 +994,27 @@ module colne_hte_tb;
     return NO_KEY;
   endfunction
 
+  // A key whose bucket in every sub-table is another bucket of the reference key's bank
+  function automatic int find_key_same_banks(input int reference, input int tries);
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      key_t candidate;
+      bit   good;
+      candidate = random_key();
+      good = 1;
+      for (int s = 0; s < SUBTABLES; s++) begin
+        bucket_t bucket;
+        bucket = subtable_bucket(s, candidate);
+        if (bucket[8] != model.pool[reference].bucket[s][8] || bucket == model.pool[reference].bucket[s]) begin
+          good = 0;
+        end
+      end
+      if (good) begin
+        return model.add_key(candidate);
+      end
+    end
+    return NO_KEY;
+  endfunction
+
   function automatic int find_key_with_status(input int status, input int tries);
     for (int attempt = 0; attempt < tries; attempt++) begin
       int id;
@@ -1583,7 +1604,7 @@ module colne_hte_tb;
     int      ids [$];
     action_t first_action;
     learn_command_t command;
-    learn_cases = 32'h7F;
+    learn_cases = 32'hFF;
     void'($value$plusargs("learn_cases=%h", learn_cases));
     word_rounds = 3;
     word_keys = 8;
@@ -1767,6 +1788,97 @@ module colne_hte_tb;
       learn_drain(1000);
       wait_cycles(12);
       expect_present(key_a, "the key inserted behind its NOT_FOUND delete");
+    end
+
+    // maintenance reads in the bank that repeated lookups leave idle
+    if (learn_cases[7]) begin
+      int      hot;
+      int      others [$];
+      int      pair [2];
+      int      shared_sub;
+      int      found;
+      longint  results_before;
+      longint  hits_before;
+      note("case: deletes and inserts in the banks of one repeated flow");
+      hot = model.add_key(random_key());
+      learn_queue.push_back(make_insert(hot, random_action()));
+      for (int i = 0; i < 4; i++) begin
+        others.push_back(find_key_same_banks(hot, 200000));
+        learn_queue.push_back(make_insert(others[i], random_action()));
+      end
+      learn_drain(1000);
+      ids.delete();
+      ids.push_back(hot);
+      lookup_keys(ids);
+      wait_cycles(12);
+      results_before = results_seen;
+      hits_before = hits_seen;
+
+      // present deletes, absent deletes and inserts, each reading the hot key's banks
+      for (int i = 0; i < 4; i++) begin
+        learn_queue.push_back(make_delete(others[i]));
+        learn_queue.push_back(make_delete(find_key_same_banks(hot, 200000)));
+        learn_queue.push_back(make_insert(find_key_same_banks(hot, 200000), random_action()));
+      end
+      learn_drain(1000);
+      wait_cycles(12);
+      if (results_seen - results_before < 20 || hits_seen - hits_before != results_seen - results_before) begin
+        fail($sformatf("repeated lookup under deletes: %0d hits in %0d results", hits_seen - hits_before, results_seen - results_before));
+      end
+      expect_present(hot, "the repeated key");
+
+      // Two alternating flows share one bank of one sub-table, and inserts go to other buckets of it
+      pair[0] = model.add_key(random_key());
+      // A nearly empty table takes new keys in sub-table 0, so the other sub-tables are used only
+      // when the earlier cases have loaded it
+      shared_sub = model.entries_used() >= 1000 ? $urandom_range(SUBTABLES - 1) : 0;
+      pair[1] = NO_KEY;
+      for (int attempt = 0; attempt < 1000 && pair[1] == NO_KEY; attempt++) begin
+        key_t    candidate;
+        bucket_t bucket;
+        candidate = random_key();
+        bucket = subtable_bucket(shared_sub, candidate);
+        if (bucket[8] == model.pool[pair[0]].bucket[shared_sub][8] && bucket != model.pool[pair[0]].bucket[shared_sub]) begin
+          pair[1] = model.add_key(candidate);
+        end
+      end
+      lookup_mode = LOOKUP_RANDOM;
+      learn_queue.push_back(make_insert(pair[0], random_action()));
+      learn_queue.push_back(make_insert(pair[1], random_action()));
+      learn_drain(1000);
+      ids.delete();
+      ids.push_back(pair[0]);
+      ids.push_back(pair[1]);
+      lookup_keys(ids);
+      wait_cycles(12);
+      results_before = results_seen;
+      hits_before = hits_seen;
+      // Empty buckets are chosen because the model places a key in sub-table 3 only rarely
+      found = 0;
+      for (int attempt = 0; attempt < 200 && found < 8; attempt++) begin
+        bucket_t bucket;
+        int      id;
+        bucket = 9'($urandom_range(255));
+        bucket[8] = model.pool[pair[0]].bucket[shared_sub][8];
+        if (bucket == model.pool[pair[0]].bucket[shared_sub] || bucket == model.pool[pair[1]].bucket[shared_sub] ||
+            model.occupancy(shared_sub, bucket) != 0) begin
+          continue;
+        end
+        id = find_key_placed(shared_sub, bucket, 40);
+        if (id != NO_KEY) begin
+          learn_queue.push_back(make_insert(id, random_action()));
+          found++;
+        end
+      end
+      if (found < 8) begin
+        fail($sformatf("only %0d keys found for inserts to sub-table %0d", found, shared_sub));
+      end
+      learn_drain(1000);
+      wait_cycles(12);
+      if (results_seen - results_before < 20 || hits_seen - hits_before != results_seen - results_before) begin
+        fail($sformatf("alternating lookups under inserts: %0d hits in %0d results", hits_seen - hits_before, results_seen - results_before));
+      end
+      lookup_mode = LOOKUP_RANDOM;
     end
 
     // everything inserted is still found
