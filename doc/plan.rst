@@ -109,16 +109,24 @@ nearest 80,000.
      - Measured
    * - Cells a CAM entry (synthesis)
      - 667 (estimate)
-     - *open: from the first synthesis*
+     - about 510 (20,406 cells at 40 entries)
    * - Cells outside the CAM (placed)
      - 53,900 (estimate)
-     - *open: from the first synthesis and the first routed layout*
+     - 42,070 in synthesis at 40 entries
    * - Growth, synthesis to placed
      - 13% (estimate)
-     - *open: from the first routed layout*
+     - 27% (67,020 synthesized to 85,222 placed, CAM_DEPTH 48, first routed layout)
    * - ``CAM_DEPTH``
      - 40
-     - *open: set from the first synthesis by the rule above*
+     - 48
+
+The first placement at 40 entries had 69,259 cells (taps left out), which with the expected
+clock tree and hold buffers came short of 80,000, so we set the depth to 48. The routed layout
+then held 85,222 cells: repair and hold buffering grew the design by 27% from synthesis, twice the
+planned share. At 40 entries the same growth gives about 79,300 (62,476 x 1.27), which is nearer
+80,000 than the 85,222 at 48. The rule therefore points back to 40. This build keeps 48, because
+the sign-off runs, the bench's CAM cases and the outline were made at 48; the change to 40 is an
+open item.
 
 Units and cell budget
 ---------------------
@@ -453,6 +461,14 @@ take 16 x 16.72 x 84 + 4 x 8.36 x 28 = 23,408 um2. At 63% utilization the macros
 cells fill 33,883 um2, which leaves 10,475 um2 for standard cells, or 0.13 um2 a cell at 80,000.
 At 40 entries we expect about 9,600 um2: 10,900 scan flops at 0.36 um2 and the remaining 69,700
 cells at an assumed 0.08 um2 (estimate). The outline is fixed at RTL freeze.
+
+**Outline at RTL freeze.** The RTL was frozen at commit ``cd28e5c``. The outline was then sized
+from the placed design: with CAM_DEPTH 48 the standard cells, taps and macros need a core of
+282.096 x 201.42 um (56,820 um2, ratio 1.40) at the 63% target, with the die 1.08 um larger on
+each side (284.256 x 203.58 um). The routed layout measures 64.9% (13,184 um2 of cells and 274 um2
+of taps beside the 23,408 um2 of macros), because repair after placement added cells; the
+floorplan check accepts 63% within 3 points. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 .. list-table:: Macro columns (x in um, from the west edge)
    :header-rows: 1

@@ -59,3 +59,13 @@ from the sign-off command's report of that layout.
      - 0 router, 444 deck
      - 13,184
      - `2026-12-24-first-signoff.rst`
+   * - Second whole sign-off
+     - working tree before ``007d818``
+     - GDS, sign-off
+     - +17.8 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0 router, 0 deck
+     - not kept
+     - `2026-12-24-second-signoff.rst`

@@ -15,30 +15,35 @@ The routed layout, 284 x 203 um: bank-0 macros along the north edge, bank-1 alon
 each sub-table's two slot columns facing across its channel, the keep-out column between
 sub-tables 1 and 2, and the lookup front end and CAM in the west region.
 
-**Status: not signed off.** The whole sign-off has not yet passed; what is open stands in
+**Status: not signed off.** RTL frozen at commit `cd28e5c`; outline 282.1 x 201.4 um core. The whole sign-off has not yet passed; what is open stands in
 `signoff/pending` with its figure and below.
 
 ## Targets and results
 
-Figures are from the flow run and bench of the commit named, on the full-size design. Timing of
-the macros rests on their typical-only models, so every slack is an estimate there.
+"Sign-off 2" is the second whole sign-off run (record `runs/2026-12-24-second-signoff.rst`, RTL of
+`cd28e5c`); "bench" is the committed testbench on the RTL of `cd28e5c`. Timing and power of the
+macros rest on their typical-only models, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz at SS, 0.63 V, 100 C | setup +30.7 ps, hold +8.5 ps (flow's final report) | flow, `c5c92af` |
-| Lookup latency | at most 8 cycles | 6 cycles | bench `test=workload`, `c5c92af` |
-| Insert interval at full lookup load | at most 4 cycles | 2.55 (random), 2.22 (one flow), 2.21 (two flows) | bench `test=workload`, `c5c92af` |
-| BIST length, RTL | within 15,000 cycles | 2,565 cycles | bench `test=bist`, `c5c92af` |
-| BIST on the final netlist | passes | not yet run (sign-off's gate simulation) | |
-| Placed cells | about 80,000 | 85,222 without taps and fill | flow, `c5c92af` |
-| Utilization | 63% | 64.9% (cells, taps and macros over the core) | `make targets`, `c5c92af` |
-| Core-domain skew | under 60 ps | 42.7 ps slow, 32.0 typical, 29.4 fast | `make targets`, `c5c92af` |
-| Hold buffers | under 7% of cell area | 6.26% | `make targets`, `c5c92af` |
-| SLVT cells | at most 32% | 4.0% | `make targets`, `c5c92af` |
-| Router violations | none | 0 | flow, `c5c92af` |
-| Scan chains | 16, balanced within one flop | 16 of 1,013 flops, 3 lockup latches; shift simulation passes | `make scan-sim`, `c5c92af` |
-| Equivalence, placed netlist against RTL | proved | proved | `make equiv`, `d2567ae` |
-| Static IR drop | under 2.4% at workload power | not yet measured | |
+| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +17.8 ps worst over four modes | sign-off 2 |
+| Hold | met at SS and FF | +5.8 ps worst (FF) | sign-off 2 |
+| Lookup latency | at most 8 cycles | 6 cycles | bench `test=workload` |
+| Insert interval at full lookup load | at most 4 cycles | 2.55 (random), 2.22 (one flow), 2.21 (two flows) | bench `test=workload` |
+| BIST length, RTL | within 15,000 cycles | 2,565 cycles | bench `test=bist` |
+| BIST on the final netlist | passes | passed in sign-off 1; sign-off 2 ran an unfinished bench, so not shown for the committed one | sign-off 1 and 2 |
+| Placed cells | about 80,000 | 84,050 (taps and fill left out) | sign-off 2 |
+| Utilization | 63% | 64.8% | sign-off 2 |
+| Core-domain skew | under 60 ps | 37.0 ps (sign-off); own check 42.7 / 32.0 / 29.4 ps at SS / TT / FF on the first layout | sign-off 2, `make targets` |
+| Hold buffers | under 7% of cell area | 6.26% | `make targets`, first layout |
+| SLVT cells | at most 32% | 4.0% | `make targets`, first layout |
+| Router and deck DRC | none | 0 and 0 | sign-off 2 |
+| Slew | Liberty and SDC limits | 15 clock-gate test-enable pins over (0.41 ns against 0.32) | sign-off 2, open |
+| Static IR drop | under 2.4% at workload power | 11.3% VDD, 9.4% VSS | sign-off 2, open |
+| Scan chains | 16, balanced within one flop | 16 of 1,013 flops, lockup latches at domain changes; shift simulation passes | `make scan-sim`, first layout |
+| Equivalence, layout against RTL | proved | proved (sign-off `equiv` and `rtl`; `make equiv` on the placed netlist) | sign-off 2 |
+| Coverage | 90% lines and branches | 98.6% and 95.8% | sign-off 1 |
+| Mutants | 26 of 30, 14 of 20 control | 86.7% and 75.0% | sign-off 1 |
 
 ## Using the repository
 
@@ -72,6 +77,8 @@ rebuilt from committed files.
 
 ## Open items
 
+- CAM_DEPTH: the routed layout measured 27% growth from synthesis, by which 40 entries (about
+  79,300 cells) would come nearer 80,000 than this build's 48 (85,222); see the plan's sizing.
 - The whole sign-off run has not passed; `signoff/pending` lists each miss with its figure.
 - Bucket-to-bucket moves: the rebalancer finds a possible move within about 17,000 idle cycles
   of a full table, not sooner.
