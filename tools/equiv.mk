@@ -7,6 +7,7 @@ EQUIV_ODB ?= $(ORFS_RESULTS)/3_place.odb
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIV_WALL_S ?= 3000
+equiv_comma := ,
 
 .PHONY: equiv
 
@@ -30,7 +31,7 @@ $(EQUIV_BUILD)/job.yaml: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v tools/equiv
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
 	   echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
-	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(equiv_comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
