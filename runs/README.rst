@@ -69,3 +69,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - not kept
      - `2026-12-24-second-signoff.rst`
+   * - Last layout, scan-enable repair and macro clock buffers
+     - ``007d818``
+     - GDS, sign-off of slack, electrical and clocks only
+     - +21.6 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 14 edges one track over the reserve, free tracks on each
+     - 0 router
+     - 13,077
+     - this table

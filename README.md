@@ -38,7 +38,7 @@ macros rest on their typical-only models, so those figures are estimates.
 | Hold buffers | under 7% of cell area | 6.26% | `make targets`, first layout |
 | SLVT cells | at most 32% | 4.0% | `make targets`, first layout |
 | Router and deck DRC | none | 0 and 0 | sign-off 2 |
-| Slew | Liberty and SDC limits | 15 clock-gate test-enable pins over (0.41 ns against 0.32) | sign-off 2, open |
+| Slew | Liberty and SDC limits | 15 clock-gate test-enable pins over (0.41 ns against 0.32) in sign-off 2; met on the last layout after the scan-enable repair (`--only slack,electrical,clocks`: setup +21.6 ps, hold +5.5 ps) | sign-off 2, last layout |
 | Static IR drop | under 2.4% at workload power | 11.3% VDD, 9.4% VSS | sign-off 2, open |
 | Scan chains | 16, balanced within one flop | 16 of 1,013 flops, lockup latches at domain changes; shift simulation passes | `make scan-sim`, first layout |
 | Equivalence, layout against RTL | proved | proved (sign-off `equiv` and `rtl`; `make equiv` on the placed netlist) | sign-off 2 |
