@@ -59,6 +59,16 @@ from the sign-off command's report of that layout.
      - 0 router, 444 deck
      - 13,184
      - `2026-12-24-first-signoff.rst`
+   * - Scan capture hold on crossings (timing script of the second run, re-run)
+     - working tree before ``007d818``
+     - timing only
+     - n/a
+     - n/a
+     - +29.3 worst (lockup)
+     - n/a
+     - n/a
+     - n/a
+     - `2026-12-24-scan-capture-hold.rst`
    * - Second whole sign-off
      - working tree before ``007d818``
      - GDS, sign-off
