@@ -323,5 +323,14 @@ sensor is not settled yet: the block has no free path to its edge below M5.
 Open items
 ----------
 
-No sign-off run has been made on this revision. The items that the last ``make signoff`` leaves
-open are listed here, with their figures from the sign-off pending list, once that run exists.
+The block is not signed off. Two whole sign-off runs were made on the routed layout of the RTL
+frozen at ``cd28e5c`` (records in ``runs/``). What stays open for integration:
+
+* Static IR drop is 11.3% on VDD and 9.4% on VSS at the workload's 185 mW, against 2.4%, worst at
+  the count macros beside the keep-out. The grid and the bump feed of that corner are not final,
+  so the block's supply pins and bump positions may still change.
+* The macro timing, power and IR figures rest on typical-only views and are estimates.
+* Utilization of the routed layout is 64.8% against the 63% target; the outline 282.1 x 201.4 um
+  core is fixed.
+* The thermal sensor in the keep-out has no route below M5 out of the block; its wiring must come
+  from above.
