@@ -89,3 +89,13 @@ from the sign-off command's report of that layout.
      - 0 router
      - 13,077
      - this table
+   * - Third whole sign-off, last layout
+     - ``007d818`` flow, ``82d959d`` bench
+     - GDS, sign-off (OPEN: ir, record)
+     - +21.6 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 14 edges one track over the reserve, free tracks on each
+     - 0 router, 0 deck
+     - 13,077
+     - `2026-12-24-third-signoff.rst`

@@ -20,30 +20,30 @@ sub-tables 1 and 2, and the lookup front end and CAM in the west region.
 
 ## Targets and results
 
-"Sign-off 2" is the second whole sign-off run (record `runs/2026-12-24-second-signoff.rst`, RTL of
-`cd28e5c`); "bench" is the committed testbench on the RTL of `cd28e5c`. Timing and power of the
-macros rest on their typical-only models, so those figures are estimates.
+"Sign-off 3" is the third whole sign-off run, `SIGNOFF OPEN` with only IR drop and the run record
+open (record `runs/2026-12-24-third-signoff.rst`: flow of `007d818`, RTL of `cd28e5c`, bench of
+`82d959d`). Timing and power of the macros rest on their typical-only models, so those figures are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +17.8 ps worst over four modes | sign-off 2 |
-| Hold | met at SS and FF | +5.8 ps worst (FF) | sign-off 2 |
-| Lookup latency | at most 8 cycles | 6 cycles | bench `test=workload` |
-| Insert interval at full lookup load | at most 4 cycles | 2.55 (random), 2.22 (one flow), 2.21 (two flows) | bench `test=workload` |
-| BIST length, RTL | within 15,000 cycles | 2,565 cycles | bench `test=bist` |
-| BIST on the final netlist | passes | passed in sign-off 1; sign-off 2 ran an unfinished bench, so not shown for the committed one | sign-off 1 and 2 |
-| Placed cells | about 80,000 | 84,050 (taps and fill left out) | sign-off 2 |
-| Utilization | 63% | 64.8% | sign-off 2 |
-| Core-domain skew | under 60 ps | 37.0 ps (sign-off); own check 42.7 / 32.0 / 29.4 ps at SS / TT / FF on the first layout | sign-off 2, `make targets` |
-| Hold buffers | under 7% of cell area | 6.26% | `make targets`, first layout |
-| SLVT cells | at most 32% | 4.0% | `make targets`, first layout |
-| Router and deck DRC | none | 0 and 0 | sign-off 2 |
-| Slew | Liberty and SDC limits | 15 clock-gate test-enable pins over (0.41 ns against 0.32) in sign-off 2; met on the last layout after the scan-enable repair (`--only slack,electrical,clocks`: setup +21.6 ps, hold +5.5 ps) | sign-off 2, last layout |
-| Static IR drop | under 2.4% at workload power | 11.3% VDD, 9.4% VSS | sign-off 2, open |
-| Scan chains | 16, balanced within one flop | 16 of 1,013 flops, lockup latches at domain changes; shift simulation passes | `make scan-sim`, first layout |
-| Equivalence, layout against RTL | proved | proved (sign-off `equiv` and `rtl`; `make equiv` on the placed netlist) | sign-off 2 |
-| Coverage | 90% lines and branches | 98.6% and 95.8% | sign-off 1 |
-| Mutants | 26 of 30, 14 of 20 control | 86.7% and 75.0% | sign-off 1 |
+| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +21.6 ps worst over four modes and three corners | sign-off 3 |
+| Hold | met at SS and FF | +5.5 ps worst (FF) | sign-off 3 |
+| Lookup latency | at most 8 cycles | 6 cycles | sign-off 3 (bench `test=workload`) |
+| Insert interval at full lookup load | at most 4 cycles | 2.55 (random), 2.22 (one flow), 2.21 (two flows) | sign-off 3 (bench `test=workload`) |
+| BIST length | within 15,000 cycles, final netlist | 2,565 cycles; every run passes on the final netlist | sign-off 3 (bench, gatesim) |
+| Placed cells | about 80,000 | 83,829 (taps and fill left out) | sign-off 3 |
+| Utilization | 63% | 64.7% | sign-off 3 |
+| Core-domain skew | under 60 ps | 44.2 ps (sign-off); own check 48.3 / 39.3 / 34.8 ps at SS / TT / FF | sign-off 3, `make targets` |
+| Hold buffers | under 7% of cell area | 5.66% | `make targets`, same layout |
+| SLVT cells | at most 32% | 4.4% | `make targets`, same layout |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off 3 |
+| Router and deck DRC | none | 0 and 0 | sign-off 3 |
+| Static IR drop | under 2.4% at workload power | 11.3% VDD, 9.4% VSS | sign-off 3, **open** |
+| Scan chains | 16, balanced within one flop | 16 of 1,013 flops, lockup latches at domain changes; shift simulation passes | `make scan-sim`, same layout |
+| Equivalence, layout against RTL | proved | proved | sign-off 3 (`equiv`, `rtl`), `make equiv` |
+| Coverage | 90% lines and branches | 98.8% and 97.1% | sign-off 3 |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 90% | sign-off 3 |
 
 ## Using the repository
 
@@ -79,7 +79,8 @@ rebuilt from committed files.
 
 - CAM_DEPTH: the routed layout measured 27% growth from synthesis, by which 40 entries (about
   79,300 cells) would come nearer 80,000 than this build's 48 (85,222); see the plan's sizing.
-- The whole sign-off run has not passed; `signoff/pending` lists each miss with its figure.
+- The whole sign-off run is OPEN on static IR drop (11.3% against 2.4%) and the run record;
+  `signoff/pending` lists both with their figures.
 - Bucket-to-bucket moves: the rebalancer finds a possible move within about 17,000 idle cycles
   of a full table, not sooner.
 - Lookups that read one bank of a sub-table with a new bucket in every cycle hold writes to that
