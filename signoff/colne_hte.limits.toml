@@ -85,3 +85,18 @@ max = 4.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 15000
+
+# OUTLINE
+# Fixed at RTL freeze: core 282.096 x 201.42 um, die 284.256 x 203.58 um, sized for 63%
+# utilization with the width 1.4 times the height.
+
+[[goal]]
+figure = "die_area_um2"
+min = 57810.0
+max = 57930.0
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.39
+max = 1.41
