@@ -93,8 +93,8 @@ First review
      - medium
      - Fixed. Scan shadow logic in each wrapper observes the macro inputs in scan flops, and
        the read registers load from a write-data bypass in scan mode.
-     - A scan capture simulation in which a forced fault on a macro input reaches a scan
-       output.
+     - Not run yet. The check is a scan capture simulation in which a forced fault on a
+       macro input reaches a scan output, which has not been written.
    * - B1
      - The pocket above the keep-out was to hold the count macros and units of about 10,500
        cells: 72% local density, 106% with halos, where the one-cycle count loop lives.
@@ -188,5 +188,5 @@ Second review
      - Fixed. Every capture pulses one clock domain only, with the others held still, as the
        delivered test sequences state. Shift is covered by the lockup latches. The scan-mode
        timing still treats the clocks as one group, which is the stricter case.
-     - A scan capture simulation with ``pclk`` skewed 300 ps against ``clk``; sign-off timing in
-       ``scan_capture``.
+     - Sign-off timing in ``scan_capture``. The scan capture simulation with the other clocks
+       offset by 300 ps has not been written, so that part is not run yet.
