@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 puts [format "Utilization: %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 set target [setting CORE_UTILIZATION_TARGET]
-expect {abs($utilization - $target) <= 3.0} [format "utilization %.1f%%, target %s%% within 3 points" $utilization $target]
+expect {abs($utilization - $target) <= 1.0} [format "utilization %.1f%%, target %s%% within 1 point" $utilization $target]
 
 # KEEP-OUT
 # Recomputed from the settings and the core box, not taken from the flow's scripts.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 set target $::env(UTILIZATION_TARGET)
-set tolerance 3.0
+set tolerance 1.0
 set core [$block getCoreArea]
 set unit [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
@@ -32,5 +32,5 @@ write_report [list \
     "Layout: $::env(LAYOUT_DEF)" \
     [format "Core: %.0f um2" $core_area] \
     [format "Standard cells with taps: %.0f um2, macros: %.0f um2, fill and decap left out" $cells $macros] \
-    [format "Utilization: %.1f%%, target %s%% within %.0f points" $utilization $target $tolerance] \
+    [format "Utilization: %.1f%%, target %s%% within %.0f point" $utilization $target $tolerance] \
     [expr {$passed ? "UTILIZATION PASSED" : "UTILIZATION FAILED"}]] $passed
