@@ -3,6 +3,7 @@
   "files": [
     "rtl/hte_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/mode_buffer.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/entry_ram_wrap.sv",

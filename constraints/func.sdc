@@ -11,8 +11,8 @@ source [file join $constraints clocks.tcl]
 # CASE ANALYSIS
 # Scan shift is off
 set_case_analysis 0 [get_ports scan_en]
-# Scan mode is clear, and the TAP's scan-mode flop drives its complement on QN
-set_case_analysis 1 [get_pins {u_tap.scan_mode_q$_DFFE_PN0P_/QN}]
+# Scan mode is clear. The TAP's scan-mode buffer carries the flop's true value.
+set_case_analysis 0 [get_pins {u_tap.u_scan_mode_buffer.u_buf/Y}]
 
 source [file join $constraints ports.tcl]
 source [file join $constraints crossings.tcl]

@@ -160,7 +160,7 @@ initial value of zero, no reflection and no final XOR. The polynomials are:
    * - 3
      - 0x8BB7
 
-The overflow CAM holds ``CAM_DEPTH`` entries (48 in this build; see the plan). A key can
+The overflow CAM holds ``CAM_DEPTH`` entries (40 in this build; see the plan). A key can
 therefore be in nine places: two slots in each of its four buckets, or the CAM.
 
 Lookup
@@ -450,14 +450,27 @@ first, and ``tap_tdo`` is driven from the falling edge of ``tck``.
 BIST
 ~~~~
 
-Setting BIST_RUN starts a March C- run on all twenty macros in parallel: sixteen 256-word entry
-macros and four 64-word count macros, whose read and write ports are both used. The elements
-are: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and
-write 0 down; read 0 down. "0" and "1" are all-zero and all-one words. The run ends in fewer
-than 3,000 cycles. Clearing BIST_RUN before the end aborts the run; clearing it after the end
-has no effect on the results, which hold until the next run starts or the core is reset. An
-aborted run leaves DONE clear. A core
-reset during a run stops it; if BIST_RUN is still set when the reset ends, a new run starts.
+Setting BIST_RUN starts a run on all twenty macros in parallel: sixteen 256-word entry macros
+and four 64-word count macros, whose read and write ports are both used. The first six elements
+are March C-: write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down;
+read 1 and write 0 down; read 0 down. "0" and "1" are all-zero and all-one words, and the count
+macros' write mask is fully open for them. The seventh element tests that mask on addresses 0
+to 63, going up, with six operations an address:
+
+#. write 0 with the mask open;
+#. write 1 with mask bits 63:32 closed;
+#. read, expecting bits 63:32 zero and bits 31:0 one;
+#. write 0 with the mask open;
+#. write 1 with mask bits 31:0 closed;
+#. read, expecting bits 63:32 one and bits 31:0 zero.
+
+A mask bit that always writes, and one that never writes, both make one of these reads fail.
+The entry macros have no mask; they run the same operations on their addresses 0 to 63 and read
+all ones. A run takes 2,949 cycles, which ``BIST_CYCLES`` reads back after a run that was not
+aborted. Clearing BIST_RUN before the end aborts the run; clearing it after the end has no
+effect on the results, which hold until the next run starts or the core is reset. An aborted run
+leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set when the reset
+ends, a new run starts.
 
 From the start of a run until the table has been cleared after it (about 260 cycles after the
 run ends or is aborted), ``lrn_ready`` is low and lookups return misses. The table is empty
@@ -465,10 +478,11 @@ afterwards, as after a core reset.
 
 BIST_STATUS holds, from bit 0: DONE; then for each entry macro ``m`` = 0 to 15 a FAIL bit and the
 first failing address (8 bits); then for each count macro ``c`` = 0 to 3 a FAIL bit and the
-first failing address (6 bits). DONE is set when the last run ended and cleared when a run starts
-or the core is reset. Entry macro ``m`` belongs to sub-table ``m / 4``, bank ``(m / 2) mod 2`` and
-slot ``m mod 2``; count macro ``c`` to sub-table ``c``. A failing address is zero when FAIL is
-clear. The fields are valid only when DONE is set.
+first failing address (6 bits). A read that fails in any element, the seventh included, sets
+FAIL, and the first one of a run gives the failing address. DONE is set when the last run ended
+and cleared when a run starts or the core is reset. Entry macro ``m`` belongs to sub-table
+``m / 4``, bank ``(m / 2) mod 2`` and slot ``m mod 2``; count macro ``c`` to sub-table ``c``. A
+failing address is zero when FAIL is clear. The fields are valid only when DONE is set.
 
 Scan
 ----

@@ -41,17 +41,17 @@ Hierarchy
      - CAM and full-bucket scan, move sequencing
    * - ``u_mbist``
      - ``mbist``
-     - March C- controller, fail flags and first failing addresses
+     - March C- and count-mask controller, fail flags and first failing addresses
    * - ``u_apb``
      - ``apb_regs``
      - APB slave, clock-domain handshake, registers and counters
    * - ``u_tap``
      - ``tap``
-     - 1149.1 controller and its data registers
+     - 1149.1 controller, its data registers and the scan-mode buffer
 
-Leaf wrappers: ``clock_gate`` (ICG cell with functional and test enable), ``sync_2ff`` (two-flop
-synchronizer), ``reset_sync``, ``entry_ram_wrap`` and ``count_ram_wrap`` (macro, BIST collar,
-scan shadow logic).
+Leaf wrappers: ``clock_gate`` (ICG cell with functional and test enable), ``mode_buffer`` (one
+buffer cell under a fixed name), ``sync_2ff`` (two-flop synchronizer), ``reset_sync``,
+``entry_ram_wrap`` and ``count_ram_wrap`` (macro, BIST collar, scan shadow logic).
 
 Common signals
 --------------
@@ -59,7 +59,9 @@ Common signals
 * ``rst`` is the active-high synchronous core reset from ``u_core_reset``. Every core flop is
   reset by it or has no reset.
 * ``scan_mode`` (static, from the TAP) and ``scan_en`` (port) go to every ``clock_gate`` and
-  every macro wrapper.
+  every macro wrapper. ``scan_mode`` leaves the TAP through ``u_tap.u_scan_mode_buffer.u_buf``,
+  whose output pin carries the constraints' case analysis; synthesis and the layout flow keep
+  that cell under its name.
 * ``init_start`` is a one-cycle pulse from the top: one cycle after ``rst`` falls, and when
   ``bist_end`` pulses. ``init_busy`` is the OR of the units' own busy flags.
 * ``hold_traffic`` = ``init_busy | bist_active``: lookups answer misses and ``lrn_ready`` is low.
@@ -257,11 +259,38 @@ BIST and test
 ``mbist`` receives ``bist_run`` synchronized into ``clk`` (``sync_2ff``, reset by ``rst``). A
 rise starts a run, a fall before the end aborts it. Outputs to every collar: ``bist_active``,
 ``bist_addr[7:0]``, ``bist_we``, ``bist_re``, ``bist_data`` (the data bit, replicated by the
-collar), ``bist_check``, ``bist_expect``. Each collar returns ``bist_fail`` (read data unequal to
-the expected word in a checked cycle). ``mbist`` keeps per macro a FAIL flag and the first failing
-address, and gives ``bist_done`` (level), ``bist_end`` (pulse on the end or abort of a run),
+collar), ``bist_check``, ``bist_expect``; to the count collars also ``bist_wmask[1:0]`` (mask
+bits 63:32 and 31:0 open). Each collar returns ``bist_fail`` (read data unequal to the expected
+word in a checked cycle). ``mbist`` keeps per macro a FAIL flag and the first failing address,
+and gives ``bist_done`` (level), ``bist_end`` (pulse on the end or abort of a run),
 ``bist_cycles[31:0]`` and ``bist_status[172:0]`` in the order of the TAP's BIST_STATUS register.
-The count macros run the same sequence on addresses 0 to 63, in parallel with the entry macros.
+
+The sequencer steps an element, an address and an operation counter, one operation a cycle.
+Elements 0 to 5 are March C- and walk 256 addresses; the count collars take part only at
+addresses 0 to 63 (``bist_addr[7:6]`` zero), in parallel with the entry macros. Element 6 walks
+addresses 0 to 63 with six operations each, as the interface specification lists them, and then
+the read pipeline drains.
+
+.. list-table:: Run length
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Elements 0 to 5, 10 operations on 256 addresses
+     - 2,560
+   * - Element 6, 6 operations on 64 addresses
+     - 384
+   * - Read pipeline drain and end pulse
+     - 5
+   * - Run (``bist_cycles``)
+     - 2,949
+
+``bist_wmask`` is 11 in elements 0 to 5. In element 6 it is 01 for the write with bits 63:32
+closed and 10 for the write with bits 31:0 closed, and each read carries the value of the write
+before it. The count collar applies it as the macro's write mask and expects, per half, the
+expected bit where the half was open and its complement where it was closed (the background of
+the full-mask write before). The entry collars do not take it, so they write and read whole
+words in element 6.
 
 Macro wrappers
 --------------
@@ -272,7 +301,7 @@ the BIST signals. In scan mode ``rdata`` is ``wdata`` (the macro's output is unk
 tester), and the functional inputs are XOR-compacted into 16 observation flops, clocked through
 a ``clock_gate`` enabled by ``scan_mode``. ``count_ram_wrap`` is the same for the 1R1W macro with
 ``ren``, ``raddr[5:0]``, ``rdata[63:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``,
-``wmask[63:0]``, and 8 observation flops.
+``wmask[63:0]``, ``bist_wmask[1:0]`` in BIST, and 8 observation flops.
 
 ``apb_regs`` ports: APB on ``pclk``; ``apb_rst`` (synchronous, from ``u_apb_reset``); ``clk``
 side: ``rst``, event pulses, status inputs, ``rebal_en``, ``rebal_idle[7:0]``,

@@ -470,6 +470,23 @@ of taps beside the 23,408 um2 of macros), because repair after placement added c
 floorplan check accepts 63% within 3 points. Later RTL changes need a reason from a report, a
 review or a failing test.
 
+We made one batch of changes after the freeze, before the closure runs, each with its reason:
+
+* ``CAM_DEPTH`` is 40 instead of 48. The third sign-off's routed layout held 83,829 placed cells
+  at 48 entries, at 64.7% utilization. With the growth from synthesis that it measured (1.25),
+  the sizing rule puts 40 entries at about 78,100 placed cells (from 62,476 in the first
+  synthesis at 40), nearer the specification's 80,000, and brings utilization in the frozen
+  outline toward 63%. The routed layout at 40 entries will give the measured figures.
+* Scan mode leaves the TAP through one kit buffer cell, ``u_tap.u_scan_mode_buffer.u_buf``,
+  which synthesis and the layout flow keep under that name. The case analysis of the four modes
+  names its output pin. Before, it named the output of a flop whose name synthesis had made up
+  (``u_tap.scan_mode_q$_DFFE_PN0P_/QN``) and that carried the complement of scan mode. The
+  buffer carries scan mode itself, so func and bist set 0 on it and the two scan modes set 1.
+* BIST has a seventh element that tests the count macros' write mask (interface specification,
+  section BIST). March C- writes whole words with the mask open, so a mask bit that always
+  writes escaped BIST, and every count update depends on single-bit masked writes. The run grows
+  from 2,565 to 2,949 cycles (bench ``test=bist`` on the RTL), inside the specification's 15,000.
+
 .. list-table:: Macro columns (x in um, from the west edge)
    :header-rows: 1
 

@@ -10,3 +10,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Registers held through dead-logic removal: $held"
+
+# SCAN-MODE BUFFER
+# The constraints hold scan mode by case analysis on this buffer's output pin, so buffer
+# removal and sizing must leave it in place for the whole flow.
+set mode_buffer [[ord::get_db_block] findInst u_tap.u_scan_mode_buffer.u_buf]
+if {$mode_buffer eq "NULL"} {
+    error "no scan-mode buffer u_tap.u_scan_mode_buffer.u_buf in the netlist"
+}
+$mode_buffer setDoNotTouch true

@@ -2,7 +2,7 @@
 module colne_hte
   import hte_pkg::*;
 #(
-  parameter int CAM_DEPTH = 48
+  parameter int CAM_DEPTH = 40
 ) (
   // CLOCKS AND RESETS
   input  logic                clk,
@@ -89,6 +89,7 @@ module colne_hte
   logic         bist_data;
   logic         bist_check;
   logic         bist_expect;
+  logic [1:0]   bist_wmask;
   logic [15:0]  entry_fail;
   logic [3:0]   count_fail;
   logic         bist_done;
@@ -114,6 +115,7 @@ module colne_hte
     .bist_data   (bist_data),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
+    .bist_wmask  (bist_wmask),
     .entry_fail  (entry_fail),
     .count_fail  (count_fail),
     .bist_done   (bist_done),
@@ -507,6 +509,7 @@ module colne_hte
     .bist_data       (bist_data),
     .bist_check      (bist_check),
     .bist_expect     (bist_expect),
+    .bist_wmask      (bist_wmask),
     .count_fail      (count_fail),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en)

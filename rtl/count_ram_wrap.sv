@@ -19,6 +19,7 @@ module count_ram_wrap (
   input  logic        bist_data,
   input  logic        bist_check,
   input  logic        bist_expect,
+  input  logic [1:0]  bist_wmask,    // halves 63:32 and 31:0 open
   output logic        bist_fail,
 
   // SCAN
@@ -36,8 +37,9 @@ module count_ram_wrap (
   logic        command_data_q;
   logic        command_check_q;
   logic        command_expect_q;
+  logic [1:0]  command_wmask_q;
   logic        sample_check_q;
-  logic        sample_expect_q;
+  logic [1:0]  sample_expect_q;   // halves 63:32 and 31:0
   logic        fail_q;
 
   logic        macro_ren;
@@ -58,9 +60,9 @@ module count_ram_wrap (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // BIST COMMAND REGISTERS
-  // The controller walks 256 addresses; this macro takes part only in the first 64 of
-  // every element, so it sees exactly the 64-word March sequence. The select is not
-  // registered, as in the entry wrapper.
+  // The controller walks 256 addresses in the March elements; this macro takes part only in
+  // the first 64 of each, so it sees exactly the 64-word March sequence. The mask element
+  // walks only those 64. The select is not registered, as in the entry wrapper.
   always_ff @(posedge clk) begin
     command_addr_q     <= bist_addr[5:0];
     command_in_range_q <= (bist_addr[7:6] == 2'b00);
@@ -69,6 +71,7 @@ module count_ram_wrap (
     command_data_q     <= bist_data;
     command_check_q    <= bist_check & bist_active;
     command_expect_q   <= bist_expect;
+    command_wmask_q    <= bist_wmask;
   end
 
   // INPUT MUXES
@@ -77,7 +80,7 @@ module count_ram_wrap (
   assign macro_wen   = bist_active ? (command_we_q & command_in_range_q) : wen;
   assign macro_waddr = bist_active ? command_addr_q : waddr;
   assign macro_wdata = bist_active ? {64{command_data_q}} : wdata;
-  assign macro_wmask = bist_active ? {64{1'b1}} : wmask;
+  assign macro_wmask = bist_active ? {{32{command_wmask_q[1]}}, {32{command_wmask_q[0]}}} : wmask;
 
   // MACRO
   fakeregfile_64x64 u_macro (
@@ -93,10 +96,14 @@ module count_ram_wrap (
   );
 
   // COMPARATOR
+  // A read carries the mask of the write before it. A closed half still holds the background
+  // that the full-mask write left, the complement of the expected bit.
   always_ff @(posedge clk) begin
     sample_check_q  <= command_check_q & command_re_q & command_in_range_q;
-    sample_expect_q <= command_expect_q;
-    fail_q          <= sample_check_q & ~scan_mode & (macro_rdata != {64{sample_expect_q}});
+    sample_expect_q <= {command_expect_q ~^ command_wmask_q[1],
+                        command_expect_q ~^ command_wmask_q[0]};
+    fail_q          <= sample_check_q & ~scan_mode
+                     & (macro_rdata != {{32{sample_expect_q[1]}}, {32{sample_expect_q[0]}}});
   end
 
   assign bist_fail = fail_q;

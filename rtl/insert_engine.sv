@@ -84,6 +84,7 @@ module insert_engine
   input  logic                              bist_data,
   input  logic                              bist_check,
   input  logic                              bist_expect,
+  input  logic [1:0]                        bist_wmask,
   output logic [NUM_COUNT_RAM-1:0]          count_fail,
   input  logic                              scan_mode,
   input  logic                              scan_en
@@ -136,6 +137,7 @@ module insert_engine
     .bist_data   (bist_data),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
+    .bist_wmask  (bist_wmask),
     .bist_fail   (count_fail[0]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en)
@@ -157,6 +159,7 @@ module insert_engine
     .bist_data   (bist_data),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
+    .bist_wmask  (bist_wmask),
     .bist_fail   (count_fail[1]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en)
@@ -178,6 +181,7 @@ module insert_engine
     .bist_data   (bist_data),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
+    .bist_wmask  (bist_wmask),
     .bist_fail   (count_fail[2]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en)
@@ -199,6 +203,7 @@ module insert_engine
     .bist_data   (bist_data),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
+    .bist_wmask  (bist_wmask),
     .bist_fail   (count_fail[3]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en)

@@ -1,4 +1,4 @@
-// March C- controller for the twenty macros, with per-macro fail flags and first failing addresses.
+// March C- controller for the twenty macros, with a count-macro mask element and per-macro results.
 module mbist (
   input  logic         clk,
   input  logic         rst,
@@ -12,6 +12,7 @@ module mbist (
   output logic         bist_data,
   output logic         bist_check,
   output logic         bist_expect,
+  output logic [1:0]   bist_wmask,    // count macros: write mask halves 63:32 and 31:0 open
   input  logic [15:0]  entry_fail,
   input  logic [3:0]   count_fail,
 
@@ -37,7 +38,7 @@ module mbist (
   logic         armed_q;
   logic [2:0]   element_q;
   logic [7:0]   address_q;
-  logic         phase_q;
+  logic [2:0]   op_q;
   logic [1:0]   drain_q;
 
   logic         active_q;
@@ -50,6 +51,7 @@ module mbist (
   logic         command_re_q;
   logic         command_data_q;
   logic         command_expect_q;
+  logic [1:0]   command_wmask_q;
 
   logic [RESULT_DELAY-1:0] result_check_q;
   logic [7:0]              result_addr_q [RESULT_DELAY];
@@ -61,23 +63,61 @@ module mbist (
 
   logic         start;
   logic         abort;
+  logic         mask_element;
   logic         descending;
-  logic         single_op;
-  logic         last_phase;
+  logic [2:0]   final_op;
+  logic         last_address_op;
   logic         last_address;
   logic         last_op;
   logic         op_write;
+  logic         op_data;
+  logic         op_expect;
+  logic [1:0]   op_wmask;
+  logic [2:0]   next_element;
   logic         collect;
 
   // MARCH SEQUENCE
   // Elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 down.
   // Odd elements write ones and read zeros, even elements the reverse.
-  assign descending   = (element_q >= 3'd3);
-  assign single_op    = (element_q == 3'd0) || (element_q == 3'd5);
-  assign last_phase   = single_op || phase_q;
-  assign last_address = descending ? (address_q == 8'd0) : (address_q == 8'd255);
-  assign last_op      = (element_q == 3'd5) && last_address;
-  assign op_write     = (element_q == 3'd0) || (phase_q && !single_op);
+  // Element 6 tests the count macros' write mask on addresses 0 to 63, six operations an
+  // address: w0, w1 with 63:32 closed, read, w0, w1 with 31:0 closed, read. Each read expects
+  // ones in the open half and zeros in the closed one, so a mask bit that always writes and
+  // one that never writes both fail. The entry macros have no mask and read all ones there.
+  assign mask_element = (element_q == 3'd6);
+  assign descending   = (element_q >= 3'd3) && !mask_element;
+  assign next_element = element_q + 3'd1;
+
+  always_comb begin
+    case (element_q)
+      3'd0, 3'd5: final_op = 3'd0;
+      3'd6:       final_op = 3'd5;
+      default:    final_op = 3'd1;
+    endcase
+  end
+
+  assign last_address_op = (op_q == final_op);
+  assign last_address    = mask_element ? (address_q == 8'd63)
+                         : descending   ? (address_q == 8'd0)
+                         :                (address_q == 8'd255);
+  assign last_op         = mask_element && last_address && last_address_op;
+
+  always_comb begin
+    if (mask_element) begin
+      op_write  = (op_q != 3'd2) && (op_q != 3'd5);
+      op_data   = (op_q == 3'd1) || (op_q == 3'd4);
+      op_expect = 1'b1;
+      case (op_q)
+        3'd1, 3'd2: op_wmask = 2'b01;
+        3'd4, 3'd5: op_wmask = 2'b10;
+        default:    op_wmask = 2'b11;
+      endcase
+    end else begin
+      op_write  = (element_q == 3'd0) || ((op_q == 3'd1) && (element_q != 3'd5));
+      op_data   = element_q[0];
+      op_expect = !element_q[0];
+      op_wmask  = 2'b11;
+    end
+  end
 
   assign start   = (state_q == STATE_IDLE) && bist_run && armed_q;
   assign abort   = ((state_q == STATE_RUN) || (state_q == STATE_DRAIN)) && !bist_run;
@@ -90,7 +130,7 @@ module mbist (
       armed_q   <= 1'b1;
       element_q <= 3'd0;
       address_q <= 8'd0;
-      phase_q   <= 1'b0;
+      op_q      <= 3'd0;
       drain_q   <= 2'd0;
       active_q  <= 1'b0;
       end_q     <= 1'b0;
@@ -108,7 +148,7 @@ module mbist (
             armed_q   <= 1'b0;
             element_q <= 3'd0;
             address_q <= 8'd0;
-            phase_q   <= 1'b0;
+            op_q      <= 3'd0;
             active_q  <= 1'b1;
             done_q    <= 1'b0;
           end
@@ -121,13 +161,13 @@ module mbist (
           end else if (last_op) begin
             state_q <= STATE_DRAIN;
             drain_q <= 2'd0;
-          end else if (!last_phase) begin
-            phase_q <= 1'b1;
+          end else if (!last_address_op) begin
+            op_q <= op_q + 3'd1;
           end else begin
-            phase_q <= 1'b0;
+            op_q <= 3'd0;
             if (last_address) begin
-              element_q <= element_q + 3'd1;
-              address_q <= (element_q + 3'd1 >= 3'd3) ? 8'd255 : 8'd0;
+              element_q <= next_element;
+              address_q <= ((next_element >= 3'd3) && (next_element <= 3'd5)) ? 8'd255 : 8'd0;
             end else if (descending) begin
               address_q <= address_q - 8'd1;
             end else begin
@@ -167,12 +207,14 @@ module mbist (
       command_re_q     <= 1'b0;
       command_data_q   <= 1'b0;
       command_expect_q <= 1'b0;
+      command_wmask_q  <= 2'b11;
     end else if ((state_q == STATE_RUN) && !abort) begin
       command_addr_q   <= address_q;
       command_we_q     <= op_write;
       command_re_q     <= !op_write;
-      command_data_q   <= element_q[0];
-      command_expect_q <= !element_q[0];
+      command_data_q   <= op_data;
+      command_expect_q <= op_expect;
+      command_wmask_q  <= op_wmask;
     end else begin
       command_we_q <= 1'b0;
       command_re_q <= 1'b0;
@@ -186,6 +228,7 @@ module mbist (
   assign bist_data   = command_data_q;
   assign bist_check  = command_re_q;
   assign bist_expect = command_expect_q;
+  assign bist_wmask  = command_wmask_q;
 
   // RESULT ALIGNMENT
   always_ff @(posedge clk) begin

@@ -154,8 +154,13 @@ module tap (
     end
   end
 
-  assign scan_mode = scan_mode_q;
-  assign bist_run  = bist_run_q;
+  // The constraints hold scan mode by case analysis on this buffer's output pin.
+  mode_buffer u_scan_mode_buffer (
+    .mode_in  (scan_mode_q),
+    .mode_out (scan_mode)
+  );
+
+  assign bist_run = bist_run_q;
 
   // TDO
   always_comb begin
