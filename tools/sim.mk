@@ -3,8 +3,10 @@ SIM_THREADS ?= 3
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.8333
 
-# The clock gate instantiates a kit cell, so the kit's sequential cell models are read as a library
-SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and the mode buffer instantiate kit cells, so the kit's sequential and buffer
+# cell models are read as libraries
+SIM_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 SIM_LIST = $(SIM_BUILD)/bench.f
 SIM_BINARY = $(SIM_BUILD)/obj/colne_hte_tb
