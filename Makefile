@@ -8,8 +8,10 @@ PLACED_DEF = build/flow/place.def
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include test/sequences/sequences.mk
+include tools/sequences.mk
 
-.PHONY: help model early signoff-function signoff ci
+.PHONY: help model early signoff-function signoff ir-shifted ci
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -17,9 +19,11 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make early            early sign-off on the placed design"
 	@echo "make equiv            equivalence of the last netlist with the RTL"
+	@echo "make sequences-sim    tester sequences played on the final netlist"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off"
+	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 
 # ORDERING MODELS
 model:
@@ -27,10 +31,12 @@ model:
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+early: place $(FLOW_BUILD)/power_sources_place.toml
+	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
+		--out build/signoff/early
 
 # The whole sign-off: the command on the final layout, then the project's own scripts.
 signoff: final
@@ -40,6 +46,12 @@ signoff: final
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# The same drop with the bump array moved by half a pitch, as another instance of the block lands
+# against the chip's bumps. It is reported beside the whole run, and judged by the same limit.
+ir-shifted: final
+	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_shifted.toml --only power,ir \
+		--out build/signoff/ir_shifted
 
 # CONTINUOUS INTEGRATION
 ci:
