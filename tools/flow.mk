@@ -163,7 +163,17 @@ $(FLOW_BUILD)/final.done: $(FLOW_BUILD)/final.stamp
 		> $(FLOW_BUILD)/final_image.log 2>&1
 	cp $< $@
 
-final: $(FLOW_BUILD)/final.done
+# BUMP FEED POINTS
+# Sign-off's bump feed points are written from the judged DEF on every call, since they take a
+# second and must always fit the layout that is judged.
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/final.done FORCE
+	python3 signoff/power_sources.py $(FLOW_BUILD)/final.def $@
+	python3 signoff/power_sources.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/power_sources_shifted.toml --shifted
+
+$(FLOW_BUILD)/power_sources_place.toml: $(FLOW_BUILD)/place.done FORCE
+	python3 signoff/power_sources.py $(FLOW_BUILD)/place.def $@
+
+final: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/power_sources.toml
 
 .PHONY: final targets targets-bad
 
