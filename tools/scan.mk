@@ -40,3 +40,78 @@ scan-sim-bad: $(SCAN_CELLS)
 	@grep -m 3 "SCAN SIM FAILED: chain 0," $(SCAN_BUILD)/scan_sim_bad.log
 	@! grep -q "SCAN SIM PASSED" $(SCAN_BUILD)/scan_sim_bad.log
 	@echo "scan-sim-bad: the simulation rejected the chain file with a wrong polarity, as it must"
+
+# SCAN CAPTURE SIMULATION
+# Random loads are deposited into the RTL's registers, one clock domain is pulsed and the state is
+# read back; the patterns made from that response are then applied to the final netlist through
+# the TAP and the scan ports (scripts/scan_capture_*.py, test/scan/). SCAN_CAPTURE_RTL is the
+# folder that holds design.json, rtl/ and models/ of the RTL that the netlist was built from.
+SCAN_CAPTURE_BUILD ?= $(FLOW_BUILD)/scan_capture
+SCAN_CAPTURE_RTL ?= .
+SCAN_CAPTURE_CPUS ?= $(FLOW_CPUS)
+SCAN_CAPTURE_THREADS ?= 1
+SCAN_CAPTURE_TIMEOUT ?= 1800
+SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_PATTERNS ?= 4
+SCAN_CAPTURE_CANDIDATES ?= 48
+SCAN_CAPTURE_SKEW_PS ?= 300
+SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in
+SCAN_CAPTURE_MODELS = $(addprefix $(SCAN_CAPTURE_RTL)/models/,ram_fault_pkg.sv fakeram_256x128.sv fakeregfile_64x64.sv)
+SCAN_CAPTURE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(SCAN_CAPTURE_RTL))
+SCAN_CAPTURE_SIM = taskset -c $(SCAN_CAPTURE_CPUS) timeout $(SCAN_CAPTURE_TIMEOUT) poppy sim -nospecify \
+	--timescale 1ns/1ps --threads $(SCAN_CAPTURE_THREADS) -v $(SCAN_CELLS) +incdir+test/scan
+
+# The reference is the RTL as synthesized, with SYNTHESIS defined and the assertions dropped,
+# because random loads are not functional states and the RTL's own checks reject them.
+define scan_capture_reference
+	@for input in $(SCAN_NETLIST) $(2) $(SCAN_CAPTURE_RTL)/design.json; do \
+		test -f $$input || { echo "SCAN CAPTURE FAILED: $$input is missing"; exit 1; }; \
+	done
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/netlist
+	python3 scripts/scan_capture_gen.py --chains $(2) --netlist $(SCAN_NETLIST) --out $(1) \
+		--seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --candidates $(SCAN_CAPTURE_CANDIDATES) \
+		$(addprefix --fault ,$(SCAN_CAPTURE_FAULTS)) || { echo "SCAN CAPTURE FAILED: generator"; exit 1; }
+	$(SCAN_CAPTURE_SIM) -D SYNTHESIS --no-assert $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_SOURCES) \
+		test/scan/scan_capture_rtl_tb.sv +incdir+$(1) --top scan_capture_rtl_tb +dir=$(1) > $(1)/rtl.log 2>&1 \
+		|| { tail -20 $(1)/rtl.log; echo "SCAN CAPTURE FAILED: RTL reference"; exit 1; }
+	@grep "^SCAN CAPTURE REFERENCE DONE" $(1)/rtl.log || { echo "SCAN CAPTURE FAILED: RTL reference"; exit 1; }
+	python3 scripts/scan_capture_patterns.py --chains $(2) --run $(1) --skew $(SCAN_CAPTURE_SKEW_PS) \
+		|| { echo "SCAN CAPTURE FAILED: patterns"; exit 1; }
+endef
+
+# The check's verdict goes to status, so that the bad-input target can run the same steps.
+define scan_capture_netlist
+	@status=0; \
+	$(SCAN_CAPTURE_SIM) $(SCAN_CAPTURE_MODELS) test/scan/scan_capture_tb.sv $(SCAN_NETLIST) +incdir+$(1) \
+		--top scan_capture_tb +dir=$(1) > $(1)/netlist.log 2>&1 || status=$$?; \
+	python3 scripts/scan_capture_check.py --chains $(2) --run $(1) --log $(1)/netlist.log > $(1)/report.txt || status=1; \
+	if [ $$status -ne 0 ] && ! grep -q "^SCAN CAPTURE FAILED" $(1)/report.txt; then \
+		sed -i '/^SCAN CAPTURE PASSED$$/d' $(1)/report.txt; \
+		echo "FAILED: the netlist simulation ended with status $$status" >> $(1)/report.txt; \
+		echo "SCAN CAPTURE FAILED" >> $(1)/report.txt; \
+	fi; \
+	echo $$status > $(1)/status
+endef
+
+.PHONY: scan-capture scan-capture-bad
+
+scan-capture: $(SCAN_CELLS)
+	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/run,$(SCAN_CHAIN_FILE))
+	$(call scan_capture_netlist,$(SCAN_CAPTURE_BUILD)/run,$(SCAN_CHAIN_FILE))
+	@tee $(SCAN_CAPTURE_BUILD)/scan_capture_report.txt < $(SCAN_CAPTURE_BUILD)/run/report.txt
+	@test "$$(cat $(SCAN_CAPTURE_BUILD)/run/status)" = 0 && grep -qx "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_BUILD)/run/report.txt
+
+# A chain file with two flops of chain 0 exchanged must fail on mismatches in chain 0, not on a
+# missing file or a crash. The pair is chosen from a reference run of the good file.
+scan-capture-bad: $(SCAN_CELLS)
+	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/bad_reference,$(SCAN_CHAIN_FILE))
+	python3 scripts/scan_capture_swap.py --chains $(SCAN_CHAIN_FILE) --reference $(SCAN_CAPTURE_BUILD)/bad_reference \
+		--chain 0 --out $(SCAN_CAPTURE_BUILD)/bad_chains.txt
+	@test "$$(diff $(SCAN_CHAIN_FILE) $(SCAN_CAPTURE_BUILD)/bad_chains.txt | grep -c '^>')" = 2
+	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/bad,$(SCAN_CAPTURE_BUILD)/bad_chains.txt)
+	$(call scan_capture_netlist,$(SCAN_CAPTURE_BUILD)/bad,$(SCAN_CAPTURE_BUILD)/bad_chains.txt)
+	@grep -m 3 -E "^FAILED: [a-z0-9_]+_skew0: [0-9]+ mismatches" $(SCAN_CAPTURE_BUILD)/bad/report.txt
+	@grep -m 3 "^  chain 0 unload" $(SCAN_CAPTURE_BUILD)/bad/report.txt
+	@! grep -q "^  chain [1-9]" $(SCAN_CAPTURE_BUILD)/bad/report.txt
+	@! grep -q "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_BUILD)/bad/report.txt
+	@echo "scan-capture-bad: the check rejected the chain file with two flops of chain 0 exchanged, as it must"
