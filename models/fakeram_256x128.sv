@@ -22,6 +22,7 @@ module fakeram_256x128 (
     logic [127:0] result;
     result = word;
     if ((macro_index >= 0) && (ram_fault_pkg::fault_ram == macro_index + 1) &&
+        (ram_fault_pkg::fault_kind == ram_fault_pkg::FAULT_STUCK) &&
         (ram_fault_pkg::fault_addr == 32'(address)) && (ram_fault_pkg::fault_bit < 128)) begin
       result[ram_fault_pkg::fault_bit] = ram_fault_pkg::fault_value;
     end

@@ -1,4 +1,4 @@
-// Behavioural model of the 64x64 one-read one-write count macro with stuck-bit injection.
+// Behavioural model of the 64x64 one-read one-write count macro with fault injection.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -20,24 +20,40 @@ module fakeregfile_64x64 (
     macro_index = ram_fault_pkg::count_macro_index($sformatf("%m"));
   end
 
+  function automatic bit selected(input int unsigned kind, input logic [5:0] address);
+    return (macro_index >= 0) && (ram_fault_pkg::fault_ram == macro_index + 17) &&
+           (ram_fault_pkg::fault_kind == kind) && (ram_fault_pkg::fault_addr == 32'(address)) &&
+           (ram_fault_pkg::fault_bit < 64);
+  endfunction
+
   function automatic logic [63:0] faulty(input logic [63:0] word, input logic [5:0] address);
     logic [63:0] result;
     result = word;
-    if ((macro_index >= 0) && (ram_fault_pkg::fault_ram == macro_index + 17) &&
-        (ram_fault_pkg::fault_addr == 32'(address)) && (ram_fault_pkg::fault_bit < 64)) begin
+    if (selected(ram_fault_pkg::FAULT_STUCK, address)) begin
       result[ram_fault_pkg::fault_bit] = ram_fault_pkg::fault_value;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] effective_mask(input logic [63:0] mask, input logic [5:0] address);
+    logic [63:0] result;
+    result = mask;
+    if (selected(ram_fault_pkg::FAULT_MASK_WRITES, address)) begin
+      result[ram_fault_pkg::fault_bit] = 1'b1;
     end
     return result;
   endfunction
 
   // WRITE PORT
   always @(posedge wclk) begin
+    logic [63:0] mask;
     if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
       for (int i = 0; i < 64; i++) begin
         memory[i] <= 'x;
       end
     end else if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mask = effective_mask(wmask_in, waddr_in);
+      memory[waddr_in] <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
     end
   end
 

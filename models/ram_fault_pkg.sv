@@ -1,9 +1,14 @@
-// Stuck-bit fault injection and instance numbering for the macro models.
+// Fault injection and instance numbering for the macro models.
 package ram_fault_pkg;
+
+  // FAULT KINDS
+  localparam int unsigned FAULT_STUCK       = 0;  // read data bit stuck at fault_value
+  localparam int unsigned FAULT_MASK_WRITES = 1;  // count macros only: write mask bit always open
 
   // SELECTED FAULT
   // fault_ram 0 is no fault, 1 to 16 entry macro fault_ram-1, 17 to 20 count macro fault_ram-17
   int unsigned fault_ram   = 0;
+  int unsigned fault_kind  = FAULT_STUCK;
   int unsigned fault_addr  = 0;
   int unsigned fault_bit   = 0;
   bit          fault_value = 1'b0;

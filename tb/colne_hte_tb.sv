@@ -1,4 +1,8 @@
-module colne_hte_tb;
+module colne_hte_tb #(
+  // The design's CAM_DEPTH is seen neither at its ports nor in a netlist, so the bench takes
+  // the specification's value, and run full checks it through STATUS and the insert statuses.
+  parameter int CAM_DEPTH = 40
+);
   import hte_ref_model_pkg::*;
   import ram_fault_pkg::*;
 
@@ -36,6 +40,10 @@ module colne_hte_tb;
   localparam int RESET_TCK_CYCLES = 2;
   localparam int CLEAR_MIN_CYCLES = 250;
   localparam int CLEAR_MAX_CYCLES = 600;
+
+  // BIST run length of the interface specification, and the bench_bist_cycles limit
+  localparam int BIST_RUN_CYCLES   = 2949;
+  localparam int BIST_LIMIT_CYCLES = 15000;
 
   // PORTS
   logic                    clk = 0;
@@ -528,7 +536,14 @@ module colne_hte_tb;
   endtask
 
   bit core_drivers_on = 1;
+  process drivers_process = null;
   always @(negedge clk) begin
+    // This block draws from a random stream of its own, which +seed sets too. Its seed must
+    // differ from the main block's, or its random lookup keys would repeat the inserted keys.
+    if (drivers_process == null) begin
+      drivers_process = process::self();
+      drivers_process.srandom(seed ^ 32'h5EED_D21E);
+    end
     if (core_drivers_on) begin
       monitor_step();
       drive_lookup();
@@ -558,6 +573,20 @@ module colne_hte_tb;
     if (x_check_on && $isunknown(tap_tdo)) begin
       fail("unknown tap_tdo");
     end
+  end
+
+  // LEARNING PORT HOLD
+  bit     ready_seen = 0;
+  longint ready_fell_edge = 0;
+  longint ready_rose_edge = 0;
+  always @(negedge clk) begin
+    if (lrn_ready === 1'b0 && ready_seen) begin
+      ready_fell_edge = edge_count;
+    end
+    if (lrn_ready === 1'b1 && !ready_seen) begin
+      ready_rose_edge = edge_count;
+    end
+    ready_seen = (lrn_ready === 1'b1);
   end
 
   // WAITING
@@ -765,7 +794,7 @@ module colne_hte_tb;
 
   task automatic check_status_quiet(input string when);
     logic [31:0] expected;
-    expected = 32'((model.cam_used() << 8) | ((model.cam_used() == CAM_ENTRIES) ? 4 : 0));
+    expected = 32'((model.cam_used() << 8) | ((model.cam_used() == CAM_DEPTH) ? 4 : 0));
     apb_expect(REG_STATUS, expected, {"STATUS ", when});
   endtask
 
@@ -1198,24 +1227,44 @@ module colne_hte_tb;
     logic [31:0] cycles;
     int          macro;
     int          address;
+    int          limit;
+    longint      requested;
+    longint      window;
+    bit          error;
     bist_result_t result;
+    limit = BIST_LIMIT_CYCLES;
+    void'($value$plusargs("bist_limit=%d", limit));
     start_clean();
     lookup_mode = LOOKUP_RANDOM;
     insert_and_check(20);
     lookup_mode = LOOKUP_RANDOM;
 
     // clean run
+    requested = edge_count;
     bist_start();
     bist_wait_end();
+    wait_cycles(2);
     bist_check(-1, 0, "after a clean run");
     apb_expect(REG_STATUS, 32'h0, "STATUS after BIST");
-    begin
-      bit error;
-      apb_read(REG_BIST_CYCLES, cycles, error);
-    end
+    apb_read(REG_BIST_CYCLES, cycles, error);
     $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles < 2560 || cycles >= 3000) begin
-      fail($sformatf("BIST_CYCLES %0d outside 2560 to 2999", cycles));
+    if (cycles != BIST_RUN_CYCLES) begin
+      fail($sformatf("BIST_CYCLES %0d, expected %0d", cycles, BIST_RUN_CYCLES));
+    end
+
+    // run length at the ports
+    // lrn_ready is low from the start of the run until the clear after it has ended, so that
+    // window holds the run and bounds it from above without the design's own count.
+    window = ready_rose_edge - ready_fell_edge;
+    note($sformatf("lrn_ready low for %0d cycles around the run, BIST_CYCLES %0d", window, cycles));
+    if (ready_fell_edge <= requested || ready_rose_edge <= ready_fell_edge) begin
+      fail("lrn_ready did not fall and rise again around the BIST run");
+    end
+    else if (window <= longint'(cycles) || window > longint'(cycles) + CLEAR_MAX_CYCLES) begin
+      fail($sformatf("lrn_ready low for %0d cycles around a run of BIST_CYCLES %0d", window, cycles));
+    end
+    if (window >= limit) begin
+      fail($sformatf("BIST run and clear took %0d cycles, not below the limit of %0d", window, limit));
     end
     bist_stop();
     bist_check(-1, 0, "after BIST_RUN was cleared");
@@ -1250,6 +1299,24 @@ module colne_hte_tb;
       bist_wait_end();
       fault_ram = 0;
       bist_check(16 + macro, address, "with a stuck bit in a count macro");
+      bist_stop();
+    end
+
+    // write mask bit that always writes, in each count macro
+    // Macros 0 and 2 take the bit in the upper half of the mask and 1 and 3 in the lower, so
+    // that both halves of the masked element are used.
+    for (macro = 0; macro < 4; macro++) begin
+      address     = $urandom_range(63, 1);
+      fault_ram   = 17 + macro;
+      fault_kind  = FAULT_MASK_WRITES;
+      fault_addr  = address;
+      fault_bit   = (macro % 2 == 0) ? $urandom_range(63, 32) : $urandom_range(31, 0);
+      note($sformatf("write mask bit %0d always open on count macro %0d address %0d", fault_bit, macro, address));
+      bist_start();
+      bist_wait_end();
+      fault_ram  = 0;
+      fault_kind = FAULT_STUCK;
+      bist_check(16 + macro, address, "with a write mask bit that always writes");
       bist_stop();
     end
 
@@ -1311,7 +1378,7 @@ module colne_hte_tb;
     int          planned_moves;
     bit          found;
     bit          moved;
-    bit          cam_deleted [CAM_ENTRIES];
+    bit          cam_deleted [CAM_DEPTH];
     start_clean();
     set_rebalancer(0);
     auto_relax = 0;
@@ -1322,7 +1389,7 @@ module colne_hte_tb;
     auto_insert_pct = 100;
     auto_delete_pct = 0;
     learn_auto = 1;
-    while (model.full_count == 0 && model.entries_used() < 4200) begin
+    while (model.full_count == 0 && model.entries_used() < SUBTABLES * BUCKETS * SLOTS + CAM_DEPTH) begin
       wait_cycles(50);
     end
     learn_auto = 0;
@@ -1330,6 +1397,15 @@ module colne_hte_tb;
     note($sformatf("table full after %0d inserts: %0d in buckets, %0d in the CAM", model.insert_count + model.full_count, model.entries_used() - model.cam_used(), model.cam_used()));
     if (model.spill_count == 0 || model.full_count == 0) begin
       fail("fill did not reach INSERTED_CAM and FULL");
+    end
+
+    // the design's CAM depth, from the ports: every spill up to the first FULL, and CAM_USED
+    if (status_seen[STATUS_INSERTED_CAM] != CAM_DEPTH || model.cam_used() != CAM_DEPTH) begin
+      fail($sformatf("%0d INSERTED_CAM responses before the first FULL, expected CAM_DEPTH %0d", status_seen[STATUS_INSERTED_CAM], CAM_DEPTH));
+    end
+    apb_read(REG_STATUS, value, error);
+    if (error || value[15:8] != 8'(CAM_DEPTH) || !value[2]) begin
+      fail($sformatf("STATUS %h with the CAM full: CAM_USED %0d CAM_FULL %0b, expected CAM_DEPTH %0d", value, value[15:8], value[2], CAM_DEPTH));
     end
     lookup_all_present();
     lookup_mode = LOOKUP_OFF;
@@ -1380,7 +1456,7 @@ module colne_hte_tb;
     // CAM that follow start above the others and reach each lower entry as the lowest one
     // not yet tried.
     found = 0;
-    for (int i = CAM_ENTRIES - 1; i >= 0 && !found; i--) begin
+    for (int i = CAM_DEPTH - 1; i >= 0 && !found; i--) begin
       cam_key = model.cam_id[i];
       if (cam_key != NO_KEY) begin
         for (int s = 0; s < SUBTABLES && !found; s++) begin
@@ -1518,7 +1594,7 @@ module colne_hte_tb;
     end
     // Every CAM entry is deleted, so that the delete search passes each group of entries.
     // Entries that the moves left empty are deleted once inserts have filled the CAM again.
-    for (int i = 0; i < CAM_ENTRIES; i++) begin
+    for (int i = 0; i < CAM_DEPTH; i++) begin
       cam_deleted[i] = 0;
       if (model.cam_id[i] != NO_KEY && !model.pool[model.cam_id[i]].busy) begin
         learn_queue.push_back(make_delete(model.cam_id[i]));
@@ -1530,20 +1606,20 @@ module colne_hte_tb;
       learn_queue.push_back(make_insert(model.add_key(random_key()), random_action()));
     end
     learn_drain(8000);
-    for (int round = 0; round < 40 && model.cam_used() < CAM_ENTRIES; round++) begin
+    for (int round = 0; round < 40 && model.cam_used() < CAM_DEPTH; round++) begin
       for (int i = 0; i < 16; i++) begin
         learn_queue.push_back(make_insert(model.add_key(random_key()), random_action()));
       end
       learn_drain(8000);
     end
-    for (int i = 0; i < CAM_ENTRIES; i++) begin
+    for (int i = 0; i < CAM_DEPTH; i++) begin
       if (!cam_deleted[i] && model.cam_id[i] != NO_KEY && !model.pool[model.cam_id[i]].busy) begin
         learn_queue.push_back(make_delete(model.cam_id[i]));
         cam_deleted[i] = 1;
       end
     end
     learn_drain(8000);
-    for (int i = 0; i < CAM_ENTRIES; i++) begin
+    for (int i = 0; i < CAM_DEPTH; i++) begin
       if (!cam_deleted[i]) begin
         fail($sformatf("CAM entry %0d held no key to delete", i));
       end
@@ -1853,7 +1929,9 @@ module colne_hte_tb;
       wait_cycles(12);
       results_before = results_seen;
       hits_before = hits_seen;
-      // Empty buckets are chosen because the model places a key in sub-table 3 only rarely
+      // Sub-table 3 takes a key only where its bucket is emptier than the other three, so only
+      // empty buckets are tried there. Sub-table 0 has few empty buckets left after the earlier
+      // cases, so its buckets with one entry are tried too.
       found = 0;
       for (int attempt = 0; attempt < 200 && found < 8; attempt++) begin
         bucket_t bucket;
@@ -1861,7 +1939,8 @@ module colne_hte_tb;
         bucket = 9'($urandom_range(255));
         bucket[8] = model.pool[pair[0]].bucket[shared_sub][8];
         if (bucket == model.pool[pair[0]].bucket[shared_sub] || bucket == model.pool[pair[1]].bucket[shared_sub] ||
-            model.occupancy(shared_sub, bucket) != 0) begin
+            model.occupancy(shared_sub, bucket) == SLOTS ||
+            (shared_sub == SUBTABLES - 1 && model.occupancy(shared_sub, bucket) != 0)) begin
           continue;
         end
         id = find_key_placed(shared_sub, bucket, 40);
@@ -2024,6 +2103,7 @@ module colne_hte_tb;
     if (previous !== 1'b0) begin
       fail("SCAN_MODE read back set after reset");
     end
+    scan_mode_reset_lookup();
     tap_write_bit(IR_SCAN_MODE, 0, previous);
     if (previous !== 1'b1) begin
       fail("SCAN_MODE did not read back as set");
@@ -2045,6 +2125,45 @@ module colne_hte_tb;
     insert_and_check(8);
     lookup_mode = LOOKUP_OFF;
     lookups_drain();
+  endtask
+
+  // Scan mode holds the reset synchronizers' outputs to their inputs, so the core leaves reset
+  // as rst_n rises, and a lookup sampled at the first edge after the rise is taken. The core
+  // drivers are off, because the monitor's reset timing is that of functional mode.
+  task automatic scan_mode_reset_lookup();
+    logic [7:0] tag;
+    longint     sampled;
+    int         results;
+    core_drivers_on = 0;
+    lkp_valid = 0;
+    lrn_valid = 0;
+    @(negedge clk);
+    #(0.01ns);
+    rst_n = 0;
+    repeat (RESET_CLK_CYCLES) @(negedge clk);
+    #(0.01ns);
+    rst_n = 1;
+    tag = 8'($urandom());
+    lkp_valid = 1;
+    lkp_key = random_key();
+    lkp_tag = tag;
+    sampled = edge_count + 1;
+    results = 0;
+    repeat (LOOKUP_LATENCY + 4) begin
+      @(negedge clk);
+      lkp_valid = 0;
+      if (res_valid === 1'b1) begin
+        results++;
+        if (edge_count - sampled != LOOKUP_LATENCY || res_tag !== tag || res_hit !== 1'b0) begin
+          fail($sformatf("scan mode: result %0d cycles after the first edge after rst_n, tag %h hit %b, expected %0d cycles, tag %h, a miss",
+                         edge_count - sampled, res_tag, res_hit, LOOKUP_LATENCY, tag));
+        end
+      end
+    end
+    if (results != 1) begin
+      fail($sformatf("scan mode: %0d results for a lookup at the first edge after rst_n rose, expected one", results));
+    end
+    core_drivers_on = 1;
   endtask
 
   // TEST: EACH RESET ALONE IN MID-TRAFFIC
@@ -2486,7 +2605,10 @@ module colne_hte_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("xprobe=%s", x_probe));
     void'($urandom(seed));
-    model = new();
+    if (CAM_DEPTH < 1 || CAM_DEPTH > 255) begin
+      fail($sformatf("CAM_DEPTH %0d does not fit STATUS.CAM_USED", CAM_DEPTH));
+    end
+    model = new(CAM_DEPTH);
     watchdog_us = 400;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork

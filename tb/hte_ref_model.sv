@@ -6,7 +6,6 @@ package hte_ref_model_pkg;
   localparam int SUBTABLES   = 4;
   localparam int BUCKETS     = 512;
   localparam int SLOTS       = 2;
-  localparam int CAM_ENTRIES = 48;  // CAM_DEPTH of the integrated design
 
   localparam int OP_INSERT = 0;
   localparam int OP_DELETE = 1;
@@ -121,8 +120,9 @@ package hte_ref_model_pkg;
 
     int      slot_id     [SUBTABLES][BUCKETS][SLOTS];
     action_t slot_action [SUBTABLES][BUCKETS][SLOTS];
-    int      cam_id      [CAM_ENTRIES];
-    action_t cam_action  [CAM_ENTRIES];
+    int      cam_entries;
+    int      cam_id      [];
+    action_t cam_action  [];
 
     command_t pending [$];
 
@@ -139,7 +139,10 @@ package hte_ref_model_pkg;
     longint not_found_count;
     longint move_count;
 
-    function new();
+    function new(input int depth);
+      cam_entries = depth;
+      cam_id      = new[depth];
+      cam_action  = new[depth];
       clear_table();
       clear_counters();
       relaxed = 0;
@@ -166,7 +169,7 @@ package hte_ref_model_pkg;
           end
         end
       end
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         cam_id[i]     = NO_KEY;
         cam_action[i] = '0;
       end
@@ -211,7 +214,7 @@ package hte_ref_model_pkg;
           end
         end
       end
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         cam_id[i] = NO_KEY;
       end
       pending.delete();
@@ -245,7 +248,7 @@ package hte_ref_model_pkg;
     function int cam_used();
       int count;
       count = 0;
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] != NO_KEY) begin
           count++;
         end
@@ -265,7 +268,7 @@ package hte_ref_model_pkg;
     endfunction
 
     function int free_cam_index();
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] == NO_KEY) begin
           return i;
         end
@@ -309,7 +312,7 @@ package hte_ref_model_pkg;
           end
         end
       end
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] == id) begin
           count++;
         end
@@ -327,7 +330,7 @@ package hte_ref_model_pkg;
           end
         end
       end
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] == id) begin
           action = cam_action[i];
           return 1;
@@ -377,7 +380,7 @@ package hte_ref_model_pkg;
           end
         end
       end
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] == id) begin
           cam_id[i] = NO_KEY;
           removed++;
@@ -490,7 +493,7 @@ package hte_ref_model_pkg;
       predicted = insert_choice(command.id, sub, slot);
       if (status == STATUS_FULL && predicted != STATUS_FULL) begin
         reason = $sformatf("insert answered FULL with %0d CAM entries free in the model",
-                           CAM_ENTRIES - cam_used());
+                           cam_entries - cam_used());
       end
       else if (status != STATUS_INSERTED && status != STATUS_INSERTED_CAM &&
                status != STATUS_FULL) begin
@@ -589,7 +592,7 @@ package hte_ref_model_pkg;
     function void eligible_moves(output move_t moves [$]);
       move_t move;
       moves.delete();
-      for (int i = 0; i < CAM_ENTRIES; i++) begin
+      for (int i = 0; i < cam_entries; i++) begin
         if (cam_id[i] != NO_KEY) begin
           int best;
           best = SLOTS;
