@@ -158,13 +158,47 @@ set by_x [lsort -real -index 1 $flops]
 set base [expr {$count / $chains}]
 set extra [expr {$count % $chains}]
 set start 0
-set chain_members {}
+set shares {}
 for {set c 0} {$c < $chains} {incr c} {
     set length [expr {$base + ($c < $extra ? 1 : 0)}]
-    set share [lrange $by_x $start [expr {$start + $length - 1}]]
-    lappend chain_members [chain_order [serpentine $share $strip_width]]
+    lappend shares [lrange $by_x $start [expr {$start + $length - 1}]]
     incr start $length
 }
+
+# A share whose flops of one domain are all synchronizer first stages gives them to the nearest
+# share that holds another flop of that domain, since such a group can only end on a first stage.
+proc has_other_stage {share domain} {
+    foreach flop $share {
+        if {[lindex $flop 3] eq $domain && ![is_first_stage $flop]} {
+            return 1
+        }
+    }
+    return 0
+}
+for {set c 0} {$c < $chains} {incr c} {
+    set share [lindex $shares $c]
+    foreach domain [lsort -unique [lmap flop $share {lindex $flop 3}]] {
+        if {[has_other_stage $share $domain]} continue
+        set target -1
+        for {set distance 1} {$distance < $chains && $target < 0} {incr distance} {
+            foreach other [list [expr {$c - $distance}] [expr {$c + $distance}]] {
+                if {$other >= 0 && $other < $chains && [has_other_stage [lindex $shares $other] $domain]} {
+                    set target $other
+                    break
+                }
+            }
+        }
+        if {$target < 0} {
+            error "the flops of $domain are all synchronizer first stages"
+        }
+        set moved [lsearch -all -inline -exact -index 3 $share $domain]
+        set share [lsearch -all -inline -not -exact -index 3 $share $domain]
+        lset shares $target [concat [lindex $shares $target] $moved]
+        puts "Scan: [llength $moved] first-stage flops of $domain move from chain $c to chain $target"
+    }
+    lset shares $c $share
+}
+set chain_members [lmap share $shares {chain_order [serpentine $share $strip_width]}]
 
 # SCAN PORTS
 # Each chain's ports go to the free stretch of the south edge nearest its first and last
