@@ -55,10 +55,8 @@ scheme = "other"
 from = ["trst_n"]
 reason = "the TAP's flops are reset asynchronously by trst_n, which IEEE 1149.1 releases while tck is stopped"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tap.scan_mode_q*"]
-reason = "scan mode is set through the TAP before a scan test and held throughout it, and functional operation keeps it clear"
+# Scan mode leaves the TAP through u_tap.u_scan_mode_buffer.u_buf, whose output every mode holds
+# by case analysis, so its static crossing into clk and pclk is not searched and needs no entry.
 
 [[crossing]]
 scheme = "synchroniser"
