@@ -115,18 +115,18 @@ nearest 80,000.
      - 42,070 in synthesis at 40 entries
    * - Growth, synthesis to placed
      - 13% (estimate)
-     - 27% (67,020 synthesized to 85,222 placed, CAM_DEPTH 48, first routed layout)
+     - 25% (62,006 synthesized to 77,492 placed, CAM_DEPTH 40, fourth whole sign-off)
    * - ``CAM_DEPTH``
      - 40
-     - 48
+     - 40
 
 The first placement at 40 entries had 69,259 cells (taps left out), which with the expected
 clock tree and hold buffers came short of 80,000, so we set the depth to 48. The routed layout
 then held 85,222 cells: repair and hold buffering grew the design by 27% from synthesis, twice the
 planned share. At 40 entries the same growth gives about 79,300 (62,476 x 1.27), which is nearer
-80,000 than the 85,222 at 48. The rule therefore points back to 40. This build keeps 48, because
-the sign-off runs, the bench's CAM cases and the outline were made at 48; the change to 40 is an
-open item.
+80,000 than the 85,222 at 48. The rule therefore pointed back to 40, and the last RTL batch after
+the freeze set it (below). The routed layout at 40 entries holds 77,492 placed cells, 2,508 short of
+80,000; 48 entries would have given about 83,800 at the same growth, 3,800 over.
 
 Units and cell budget
 ---------------------
@@ -425,12 +425,14 @@ operations. The controller does one operation a cycle on all twenty macros in pa
   run;
 * read pipeline and start synchronizer: about 6 cycles.
 
-A run takes about 2,570 cycles (estimate; ``BIST_CYCLES`` and the bench's BIST run measure it),
-inside the interface specification's 3,000 and the requirements' 15,000. The table clear after a
-run adds about 260 cycles. Traffic is held from the start of a run until that clear ends. The
-solid all-zero and all-one backgrounds test each bit for stuck-at and transition faults but not
-the per-bit write mask of the count macros; the mask inputs are observed by scan only up to the
-macro pins.
+A seventh element then tests the count macros' write mask: each of the 64 words is written with
+the mask open, then with the upper half closed and read, then written again and written with the
+lower half closed and read, 6 operations a word (384 cycles). A run takes 2,949 cycles
+(``BIST_CYCLES``, measured by the bench and by the tester sequence on the final netlist), inside
+the requirements' 15,000. The table clear after a run adds about 260 cycles. Traffic is held from
+the start of a run until that clear ends. The solid all-zero and all-one backgrounds test each bit
+for stuck-at and transition faults, and the mask element catches a mask bit that always or never
+writes.
 
 **TAP.** A 4-bit instruction register with IDCODE, BYPASS, SCAN_MODE, BIST_RUN and BIST_STATUS,
 as the interface specification states. The TAP flops are not in the chains, so scan mode stays
@@ -465,9 +467,9 @@ cells at an assumed 0.08 um2 (estimate). The outline is fixed at RTL freeze.
 **Outline at RTL freeze.** The RTL was frozen at commit ``cd28e5c``. The outline was then sized
 from the placed design: with CAM_DEPTH 48 the standard cells, taps and macros need a core of
 282.096 x 201.42 um (56,820 um2, ratio 1.40) at the 63% target, with the die 1.08 um larger on
-each side (284.256 x 203.58 um). The routed layout measures 64.9% (13,184 um2 of cells and 274 um2
-of taps beside the 23,408 um2 of macros), because repair after placement added cells; the
-floorplan check accepts 63% within 3 points. Later RTL changes need a reason from a report, a
+each side (284.256 x 203.58 um). At CAM_DEPTH 48 the routed layout measured 64.9%, because repair after placement added cells.
+At CAM_DEPTH 40 it measures 62.9% (sign-off's figure, fourth whole run), and the floorplan and
+utilization checks accept 63% within one point. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 We made one batch of changes after the freeze, before the closure runs, each with its reason:
@@ -561,38 +563,83 @@ Power grid and IR drop
 ----------------------
 
 The block has one supply pair, VDD and VSS, for cells and macros. Cell rails on M1 and M2 join
-the mesh on M8 and M9 through via stacks, and M5 straps over the macros connect their M4 supply
-pins to the mesh. The
-grid is fed from one bump array at 50 um pitch with VDD and VSS in a checkerboard, so a rail's
-bumps are 100 um apart along a row and 70.7 um apart diagonally. The core holds 53,782 / 2,500 =
-21.5 bump sites on average, about 11 for each rail. We sign off with the array centred on the
-core, 5 columns by 4 rows, at x = 37.2 + 50i and y = 23 + 50j um (i = 0 to 4, j = 0 to 3): 20
-sites, 10 for each rail, VDD at the south-west site and wherever i + j is even, none over the
-keep-out. Each site feeds the M9 straps of its rail that pass under its 16 um pad, and those
-points are given to sign-off as the power sources.
+M5 straps, which join the M8 and M9 mesh through via stacks. The macros' supply pins are M4 bars
+along their length, and M5 straps cross them. The grid is fed from one bump array at 50 um pitch
+with VDD and VSS in a checkerboard, centered on the core, which is the neutral choice because
+each of the chip's instances lands differently against the chip's bump map. On the 282.1 x
+201.4 um core that is 6 columns by 4 rows, 12 bumps for each rail. Each bump feeds every M9
+strap of its net under its 16 um pad, at points one strap width apart along the length that the
+pad covers, and the flow writes those points for sign-off from the final DEF. We also report the
+drop with the array moved by half a pitch in x and y (25 bumps).
 
-The limit is 3% of the supply at 1.25 times the workload power. Static drop is linear in the
-current, so the limit at the workload power is 3% / 1.25 = 2.4%, 16.8 mV of the 0.7 V typical
-supply.
+The limit is 3% of the supply at 1.25 times the workload power, so 2.4% (16.8 mV of 0.7 V) at
+the workload power. Sign-off counts each macro's Liberty energy at the workload's activity plus
+the specification's 4 mW for an entry macro and 1.5 mW for a count macro, which is the stricter
+case, and we keep it.
 
-.. list-table::
+.. list-table:: Loads at the workload power (sign-off power run of the previous RTL's layout)
    :header-rows: 1
 
    * - Load
      - Power
-   * - 16 entry macros at 4 mW
-     - 64 mW
-   * - 4 count macros at 1.5 mW
-     - 6 mW
-   * - Logic, clock tree and flops at 1.2 GHz
-     - about 35 mW (estimate; the sign-off power run replaces it)
+     - Current
+   * - 16 entry macros, 16.72 x 84 um
+     - 7.5 mW each
+     - 10.7 mA each, 7.6 uA/um2
+   * - 4 count macros, 8.36 x 28 um
+     - 8.1 mW each
+     - 11.6 mA each, 50 uA/um2
+   * - Logic, clock tree and flops
+     - about 33 mW
+     - about 47 mA
    * - Total
-     - about 105 mW, 150 mA a rail, 15 mA a bump (estimate)
+     - 185 mW
+     - 265 mA a rail, 22 mA a bump on average
 
-Each tower carries 16 mW of macro power on 8,906 um2 (1.8 W/mm2) plus its channel's logic,
-about 2.2 W/mm2 against the block's average of about 2 W/mm2 (estimate), so the towers set the
-strap pitch. The mesh and strap
-pitches are chosen by the grid script and checked by sign-off's ir run at the workload power.
+The count macros set the grid. Together they draw 46 mA from a 41 x 56 um pocket north of the
+keep-out, six times the entry macros' current per area. In the centered array the pocket has a
+VDD bump over it and its nearest VSS bumps 50 um away, so VSS is the worst net.
+
+.. list-table:: Drop budget for the worst node (VSS at a count macro, centered array)
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+     - Measured (grid trial B)
+   * - Bumps to the pocket over the M9 and M8 mesh
+     - 12 mV
+     - 11.7 mV (median of the pocket's filler cells)
+   * - M8 to the macro's M4 bars (V7, M7, V6, M6, V5, M5, V4)
+     - 3 mV
+     - 2.1 mV (count macro 0 against the pocket)
+   * - Rails of the cells beside the macros
+     - 1.5 mV
+     - 1.7 mV (macro clock buffer 0 against the pocket)
+   * - Worst node
+     - under 16.8 mV
+     - 13.85 mV (1.98%)
+
+The mesh budget fixes the M8 and M9 straps. With the straps covering a share f of a layer for
+each net, the mesh acts as a sheet of 0.401 / f ohm a square, and the spreading drop around a bump
+grows as the current times that sheet resistance. The previous straps of 1.6 um at 10.8 um
+(f = 0.15, 2.7 ohm a square) fed from one 1.6 um point a bump gave 35 to 50 mV over most of the
+core. The deck allows M8 and M9 up to 2 um wide with 1 um spacing, so we use 2 um straps at a
+6 um pitch for each net (f = 0.33, 1.2 ohm a square), and feed each bump over its whole pad.
+
+The count macros' own path would not meet its 3 mV with the core's M5 pairs every 5.4 um (one
+or two pairs over a macro): at 11.6 mA the V4 cuts, the 0.12 um M5 straps and the five-row stacks
+to M8 each drop several millivolts. Their grid has M5 straps every 0.54 um over the M4 bars
+(15 crossings a bar for each net), M6 straps of 0.6 um every 3 um and M7 straps of 0.6 um every
+2.7 um, joined to the M8 mesh. The first trial showed the rails of the clock and hold buffers
+beside the macros running up to 4.4 um to the next M5 pair, 5 mV above their neighbours, so the
+core's M5 pairs are aligned to lie 1 um and 1.4 um from the macros' inner edges.
+
+The entry macros' path uses the core straps: about 42 crossings a macro for each net, 0.25 mA
+each, about 3 mV from M8 to the M4 bars. The grid trials and their figures are in the run record
+Power grid for the drop budget.
+
+At CAM_DEPTH 40 the fourth whole sign-off measured 1.63% on VDD and 2.03% on VSS (14.19 mV at a
+clock leaf buffer beside the count macros) at 183.1 mW.
 
 Port timing budgets
 -------------------
