@@ -71,7 +71,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--run", required=True)
-    parser.add_argument("--log", required=True, help="log of the netlist simulation")
+    parser.add_argument("--log", required=True, help="log of the final netlist simulation")
+    parser.add_argument("--fault-log", required=True, help="log of the fault netlist simulation")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -79,14 +80,17 @@ def main():
     lines = []
 
     jobs = []
-    with open(os.path.join(args.run, "netlist_jobs.txt")) as handle:
-        for line in handle:
-            pattern, skew, fault, result = line.split()
-            jobs.append((pattern, int(skew), fault, result))
-    log = open(args.log).read() if os.path.exists(args.log) else ""
-    applied = re.search(r"^SCAN CAPTURE APPLIED (\d+)$", log, re.M)
-    if not applied or int(applied.group(1)) != len(jobs):
-        problems.append(f"the netlist simulation did not apply all {len(jobs)} jobs (see {args.log})")
+    for file_name, log_path in (("netlist_jobs.txt", args.log), ("fault_jobs.txt", args.fault_log)):
+        entries = []
+        with open(os.path.join(args.run, file_name)) as handle:
+            for line in handle:
+                pattern, skew, fault, result = line.split()
+                entries.append((pattern, int(skew), fault, result))
+        log = open(log_path).read() if os.path.exists(log_path) else ""
+        applied = re.search(r"^SCAN CAPTURE APPLIED (\d+)$", log, re.M)
+        if not entries or not applied or int(applied.group(1)) != len(entries):
+            problems.append(f"the simulation did not apply all {len(entries)} jobs of {file_name} (see {log_path})")
+        jobs += entries
     sites = {}
     with open(os.path.join(args.run, "fault_sites.txt")) as handle:
         for line in handle:
@@ -95,8 +99,8 @@ def main():
     selection = {}
     with open(os.path.join(args.run, "l5_selection.txt")) as handle:
         for line in handle:
-            kind, load = line.split()
-            selection[kind] = load
+            kind, active, masked = line.split()
+            selection[kind] = (active, masked)
 
     # COMPARISON
     responses = {}
@@ -138,22 +142,28 @@ def main():
     for kind, fields in sites.items():
         good = responses.get(f"l5_{kind}_good")
         faulty = responses.get(f"l5_{kind}_fault")
-        if good is None or faulty is None:
+        bist = responses.get(f"l5_{kind}_bist")
+        if good is None or faulty is None or bist is None:
             problems.append(f"L5 {kind}: no result")
             lines.append(f"L5 {kind}: no result")
             continue
-        wrapper, port, _pin, stuck, net = fields[1:6]
+        wrapper, port, _pin, stuck, forces = fields[1:6]
+        active, masked = selection.get(kind, ("?", "?"))
         reference = differences(chains, good[1], faulty[1])
         netlist = differences(chains, good[2], faulty[2])
         observed = [name for name in netlist if name.startswith(f"{wrapper}.observe_q[")]
-        verdict = not good[4] and not faulty[4] and observed
-        if not verdict:
+        if good[4] or faulty[4] or not observed:
             problems.append(f"L5 {kind}: the fault is not seen in the observation flops of {wrapper}")
-        lines.append(f"L5 {kind}: {wrapper}.{port} stuck at {stuck} (netlist net {net}), load {selection.get(kind)}: "
-                     f"fault-free {len(good[4])} mismatches, faulty {len(faulty[4])} mismatches against the "
-                     f"faulty reference; unload changes in {len(netlist)} flop{'' if len(netlist) == 1 else 's'} "
-                     f"({', '.join(netlist) or 'none'}), the reference in {len(reference)}")
-        lines += details(chains, good[4] + faulty[4])
+        if bist[4]:
+            problems.append(f"L5 {kind}: the fault changes the unload with the collar on the BIST side")
+        lines.append(f"L5 {kind}: {wrapper}.{port} stuck at {stuck} (netlist pins {forces.replace(',', ' ')}), "
+                     f"load {active}: fault-free {len(good[4])} mismatches, faulty {len(faulty[4])} mismatches "
+                     f"against the faulty reference; unload changes in {len(netlist)} "
+                     f"flop{'' if len(netlist) == 1 else 's'} ({', '.join(netlist) or 'none'}), the reference in "
+                     f"{len(reference)}")
+        lines.append(f"L5 {kind} with the collar on the BIST side: load {masked}, faulty {len(bist[4])} mismatches "
+                     f"against the reference, which the fault leaves unchanged")
+        lines += details(chains, good[4] + faulty[4] + bist[4])
 
     lines.append("SCAN CAPTURE PASSED" if not problems else "SCAN CAPTURE FAILED")
     for problem in problems:

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Loads, register map and fault sites of the scan capture simulation, from a chain file and a netlist."""
 import argparse
+import gzip
+import itertools
 import os
 import random
 import re
@@ -8,6 +10,7 @@ import sys
 
 DOMAINS = ("clk", "pclk", "tck")
 FLAT_BITS = 8192
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "SN", "CON")
 
 
 def fail(message):
@@ -86,28 +89,281 @@ def read_netlist(path):
 def driver_index(instances):
     drivers = {}
     for name, (cell, pins) in instances.items():
-        for pin in ("Y", "QN", "Q", "GCLK", "SN", "CON"):
+        for pin in OUTPUT_PINS:
             if pin in pins:
                 drivers.setdefault(pins[pin], (name, cell))
     return drivers
 
 
-def fault_net(instances, drivers, wrapper, pin):
-    """The net that feeds the macro pin, traced back over the buffers in front of it."""
-    macro = f"{wrapper}.u_macro"
-    if macro not in instances:
-        fail(f"macro instance {macro} not in the netlist")
-    cell, pins = instances[macro]
-    if pin not in pins or pins[pin].startswith("{"):
-        fail(f"{macro} ({cell}) has no single-bit pin {pin}")
-    net = pins[pin]
-    path = [net]
-    while net in drivers and re.match(r"BUFx", drivers[net][1]):
-        net = instances[drivers[net][0]][1]["A"]
-        path.append(net)
-    if net not in drivers:
-        fail(f"no driver found for net {net} in front of {macro}.{pin}")
-    return net, drivers[net], path
+def load_index(instances):
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, cell, pin))
+    return loads
+
+
+# CELL FUNCTIONS
+def flavourless(cell):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
+
+
+def read_functions(folder):
+    """Output pin functions of the kit's combinational cells, as {cell: {pin: (inputs, code)}}."""
+    paths = sorted(os.path.join(folder, name) for name in os.listdir(folder)
+                   if "_RVT_TT_" in name and re.search(r"\.lib(\.gz)?$", name))
+    if not paths:
+        fail(f"no typical RVT Liberty files in {folder}")
+    functions = {}
+    inputs = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+?)\"?\s*\)", line)
+                if match:
+                    cell, pin = flavourless(match.group(1)), None
+                    functions.setdefault(cell, {})
+                    inputs.setdefault(cell, set())
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*input\s*;", line):
+                    inputs[cell].add(pin)
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions[cell][pin] = match.group(1)
+
+    # Sequential cells name internal states (IQ, IQN) in their functions and are left out.
+    cells = {}
+    for cell, pins in functions.items():
+        compiled = {}
+        for pin, function in pins.items():
+            names = set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function))
+            if not re.fullmatch(r"[A-Za-z0-9_!*+() ]+", function) or not names <= inputs[cell]:
+                break
+            code = function.replace("!", " not ").replace("*", " and ").replace("+", " or ").strip()
+            compiled[pin] = (sorted(names), compile(code, f"{cell}.{pin}", "eval"))
+        else:
+            if compiled:
+                cells[cell] = compiled
+    return cells
+
+
+def evaluate(cells, cell, pin, values):
+    inputs, code = cells[flavourless(cell)][pin]
+    return int(bool(eval(code, {}, {name: bool(values[name]) for name in inputs})))
+
+
+def buffer_parity(cells, cell):
+    """0 for a buffer, 1 for an inverter, None for any other cell."""
+    function = cells.get(flavourless(cell))
+    if function is None or len(function) != 1:
+        return None
+    (inputs, _code), = function.values()
+    if len(inputs) != 1:
+        return None
+    pin = next(iter(function))
+    return evaluate(cells, cell, pin, {inputs[0]: 0})
+
+
+# FAULT SITES
+# A flat netlist keeps no net for the wrapper's functional input: synthesis merges the collar
+# mux with the logic in front of it, often into one complex gate. The fault is therefore put on
+# the input pins of the wrapper's own gates in front of the macro pin that carry the functional
+# side. The select and the BIST side are found from the truth table of those gates, and the pins
+# are forced through taps in a copy of the netlist, because a force on a cell's input port
+# reaches the whole net in the simulator.
+class FaultSite:
+    def __init__(self, instances, drivers, loads, cells):
+        self.instances = instances
+        self.drivers = drivers
+        self.loads = loads
+        self.cells = cells
+
+    def output_pin(self, net):
+        name, _cell = self.drivers[net]
+        pins = self.instances[name][1]
+        return next(pin for pin, value in pins.items() if value == net and pin in OUTPUT_PINS)
+
+    def root(self, net):
+        """The net in front of a chain of buffers and inverters, and the chain's parity."""
+        parity = 0
+        while net in self.drivers:
+            name, cell = self.drivers[net]
+            kind = buffer_parity(self.cells, cell)
+            if kind is None:
+                break
+            parity ^= kind
+            (net,) = [value for pin, value in self.instances[name][1].items() if pin not in OUTPUT_PINS]
+        return net, parity
+
+    def sinks(self, net):
+        """Loads of a net, seen through buffers and inverters."""
+        found = []
+        for name, cell, pin in self.loads.get(net, []):
+            if buffer_parity(self.cells, cell) is not None:
+                output = [value for key, value in self.instances[name][1].items() if key in OUTPUT_PINS]
+                for value in output:
+                    found += self.sinks(value)
+            else:
+                found.append((name, pin))
+        return found
+
+    def observers(self, net, prefix):
+        """Registers named with the prefix in the combinational fan-out of a net."""
+        found = set()
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, cell, pin in self.loads.get(current, []):
+                if flavourless(cell) in self.cells:
+                    pending += [value for key, value in self.instances[name][1].items() if key in OUTPUT_PINS]
+                elif name.startswith(prefix) and pin == "D":
+                    found.add(name)
+        return sorted(found)
+
+    def combinational(self, net):
+        name, cell = self.drivers.get(net, (None, None))
+        return name is not None and flavourless(cell) in self.cells and buffer_parity(self.cells, cell) is None
+
+    def locate(self, wrapper, pin, stuck):
+        macro = f"{wrapper}.u_macro"
+        if macro not in self.instances:
+            fail(f"macro instance {macro} not in the netlist")
+        cell, pins = self.instances[macro]
+        if pin not in pins or pins[pin].startswith("{"):
+            fail(f"{macro} ({cell}) has no single-bit pin {pin}")
+        head, head_parity = self.root(pins[pin])
+        if not self.combinational(head) or not self.drivers[head][0].startswith(wrapper + "."):
+            fail(f"{macro}.{pin} is not driven by a gate of {wrapper} (net {head})")
+
+        # MUX CONE
+        # The wrapper's gates in front of the pin, up to registers and to gates outside the wrapper.
+        gates = {}
+        leaves = []
+        pending = [head]
+        while pending:
+            net = pending.pop()
+            if net in gates:
+                continue
+            name, cell = self.drivers[net]
+            gates[net] = (name, cell, self.output_pin(net))
+            for key, value in self.instances[name][1].items():
+                if key in OUTPUT_PINS:
+                    continue
+                source, _parity = self.root(value)
+                if self.combinational(source) and self.drivers[source][0].startswith(wrapper + "."):
+                    pending.append(source)
+                elif source not in leaves:
+                    leaves.append(source)
+        names = {name for name, _cell, _pin in gates.values()}
+        for net in gates:
+            if net != head and any(name not in names for name, _pin in self.sinks(net)):
+                fail(f"net {net} in front of {macro}.{pin} also feeds logic outside the mux cone")
+        observers = self.observers(head, f"{wrapper}.observe_q[")
+        if not observers:
+            fail(f"net {head} in front of {macro}.{pin} reaches no observation flop of {wrapper}; "
+                 "a separate copy of the collar mux for the observation tree is not handled")
+        if len(leaves) > 16:
+            fail(f"the mux cone in front of {macro}.{pin} has {len(leaves)} inputs, too many to enumerate")
+
+        # TRUTH TABLE
+        def value(net, assignment, memo):
+            if net in memo:
+                return memo[net]
+            if net not in gates:
+                source, parity = self.root(net)
+                if source in gates:
+                    result = value(source, assignment, memo) ^ parity
+                else:
+                    result = assignment[source] ^ parity
+            else:
+                name, cell, output = gates[net]
+                inputs = {key: value(other, assignment, memo)
+                          for key, other in self.instances[name][1].items() if key not in OUTPUT_PINS}
+                result = evaluate(self.cells, cell, output, inputs)
+            memo[net] = result
+            return result
+
+        count = len(leaves)
+        table = []
+        for index in range(1 << count):
+            assignment = {leaf: (index >> bit) & 1 for bit, leaf in enumerate(leaves)}
+            table.append(value(head, assignment, {}))
+
+        def depends(bit, condition):
+            return any(table[index] != table[index ^ (1 << bit)] for index in range(1 << count) if condition(index))
+
+        own = [bit for bit, leaf in enumerate(leaves) if leaf in self.drivers and self.drivers[leaf][0].startswith(wrapper + ".")]
+        outside = [bit for bit in range(count) if bit not in own]
+        if not own:
+            fail(f"no register of {wrapper} reaches {macro}.{pin}, so the BIST side is not found")
+
+        # SELECT
+        # The select is the one outside input that, at one value, leaves the pin to the wrapper's
+        # registers alone and, at the other, leaves the registers without effect.
+        selects = []
+        for select in outside:
+            for bist in (0, 1):
+                in_bist = lambda index, s=select, b=bist: (index >> s) & 1 == b
+                in_function = lambda index, s=select, b=bist: (index >> s) & 1 != b
+                if (not any(depends(bit, in_bist) for bit in outside if bit != select)
+                        and any(depends(bit, in_bist) for bit in own)
+                        and not any(depends(bit, in_function) for bit in own)):
+                    selects.append((select, bist))
+        if len(selects) != 1:
+            found = ", ".join(f"{leaves[s]}={b}" for s, b in selects) or "none"
+            fail(f"no unique collar select in front of {macro}.{pin} (candidates: {found})")
+        select, bist = selects[0]
+        functional = [bit for bit in outside if bit != select]
+        in_function = lambda index: (index >> select) & 1 != bist
+        if not functional or not any(depends(bit, in_function) for bit in functional):
+            fail(f"the functional side of {macro}.{pin} has no input in the mux cone")
+
+        # FORCED INPUTS
+        # The fewest functional inputs whose values hold the pin at the stuck value whatever the
+        # other functional inputs are. Every such choice gives the same pin function, since the
+        # BIST side does not depend on them.
+        target = stuck ^ head_parity
+        chosen = None
+        for size in range(1, len(functional) + 1):
+            for subset in itertools.combinations(functional, size):
+                for values in itertools.product((0, 1), repeat=size):
+                    if all(table[index] == target for index in range(1 << count) if in_function(index)
+                           and all((index >> bit) & 1 == forced for bit, forced in zip(subset, values))):
+                        chosen = dict(zip(subset, values))
+                        break
+                if chosen:
+                    break
+            if chosen:
+                break
+        if chosen is None:
+            fail(f"no values of the functional inputs hold {macro}.{pin} at {stuck}")
+
+        forces = []
+        for net, (name, cell, _output) in sorted(gates.items(), key=lambda item: item[1][0]):
+            for key, other in self.instances[name][1].items():
+                if key in OUTPUT_PINS:
+                    continue
+                source, parity = self.root(other)
+                if source in gates:
+                    continue
+                bit = leaves.index(source)
+                if bit in chosen:
+                    forces.append((name, key, other, chosen[bit] ^ parity))
+        return {"head": head, "gate": gates[head][0], "cell": gates[head][1], "select": leaves[select],
+                "bist": bist, "registers": [leaves[bit] for bit in own],
+                "functional": [leaves[bit] for bit in functional],
+                "forced": [leaves[bit] for bit in chosen], "forces": forces, "observers": observers}
 
 
 def sv_net(net):
@@ -193,21 +449,60 @@ def write_rtl_faults(path, faults, stuck):
     for kind, (wrapper, port, _pin) in faults.items():
         lines.append(f"  if (kind == \"{kind}\") return dut.{wrapper}.{port} === 1'b{1 - stuck} "
                      f"&& dut.{wrapper}.bist_active === 1'b0;")
+    lines += ["  return 1'b0;", "endfunction", "",
+              "// With the collar on the BIST side a pin at the good value shows that the fault left BIST alone",
+              "function automatic bit fault_masked(string kind);"]
+    for kind, (wrapper, _port, pin) in faults.items():
+        lines.append(f"  if (kind == \"{kind}\") return dut.{wrapper}.bist_active === 1'b1 "
+                     f"&& dut.{wrapper}.u_macro.{pin} === 1'b{1 - stuck};")
     lines += ["  return 1'b0;", "endfunction", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
 
-def write_netlist_faults(path, sites, stuck):
+def tap_name(kind, index):
+    return f"scan_capture_fault_{kind}_{index}"
+
+
+def write_fault_netlist(source, path, sites):
+    """A copy of the netlist with each forced pin moved onto a tap net that follows its old net."""
+    text = open(source).read()
+    header = re.search(r"^module\s+\w+\s*\(.*?\);\n", text, re.M | re.S)
+    if not header or text.count("\nendmodule") != 1:
+        fail(f"{source} is not a single flat module")
+    declarations = []
+    assignments = []
+    for kind, site in sites.items():
+        for index, (instance, pin, net, _value) in enumerate(site["forces"]):
+            name = "\\" + instance + " " if not re.fullmatch(r"[A-Za-z_]\w*", instance) else instance + " "
+            match = re.search(r"^\s*\w+\s+" + re.escape(name) + r"\s*\((.*?)\);", text, re.M | re.S)
+            if not match:
+                fail(f"instance {instance} not found in {source}")
+            body, count = re.subn(r"\.(" + pin + r")\s*\(\s*" + re.escape(net) + r"\s*\)",
+                                  f".\\1({tap_name(kind, index)})", match.group(1))
+            if count != 1:
+                fail(f"pin {pin} of {instance} is not on {net} in {source}")
+            text = text[:match.start(1)] + body + text[match.end(1):]
+            declarations.append(f" wire {tap_name(kind, index)};\n")
+            assignments.append(f" assign {tap_name(kind, index)} = {sv_net(net)};\n")
+    end = header.end()
+    text = text[:end] + "".join(declarations) + text[end:]
+    text = text.replace("\nendmodule", "\n" + "".join(assignments) + "endmodule", 1)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def write_netlist_faults(path, sites):
     lines = ["// Generated by scripts/scan_capture_gen.py from the netlist; not edited by hand.",
-             "// The collar mux is merged into the gates in front of the macro pin, so the fault is put",
-             "// on the output of the last gate before the pin, ahead of its buffers.", ""]
+             "// Each tap carries one functional input pin of the collar mux gates in the fault netlist.", ""]
     lines.append("task automatic apply_fault(string kind);")
-    for kind, (net, _driver, _path) in sites.items():
-        lines.append(f"  if (kind == \"{kind}\") force dut.{sv_net(net)}= 1'b{stuck};")
+    for kind, site in sites.items():
+        for index, (_instance, _pin, _net, value) in enumerate(site["forces"]):
+            lines.append(f"  if (kind == \"{kind}\") force dut.{tap_name(kind, index)} = 1'b{value};")
     lines += ["endtask", "", "task automatic release_faults();"]
-    for net, _driver, _path in sites.values():
-        lines.append(f"  release dut.{sv_net(net)};")
+    for kind, site in sites.items():
+        for index in range(len(site["forces"])):
+            lines.append(f"  release dut.{tap_name(kind, index)};")
     lines += ["endtask", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -222,6 +517,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patterns", type=int, default=4, help="random loads per capture domain")
@@ -253,14 +549,15 @@ def main():
         faults[match.group(1)] = match.group(2, 3, 4)
     if not faults or "none" in faults:
         fail("give at least one --fault, none of them named none")
-    drivers = driver_index(instances)
-    sites = {kind: fault_net(instances, drivers, wrapper, pin) for kind, (wrapper, _port, pin) in faults.items()}
+    locator = FaultSite(instances, driver_index(instances), load_index(instances), read_functions(args.liberty))
+    sites = {kind: locator.locate(wrapper, pin, args.stuck) for kind, (wrapper, _port, pin) in faults.items()}
 
     # OUTPUTS
     os.makedirs(os.path.join(args.out, "loads"), exist_ok=True)
     elements = write_rtl_map(os.path.join(args.out, "scan_capture_map.svh"), flops)
     write_rtl_faults(os.path.join(args.out, "scan_capture_rtl_faults.svh"), faults, args.stuck)
-    write_netlist_faults(os.path.join(args.out, "scan_capture_netlist_faults.svh"), sites, args.stuck)
+    write_netlist_faults(os.path.join(args.out, "scan_capture_netlist_faults.svh"), sites)
+    write_fault_netlist(args.netlist, os.path.join(args.out, "fault_netlist.v"), sites)
 
     generator = random.Random(args.seed)
     jobs = []
@@ -279,17 +576,22 @@ def main():
         for name, domain, fault in jobs:
             handle.write(f"{name} {domain} {fault}\n")
     with open(os.path.join(args.out, "fault_sites.txt"), "w") as handle:
-        for kind, (net, (driver, cell), path) in sites.items():
+        for kind, site in sites.items():
             wrapper, port, pin = faults[kind]
-            handle.write(f"{kind} {wrapper} {port} {pin} {args.stuck} {net} {driver} {cell} {' '.join(path)}\n")
+            forces = ",".join(f"{instance}.{key}={value}" for instance, key, _net, value in site["forces"])
+            handle.write(f"{kind} {wrapper} {port} {pin} {args.stuck} {forces} {site['gate']} {site['cell']} "
+                         f"{site['select']} {','.join(site['observers'])}\n")
 
     counts = {domain: sum(1 for flop in flops if flop["clock"] == domain) for domain in DOMAINS}
     print(f"Chains {len(chains)}, flops {len(flops)} ({', '.join(f'{d} {n}' for d, n in counts.items())}), "
           f"lockup latches {len(latches)}, register elements {elements}, loads {len(jobs)} jobs")
-    for kind, (net, (driver, cell), path) in sites.items():
+    for kind, site in sites.items():
         wrapper, port, pin = faults[kind]
-        print(f"Fault {kind}: {wrapper}.{port} stuck at {args.stuck}; netlist net {net} "
-              f"(output of {cell} {driver}, {len(path) - 1} buffers to {wrapper}.u_macro.{pin})")
+        forces = ", ".join(f"{key}={value} (net {net})" for _instance, key, net, value in site["forces"])
+        print(f"Fault {kind}: {wrapper}.{port} stuck at {args.stuck}; collar mux {site['cell']} {site['gate']} "
+              f"in front of {wrapper}.u_macro.{pin}, select {site['select']}, BIST registers "
+              f"{' '.join(site['registers'])}, functional inputs {' '.join(site['functional'])}; "
+              f"forced pins {forces}; observed by {', '.join(site['observers'])}")
 
 
 if __name__ == "__main__":

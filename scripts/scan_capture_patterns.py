@@ -24,6 +24,7 @@ def read_result(path, count):
         fail(f"reference result {path} is missing")
     bits = None
     active = {}
+    masked = {}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -31,11 +32,13 @@ def read_result(path, count):
                 bits = fields[1]
             elif fields[:1] == ["active"] and len(fields) == 3:
                 active[fields[1]] = fields[2] == "1"
+            elif fields[:1] == ["masked"] and len(fields) == 3:
+                masked[fields[1]] = fields[2] == "1"
             else:
                 fail(f"{path}: unreadable line {line.strip()[:60]}")
     if bits is None or len(bits) != count:
         fail(f"{path} does not hold {count} bits")
-    return bits, active
+    return bits, {"active": active, "masked": masked}
 
 
 # STREAMS
@@ -119,38 +122,47 @@ def main():
     # STUCK FAULTS
     # The first candidate load whose good value differs from the stuck one, with the collar on
     # the functional side, gives a fault-free and a faulty pattern. They are kept apart from the
-    # production patterns, since the faulty one expects the response of a broken part.
+    # production patterns, since the faulty one expects the response of a broken part, and run on
+    # the fault netlist. A second load, with the collar on the BIST side and the macro pin away
+    # from the stuck value, must leave the unload as it is, which a fault behind the mux would not.
     fault_patterns = os.path.join(args.run, "fault_patterns")
     os.makedirs(fault_patterns, exist_ok=True)
+    fault_jobs = []
     kinds = sorted({fault for _name, _domain, fault in jobs if fault != "none"})
     candidates = sorted({name for name, _domain, _fault in jobs if name.startswith("l5_")})
     selection = []
     for kind in kinds:
-        chosen = None
-        for name in candidates:
-            good, active = read_result(os.path.join(args.run, "rtl", f"{name}_none.result"), count)
-            if active.get(kind):
-                chosen = name
-                break
-        if chosen is None:
-            fail(f"none of the {len(candidates)} candidate loads activates the {kind} fault")
-        load = read_bits(os.path.join(args.run, "loads", chosen + ".state"), count)
-        faulty, _active = read_result(os.path.join(args.run, "rtl", f"{chosen}_{kind}.result"), count)
-        good_path = os.path.join(fault_patterns, f"l5_{kind}_good.pat")
-        fault_path = os.path.join(fault_patterns, f"l5_{kind}_fault.pat")
-        write_pattern(good_path, f"l5_{kind}_good", "clk", chains, load, good, f"load {chosen}, fault-free")
-        write_pattern(fault_path, f"l5_{kind}_fault", "clk", chains, load, faulty, f"load {chosen}, {kind} fault")
-        netlist_jobs.append((good_path, 0, "none", f"l5_{kind}_good"))
-        netlist_jobs.append((fault_path, 0, kind, f"l5_{kind}_fault"))
-        selection.append(f"{kind} {chosen}")
+        picks = {}
+        for flag in ("active", "masked"):
+            for name in candidates:
+                _good, flags = read_result(os.path.join(args.run, "rtl", f"{name}_none.result"), count)
+                if flags[flag].get(kind):
+                    picks[flag] = name
+                    break
+            if flag not in picks:
+                fail(f"none of the {len(candidates)} candidate loads has the {kind} fault {flag}")
+        for label, flag, note in (("good", "active", "fault-free"), ("fault", "active", f"{kind} fault"),
+                                  ("bist", "masked", f"{kind} fault, collar on the BIST side")):
+            chosen = picks[flag]
+            load = read_bits(os.path.join(args.run, "loads", chosen + ".state"), count)
+            result = "none" if label == "good" else kind
+            expected, _flags = read_result(os.path.join(args.run, "rtl", f"{chosen}_{result}.result"), count)
+            if label == "bist" and expected != read_result(os.path.join(args.run, "rtl", f"{chosen}_none.result"),
+                                                           count)[0]:
+                fail(f"the {kind} fault changes the RTL response of load {chosen}, whose collar is on the BIST side")
+            path = os.path.join(fault_patterns, f"l5_{kind}_{label}.pat")
+            write_pattern(path, f"l5_{kind}_{label}", "clk", chains, load, expected, f"load {chosen}, {note}")
+            fault_jobs.append((path, 0, result, f"l5_{kind}_{label}"))
+        selection.append(f"{kind} {picks['active']} {picks['masked']}")
 
-    with open(os.path.join(args.run, "netlist_jobs.txt"), "w") as handle:
-        for path, skew, fault, result in netlist_jobs:
-            handle.write(f"{path} {skew} {fault} {result}\n")
+    for file_name, entries in (("netlist_jobs.txt", netlist_jobs), ("fault_jobs.txt", fault_jobs)):
+        with open(os.path.join(args.run, file_name), "w") as handle:
+            for path, skew, fault, result in entries:
+                handle.write(f"{path} {skew} {fault} {result}\n")
     with open(os.path.join(args.run, "l5_selection.txt"), "w") as handle:
         handle.write("\n".join(selection) + "\n")
     print(f"Patterns {len(os.listdir(patterns))} in {patterns}, {len(os.listdir(fault_patterns))} in {fault_patterns}, "
-          f"netlist jobs {len(netlist_jobs)}, "
+          f"netlist jobs {len(netlist_jobs)}, fault netlist jobs {len(fault_jobs)}, "
           f"fault loads: {', '.join(selection)}")
 
 

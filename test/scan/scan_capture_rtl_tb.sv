@@ -84,7 +84,7 @@ module scan_capture_rtl_tb;
     end
   endtask
 
-  task automatic write_result(string path, bit active [FAULT_KINDS]);
+  task automatic write_result(string path, bit active [FAULT_KINDS], bit masked [FAULT_KINDS]);
     int file;
     file = $fopen(path, "w");
     if (file == 0) $fatal(1, "SCAN CAPTURE REFERENCE FAILED: cannot write %s", path);
@@ -95,6 +95,7 @@ module scan_capture_rtl_tb;
     $fwrite(file, "\n");
     for (int k = 0; k < FAULT_KINDS; k++) begin
       $fwrite(file, "active %s %0d\n", FAULT_NAMES[k], active[k]);
+      $fwrite(file, "masked %s %0d\n", FAULT_NAMES[k], masked[k]);
     end
     $fclose(file);
   endtask
@@ -125,6 +126,7 @@ module scan_capture_rtl_tb;
     string domain;
     string fault;
     bit    active [FAULT_KINDS];
+    bit    masked [FAULT_KINDS];
 
     if (!$value$plusargs("dir=%s", directory)) $fatal(1, "SCAN CAPTURE REFERENCE FAILED: no +dir=DIR");
     jobs_path = {directory, "/rtl_jobs.txt"};
@@ -149,12 +151,13 @@ module scan_capture_rtl_tb;
       #(PERIOD * 2);
       for (int k = 0; k < FAULT_KINDS; k++) begin
         active[k] = fault_active(FAULT_NAMES[k]);
+        masked[k] = fault_masked(FAULT_NAMES[k]);
       end
       pulse(domain);
       scan_en = 1'b1;
       #PERIOD;
       read_state();
-      write_result({directory, "/rtl/", name, "_", fault, ".result"}, active);
+      write_result({directory, "/rtl/", name, "_", fault, ".result"}, active, masked);
       if (fault != "none") release_faults();
       count++;
     end

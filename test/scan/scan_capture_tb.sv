@@ -69,7 +69,17 @@ module scan_capture_tb;
   );
 
   `include "scan_capture_tap.svh"
+`ifdef SCAN_CAPTURE_FAULTS
   `include "scan_capture_netlist_faults.svh"
+`else
+  // The final netlist has no fault taps, so a fault job on it is an error.
+  task automatic apply_fault(string kind);
+    $fatal(1, "SCAN CAPTURE FAILED: fault %s asked of the netlist without fault taps", kind);
+  endtask
+
+  task automatic release_faults();
+  endtask
+`endif
 
   string   capture_clock;
   int      shifts;
@@ -188,6 +198,7 @@ module scan_capture_tb;
 
   initial begin
     string directory;
+    string jobs_name;
     string jobs_path;
     int    jobs;
     int    count;
@@ -199,7 +210,8 @@ module scan_capture_tb;
     int    file;
 
     if (!$value$plusargs("dir=%s", directory)) $fatal(1, "SCAN CAPTURE FAILED: no +dir=DIR");
-    jobs_path = {directory, "/netlist_jobs.txt"};
+    if (!$value$plusargs("jobs=%s", jobs_name)) $fatal(1, "SCAN CAPTURE FAILED: no +jobs=FILE");
+    jobs_path = {directory, "/", jobs_name};
     jobs = $fopen(jobs_path, "r");
     if (jobs == 0) $fatal(1, "SCAN CAPTURE FAILED: cannot open %s", jobs_path);
 
