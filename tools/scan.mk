@@ -56,6 +56,7 @@ SCAN_CAPTURE_PATTERNS ?= 4
 SCAN_CAPTURE_CANDIDATES ?= 48
 SCAN_CAPTURE_SKEW_PS ?= 300
 SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in
+SCAN_CAPTURE_LIBERTY ?= $(ASAP7)/lib/NLDM
 SCAN_CAPTURE_MODELS = $(addprefix $(SCAN_CAPTURE_RTL)/models/,ram_fault_pkg.sv fakeram_256x128.sv fakeregfile_64x64.sv)
 SCAN_CAPTURE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(SCAN_CAPTURE_RTL))
 SCAN_CAPTURE_SIM = taskset -c $(SCAN_CAPTURE_CPUS) timeout $(SCAN_CAPTURE_TIMEOUT) poppy sim -nospecify \
@@ -68,7 +69,7 @@ define scan_capture_reference
 		test -f $$input || { echo "SCAN CAPTURE FAILED: $$input is missing"; exit 1; }; \
 	done
 	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/netlist
-	python3 scripts/scan_capture_gen.py --chains $(2) --netlist $(SCAN_NETLIST) --out $(1) \
+	python3 scripts/scan_capture_gen.py --chains $(2) --netlist $(SCAN_NETLIST) --liberty $(SCAN_CAPTURE_LIBERTY) --out $(1) \
 		--seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --candidates $(SCAN_CAPTURE_CANDIDATES) \
 		$(addprefix --fault ,$(SCAN_CAPTURE_FAULTS)) || { echo "SCAN CAPTURE FAILED: generator"; exit 1; }
 	$(SCAN_CAPTURE_SIM) -D SYNTHESIS --no-assert $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_SOURCES) \
@@ -79,12 +80,17 @@ define scan_capture_reference
 		|| { echo "SCAN CAPTURE FAILED: patterns"; exit 1; }
 endef
 
-# The check's verdict goes to status, so that the bad-input target can run the same steps.
+# The check's verdict goes to status, so that the bad-input target can run the same steps. The
+# production patterns run on the final netlist as it is, the stuck faults on the generator's copy
+# with fault taps.
 define scan_capture_netlist
 	@status=0; \
 	$(SCAN_CAPTURE_SIM) $(SCAN_CAPTURE_MODELS) test/scan/scan_capture_tb.sv $(SCAN_NETLIST) +incdir+$(1) \
-		--top scan_capture_tb +dir=$(1) > $(1)/netlist.log 2>&1 || status=$$?; \
-	python3 scripts/scan_capture_check.py --chains $(2) --run $(1) --log $(1)/netlist.log > $(1)/report.txt || status=1; \
+		--top scan_capture_tb +dir=$(1) +jobs=netlist_jobs.txt > $(1)/netlist.log 2>&1 || status=$$?; \
+	$(SCAN_CAPTURE_SIM) -D SCAN_CAPTURE_FAULTS $(SCAN_CAPTURE_MODELS) test/scan/scan_capture_tb.sv $(1)/fault_netlist.v \
+		+incdir+$(1) --top scan_capture_tb +dir=$(1) +jobs=fault_jobs.txt > $(1)/fault_netlist.log 2>&1 || status=$$?; \
+	python3 scripts/scan_capture_check.py --chains $(2) --run $(1) --log $(1)/netlist.log \
+		--fault-log $(1)/fault_netlist.log > $(1)/report.txt || status=1; \
 	if [ $$status -ne 0 ] && ! grep -q "^SCAN CAPTURE FAILED" $(1)/report.txt; then \
 		sed -i '/^SCAN CAPTURE PASSED$$/d' $(1)/report.txt; \
 		echo "FAILED: the netlist simulation ended with status $$status" >> $(1)/report.txt; \
@@ -101,8 +107,9 @@ scan-capture: $(SCAN_CELLS)
 	@tee $(SCAN_CAPTURE_BUILD)/scan_capture_report.txt < $(SCAN_CAPTURE_BUILD)/run/report.txt
 	@test "$$(cat $(SCAN_CAPTURE_BUILD)/run/status)" = 0 && grep -qx "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_BUILD)/run/report.txt
 
-# A chain file with two flops of chain 0 exchanged must fail on mismatches in chain 0, not on a
-# missing file or a crash. The pair is chosen from a reference run of the good file.
+# A chain file with two flops of chain 0 exchanged must fail on mismatches at both exchanged flops,
+# not on a missing file or a crash. The pair is chosen from a reference run of the good file. The
+# misplaced loads can spread at the capture into flops of other chains, so those are allowed.
 scan-capture-bad: $(SCAN_CELLS)
 	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/bad_reference,$(SCAN_CHAIN_FILE))
 	python3 scripts/scan_capture_swap.py --chains $(SCAN_CHAIN_FILE) --reference $(SCAN_CAPTURE_BUILD)/bad_reference \
@@ -111,7 +118,10 @@ scan-capture-bad: $(SCAN_CELLS)
 	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/bad,$(SCAN_CAPTURE_BUILD)/bad_chains.txt)
 	$(call scan_capture_netlist,$(SCAN_CAPTURE_BUILD)/bad,$(SCAN_CAPTURE_BUILD)/bad_chains.txt)
 	@grep -m 3 -E "^FAILED: [a-z0-9_]+_skew0: [0-9]+ mismatches" $(SCAN_CAPTURE_BUILD)/bad/report.txt
-	@grep -m 3 "^  chain 0 unload" $(SCAN_CAPTURE_BUILD)/bad/report.txt
-	@! grep -q "^  chain [1-9]" $(SCAN_CAPTURE_BUILD)/bad/report.txt
+	@for flop in $$(diff $(SCAN_CHAIN_FILE) $(SCAN_CAPTURE_BUILD)/bad_chains.txt | awk '/^>/ { print $$3 }'); do \
+		grep -m 1 -F "$$flop expected" $(SCAN_CAPTURE_BUILD)/bad/report.txt | grep "^  chain 0 unload" \
+			|| { echo "scan-capture-bad: no mismatch at the exchanged flop $$flop"; exit 1; }; \
+	done
+	@! grep -qE "no result|did not apply|ended with status" $(SCAN_CAPTURE_BUILD)/bad/report.txt
 	@! grep -q "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_BUILD)/bad/report.txt
 	@echo "scan-capture-bad: the check rejected the chain file with two flops of chain 0 exchanged, as it must"
