@@ -93,8 +93,11 @@ First review
      - medium
      - Fixed. Scan shadow logic in each wrapper observes the macro inputs in scan flops, and
        the read registers load from a write-data bypass in scan mode.
-     - Not run yet. The check is a scan capture simulation in which a forced fault on a
-       macro input reaches a scan output, which has not been written.
+     - The scan capture simulation (``make scan-capture``) of the final netlist: a write
+       enable stuck at 0 ahead of the collar mux, in one entry and one count wrapper, changes
+       exactly one observation flop in the unload, and matches the RTL with the same fault.
+       The inverter that drives the entry macro's ``we_in`` is not observed by scan and is
+       left to BIST, which writes through the same pin.
    * - B1
      - The pocket above the keep-out was to hold the count macros and units of about 10,500
        cells: 72% local density, 106% with halos, where the one-cycle count loop lives.
@@ -188,5 +191,7 @@ Second review
      - Fixed. Every capture pulses one clock domain only, with the others held still, as the
        delivered test sequences state. Shift is covered by the lockup latches. The scan-mode
        timing still treats the clocks as one group, which is the stricter case.
-     - Sign-off timing in ``scan_capture``. The scan capture simulation with the other clocks
-       offset by 300 ps has not been written, so that part is not run yet.
+     - The scan capture simulation (``make scan-capture``): every capture of ``clk``,
+       ``pclk`` and ``tck`` gives the same unload with the other two clocks and ``scan_en``
+       moved by +300 ps and by -300 ps. It has no cell delays, so it checks the order of the
+       edges and the lockup latches; hold is sign-off timing in ``scan_capture``.
