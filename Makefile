@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include test/sequences/sequences.mk
 include tools/sequences.mk
+include tools/handoff.mk
 
 .PHONY: help model early signoff-function signoff ir-shifted ci
 
@@ -20,6 +21,7 @@ help:
 	@echo "make early            early sign-off on the placed design"
 	@echo "make equiv            equivalence of the last netlist with the RTL"
 	@echo "make sequences-sim    tester sequences played on the final netlist"
+	@echo "make handoff          hand-off views of the final layout, read back and checked"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off"
@@ -44,6 +46,8 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory scan-capture || status=1; \
+	$(MAKE) --no-print-directory sequences-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
