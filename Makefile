@@ -48,6 +48,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
 	$(MAKE) --no-print-directory sequences-sim || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
