@@ -70,6 +70,15 @@ flow-gate-bad:
 	cd build/probe/flow_gate && ! $(CURDIR)/scripts/flow_gate.py
 	@echo "flow-gate-bad: the gate rejected the bad metrics, as it must"
 
+# DROP MAPS
+# doc/images/drop_*.png are generated from a whole sign-off run's voltages by this target.
+SIGNOFF_OUT ?= build/signoff/full
+drop-map:
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv doc/images/drop_vdd.png --limit-mv 16.8 \
+		--def $(FLOW_BUILD)/final.def
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv doc/images/drop_vss.png --limit-mv 16.8 --ground \
+		--def $(FLOW_BUILD)/final.def
+
 # README PICTURE
 # doc/images/layout.png is generated from the routed layout's picture by this target.
 picture: build/flow/final.png

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import subprocess
 import sys
 
@@ -41,15 +42,20 @@ def main():
     parser.add_argument("--ground", action="store_true")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-mv", type=float, required=True)
-    parser.add_argument("--width", type=float, required=True, help="die width in um")
-    parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--def", dest="def_file", required=True, help="the judged DEF, for the die size")
     parser.add_argument("--scale", type=int, default=3, help="pixels per um")
     arguments = parser.parse_args()
     points = read_drops(arguments.voltage_csv, arguments.supply, arguments.ground)
+    text = open(arguments.def_file).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        sys.exit(f"{arguments.def_file}: no DIEAREA")
+    width, height = ((int(die.group(3)) - int(die.group(1))) / units, (int(die.group(4)) - int(die.group(2))) / units)
 
     # One pixel holds the worst drop of the pins in it; empty pixels take the worst neighbour.
-    columns = int(arguments.width * arguments.scale) + 1
-    rows = int(arguments.height * arguments.scale) + 1
+    columns = int(width * arguments.scale) + 1
+    rows = int(height * arguments.scale) + 1
     worst = numpy.full((rows, columns), numpy.nan)
     x = numpy.clip((points[:, 0] * arguments.scale).astype(int), 0, columns - 1)
     y = numpy.clip((points[:, 1] * arguments.scale).astype(int), 0, rows - 1)
@@ -72,7 +78,7 @@ def main():
             drop = worst[row, column]
             image.extend((0, 0, 0) if numpy.isnan(drop) else colour(drop / arguments.limit_mv))
     header = f"P6 {columns} {rows} 255\n".encode()
-    subprocess.run(["convert", "ppm:-", arguments.png], input=header + bytes(image), check=True)
+    subprocess.run(["convert", "ppm:-", "-colors", "64", "PNG8:" + arguments.png], input=header + bytes(image), check=True)
     print(f"{arguments.png}: worst {points[:, 2].max():.2f} mV, limit {arguments.limit_mv:g} mV")
 
 
