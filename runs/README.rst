@@ -99,3 +99,33 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 13,077
      - `2026-12-24-third-signoff.rst`
+   * - Grid trial A: new grid on the third run's routed database (power and IR only)
+     - ``7447dc9`` grid, ``007d818`` layout
+     - IR only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `2026-12-24-power-grid.rst`
+   * - Grid trial B: whole flow with the new grid, previous RTL
+     - ``7447dc9`` grid, ``f947cf6`` RTL
+     - GDS, sign-off of power and IR only
+     - +15.4 (flow)
+     - 0
+     - +8.0 (flow)
+     - 39 edges one track over the reserve, none short of tracks
+     - 0 router
+     - not kept
+     - `2026-12-24-power-grid.rst`
+   * - Fourth whole sign-off, CAM_DEPTH 40 and the new grid
+     - ``13af684`` flow, bench before ``d538d35``
+     - GDS, sign-off (FAIL: crossings entry, IR pending rows; open: record)
+     - +18.2 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 26 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,043 (62.9% utilization)
+     - `2026-12-24-fourth-signoff.rst`
