@@ -1,10 +1,10 @@
 Colne-HTE integration notes
 ===========================
 
-Colne-HTE is delivered as one hard block: a 274.4 x 196 um core with sixteen
-``fakeram_256x128`` and four ``fakeregfile_64x64`` macros inside, one supply pair, signals on M1
-to M7 and its own grid on M8 and M9. The chip carries sixteen instances, four per pipeline. These
-notes give the chip team what it must supply and what it receives. Ports, protocol and registers
+Colne-HTE is delivered as one hard block: a 284.256 x 203.58 um die around a 282.096 x 201.42 um
+core, with sixteen ``fakeram_256x128`` and four ``fakeregfile_64x64`` macros inside, one supply
+pair, signals on M1 to M7 and its own grid on M8 and M9. The chip carries sixteen instances, four
+per pipeline. These notes give the chip team what it must supply and what it receives. Ports, protocol and registers
 are in the interface specification; sizes, budgets and the floorplan are derived in the plan.
 
 Clocks and resets
@@ -32,10 +32,29 @@ Clocks and resets
      - active low
      - May be asserted at any time, alone or together. ``rst_n`` and ``presetn`` may be
        released at any time and are synchronized inside. ``trst_n`` resets the TAP
-       asynchronously and must be released while ``tck`` is stopped or TMS is high. Hold each
-       low for at least the minimum in the interface specification, section Resets. ``clk``
+       asynchronously and must be released while ``tck`` is stopped or TMS is high. ``clk``
        and ``pclk`` must run while their resets are low, because the core and APB flops reset
        synchronously.
+
+.. list-table:: Resets (interface specification, section Resets)
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 24 ``clk`` cycles (20 ns)
+     - The core: lookup pipeline, CAM, learning queue, engine, rebalancer, BIST controller and
+       results, counters, CTRL and REBAL_IDLE. The table is then cleared in hardware, about 260
+       cycles, before commands are accepted.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (20 ns)
+     - The APB slave. Core registers and counters keep their values.
+   * - ``trst_n``
+     - 2 ``tck`` cycles (40 ns)
+     - The TAP: IDCODE selected, scan mode and BIST_RUN cleared. A BIST run in progress is
+       aborted and the table is cleared.
 
 In the scan modes the tester drives ``clk``, ``pclk`` and ``tck`` at 100 MHz, and the reset
 synchronizers are bypassed, so the resets act directly from their ports. ``trst_n`` must stay
@@ -48,9 +67,31 @@ Port timing
 -----------
 
 Every input is sampled by a register at its edge and every output is driven by a register at
-its edge, so the neighbours see a plain register-to-register budget. The outside share of each
-port's period, which the chip's wiring and the neighbour must meet, is in the plan, section Port
-timing budgets. Inputs are signed off as driven by a ``BUFx4_ASAP7_75t_R``, the ``res_*``
+its edge, so the neighbours see a plain register-to-register budget. The chip's wiring and the
+neighbour must meet the outside share of each port's period (plan, section Port timing budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside share
+   * - ``lkp_*`` in, ``res_*`` out
+     - 833 ps
+     - 333 ps
+   * - ``lrn_*`` in and out
+     - 833 ps
+     - 417 ps
+   * - ``apb_*``
+     - 5 ns
+     - 2.5 ns
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - 20 ns
+     - 9 ns
+   * - ``scan_*`` (scan modes)
+     - 10 ns
+     - 4.5 ns
+ Inputs are signed off as driven by a ``BUFx4_ASAP7_75t_R``, the ``res_*``
 outputs into 5 fF and every other output into 10 fF; the chip's loads must not exceed these.
 
 Pin sides
@@ -83,48 +124,95 @@ Pin layers and exact positions are those of the LEF view.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. None of them is committed.
+``make handoff`` builds every view from the final layout that ``make final`` leaves in
+``build/flow``, reads each one back with the open tools, and writes them with a SHA-256 manifest
+to ``build/flow/handoff``. None of them is committed. The run takes about ten minutes on one
+core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-     - Corners and modes
-   * - GDS
-     - The routed block with the kit's standard cells merged. The fake memories have no layout
-       of their own and appear as empty cells of their names.
-     -
-   * - LEF
-     - Abstract: outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
-     -
-   * - Liberty
-     - Timing model of the block, written one corner a session and from an SDC without the
-       driving-cell lines, so that no corner inherits another's clock-to-output
-     - slow (SS, 0.63 V, 100 C) and fast (FF), ``func``
-   * - Netlist
-     - The final, scan-inserted netlist
-     -
-   * - SPEF
-     - Parasitics extracted from the final layout
-     - slow and fast
-   * - SDC
-     - One file a mode, with the case analysis of that mode
-     - ``func``, ``scan_shift``, ``scan_capture``, ``bist``
-   * - Scan chains
+   * - ``colne_hte.gds``
+     - The merged GDS that sign-off judged. The fake memories have no layout of their own and
+       appear as empty cells of their names.
+   * - ``colne_hte.lef``
+     - Outline, signal pins on their edges and layers, obstructions over the die on M1 to M7
+       with the keep-out left free on M1 to M4, and VDD and VSS with every M8 and M9 strap as
+       pin shapes
+   * - ``colne_hte_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the functional mode, one corner a session, from the constraints without
+       driving cells, so that no corner inherits another's clock-to-output
+   * - ``colne_hte.v``, ``colne_hte_supply.v``
+     - Final scan-inserted netlist without and with supply pins. Taps and fillers are in the GDS
+       only.
+   * - ``colne_hte_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the final layout. The kit ships one set of extraction rules, so the three
+       files are extracted with the same rules and are equal.
+   * - ``colne_hte_func.sdc``, ``_bist.sdc``, ``_scan_shift.sdc``, ``_scan_capture.sdc``
+     - Each mode's constraints written flat, with that mode's case analysis
+   * - ``scan_chains.txt``
      - For each of the 16 chains: its ``scan_in`` and ``scan_out`` ports, length, the flops in
-       shift order, each lockup latch, the clock domain of each segment and the inversion of
-       each element (ASAP7's scan flop has only an inverted output)
-     - written when the chains are stitched
-   * - Test sequences
-     - The TAP and scan sequences below
-     -
+       shift order, each lockup latch, the clock domain of each element and the inversion of each
+       element (ASAP7's scan flop has only an inverted output)
+   * - ``sequences/*.svf``
+     - The tester sequences of the next section, copied unchanged
+   * - ``extraction_report.txt``, ``readback_report.txt``, ``compare_report.txt``
+     - What the parasitics were extracted with, what each view was read back with, and the SS
+       model against flat timing of the routed netlist
+
+The model's delay arcs carry no on-chip variation derate, so the chip's constraints must derate
+the block instance as the block is signed off (5%). The SS model's setup and clock-to-output are
+compared port by port with flat timing and must agree within 10 ps; hold, the TT and FF models
+and the modes other than ``func`` are not compared. ``make handoff-bad`` gives each read-back a
+copy of its view damaged in the one way that it judges, and passes only if every copy is
+rejected.
 
 Test sequences
 --------------
 
-TMS and TDI change on the falling edge of ``tck`` and are sampled on its rising edge. ``tap_tdo``
+The TAP and BIST sequences are delivered as SVF files in ``test/sequences``, written by its
+generator from the interface specification and committed with it. Each starts with a TAP reset
+(``trst_n`` for three TCK cycles, then five TMS ones) at 50 MHz, and compares every TDO bit that
+it gives. Each was played against the final netlist by ``make sequences-sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 30 10
+
+   * - File
+     - Steps
+     - Expected TDO
+     - TCK cycles
+   * - ``idcode.svf``
+     - IDCODE read after reset, then with IDCODE loaded (64-bit scan), then after BYPASS and a
+       TMS reset
+     - 0x1C0E5001; in the 64-bit scan the TDI pattern returns in bits 32 to 63
+     - 178
+   * - ``bypass.svf``
+     - Codes 0b1111 and 0b0000, each with two 32-bit scans of 0x5AC30F69 and its complement
+     - One bit of delay: 0xB5861ED2 and 0x4A79E12C
+     - 177
+   * - ``scan_mode.svf``
+     - SCAN_MODE loaded, set and cleared by 1-bit scans, set again and cleared by a TMS reset
+     - Each scan reads the previous value
+     - 71
+   * - ``bist.svf``
+     - BIST_RUN set, 750 TCK in Run-Test/Idle (15 us), BIST_STATUS read, BIST_RUN cleared,
+       BIST_STATUS read again
+     - DONE set, every FAIL clear, every first failing address zero
+     - 1167
+
+A BIST run takes 2,949 ``clk`` cycles (2.46 us at 1.2 GHz), counted by the player on the final
+netlist from the BIST_RUN update to DONE. The file waits for the specification's bound of 15,000
+cycles with a margin of 1.2, and gives the time as well as the TCK count, so the wait also holds
+where the tester runs TCK faster. SVF has no loop, so the file does not poll DONE. The IDCODE
+manufacturer field is zero; when the chip team sets it, the generator's value must change and the
+files be written again.
+
+The rest of this section gives the same sequences edge by edge. TMS and TDI change on the falling edge of ``tck`` and are sampled on its rising edge. ``tap_tdo``
 changes on the falling edge and is read by the tester at the next rising edge. Each row below is
 one rising edge, and "State" is the controller state after it. Data registers and the
 instruction register shift least significant bit first. An x is a don't-care.
@@ -255,13 +343,16 @@ TDI 0. TDO reads 0x1C0E_5001 from bit 0:
 1. Load SCAN_MODE. Scan the data register with n = 1 and d0 = 1; TDO reads the old value, 0.
 2. Keep TMS low and ``trst_n`` high from here on. ``tck`` may stop low.
 3. Load and unload: set ``scan_en`` high and pulse ``clk`` and ``pclk`` together at up to
-   100 MHz, once for every flop of the longest chain (from the chain definitions), with
-   ``scan_in`` applied before and ``scan_out`` read after each pulse. Hold ``rst_n`` and
-   ``presetn`` high unless the pattern tests them.
+   100 MHz, once for every flop of the longest chain (946), with ``scan_in`` applied before and
+   ``scan_out`` read after each pulse. Hold ``rst_n`` and ``presetn`` high unless the pattern
+   tests them. The 16 chains hold 944 to 946 flops. Chain 10 passes from the ``clk`` flops to the
+   ``pclk`` flops through one lockup latch (``scan_lockup_10_882``); the other chains hold one
+   domain each. No chain flop is clocked by ``tck``.
 4. Capture: set ``scan_en`` low, wait at least one 10 ns period, give exactly one pulse on one
-   clock (``clk`` or ``pclk``) with the other held low, then set ``scan_en`` high again. Each
-   pattern names its capture clock. Because only one domain is clocked in a capture, no pattern
-   depends on how well the tester aligns its clocks.
+   clock (``clk``, ``pclk`` or ``tck``) with the other two held low, then set ``scan_en`` high
+   again. Each pattern names its capture clock. Because only one domain is clocked in a capture,
+   no pattern depends on how well the tester aligns its clocks; the capture simulation shows the
+   same response with the other clocks' edges moved by 300 ps.
 
 **Scan mode off.** Load SCAN_MODE and scan the data register with n = 1 and d0 = 0; TDO reads 1.
 The block's state after scan is arbitrary, so assert ``rst_n`` and ``presetn`` for their minimum
@@ -273,8 +364,8 @@ and received every response, since the run overwrites the table.
 
 1. Load BIST_RUN. Scan the data register with n = 1 and d0 = 1. The run starts within 3 ``clk``
    cycles of Update-DR; ``lrn_ready`` is low and lookups miss from then on.
-2. Wait in Run-Test/Idle with TMS low for at least 125 ``tck`` cycles (2.5 us, 3,000 ``clk``
-   cycles).
+2. Wait in Run-Test/Idle with TMS low for at least 750 ``tck`` cycles (15 us), as ``bist.svf``
+   does. A run takes 2,949 ``clk`` cycles; the wait covers the specification's bound of 15,000.
 3. Load BIST_STATUS and scan the data register with n = 173 and TDI 0. Bit 0 is DONE; if it reads
    0, wait again and repeat this step.
 4. The run passed when DONE is 1 and every FAIL bit is 0, which also leaves every address 0.
@@ -300,22 +391,94 @@ aborts the run, and the table is cleared the same way.
    * - 146 + 7c to 151 + 7c
      - first failing address of count macro c, least significant bit first
 
+Scan patterns
+-------------
+
+The scan patterns are text files, one for each capture, written by the Makefile from the chain
+definitions and the RTL's response to each load. They are build results like the chain
+definitions, are not committed, and are written to ``build/flow/scan_capture/run/patterns`` by
+``make scan-capture``. Each file holds one load of every chain, the clock of its
+capture pulse and the unload that the block must give after it. The flop polarities are already
+applied to both, so the tester drives the load and compares the unload exactly as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Line
+     - Contents
+   * - ``# text``
+     - Comment
+   * - ``pattern NAME``
+     - Name of the pattern, for example ``clk_00``
+   * - ``capture CLOCK``
+     - The one clock pulsed in the capture: ``clk``, ``pclk`` or ``tck``
+   * - ``chains N``
+     - Number of chains, 16
+   * - ``shifts L``
+     - Shift edges of the load and of the unload, the flop count of the longest chain
+   * - ``load I BITS``
+     - L characters of 0 and 1 for ``scan_in[I]``
+   * - ``unload I BITS``
+     - L characters of 0, 1 and x expected on ``scan_out[I]``
+
+Each pattern is applied from scan mode, entered as in the section Test sequences, as follows:
+
+1. Load. With ``scan_en`` high, give L shift edges. Character j of each load line is on its
+   ``scan_in`` before edge j + 1. A chain of n flops shorter than L takes L - n leading zeros,
+   which pass through it and leave.
+2. Capture. Set ``scan_en`` low, wait at least one period, give one pulse on the clock that the
+   file names with the other two held low, then set ``scan_en`` high again.
+3. Unload. Character k of each unload line is read on its ``scan_out`` after k shift edges, so
+   character 0 is read before the first one. An x is not compared; it marks the places past the
+   end of a shorter chain. ``scan_in`` is free during the unload, so the next load may overlap it.
+
+For a capture on ``tck``, TMS stays low and the TAP stays in Run-Test/Idle. No chain flop is
+clocked by ``tck``, so these patterns check that a ``tck`` pulse leaves every chain flop as it
+was loaded.
+
+To find the flop behind a character, count positions in the chain definitions from ``scan_in``,
+starting at 0. Load character j ends in the flop at position L - 1 - j, inverted where that
+flop's polarity is "-". Unload character k comes from the flop at position n - 1 - k and is
+inverted by that flop's polarity and by the chain's output polarity.
+
+The expected unloads are the RTL's response, not the netlist's. Each load is deposited into
+the RTL registers that the chain definitions name, the RTL is clocked once in the capture
+domain, and its registers are read back. The scan capture simulation then applies the patterns
+to the final netlist through the TAP and the scan ports and compares every flop of every chain.
+It runs with a 10 ns tester cycle, ``scan_in`` changing at the start of the cycle, ``scan_en``
+at 1 ns, the clocks rising at 3 ns and falling at 8 ns, and ``scan_out`` read at the end of the
+cycle. It runs every pattern again with the two clocks that the capture leaves still, and
+``scan_en``, moved by +300 ps and by -300 ps against the capture clock, and must get the same
+unload. The simulation has no cell or wire delays, so these runs check the order of the edges
+and the lockup latches, not the timing.
+
 Power
 -----
 
-The block has one supply pair, VDD and VSS, for the cells and the macros. It is fed directly from
-the chip's bump array at 50 um pitch, VDD and VSS in a checkerboard, through its own M8 and M9
-mesh. It is signed off with the sites that the plan, section Power grid and IR drop, lists; the
-chip must place the block on its bump array so that those sites carry bumps of the stated rails,
-or the drop must be run again for the placement it chooses. The block's limit of 2.4% of the
-supply at the workload power covers the drop from the bumps to the cells; the drop in the bumps
-and the package is the chip's. The power figures are in the plan.
+The block has one supply pair, VDD and VSS, for the cells and the macros, at 0.7 V typical. It is
+fed directly from the chip's bump array at 50 um pitch, VDD and VSS in a checkerboard, through its
+own mesh of 2 um straps at a 6 um pitch for each net on M8 (horizontal) and M9 (vertical). The LEF
+gives every M8 and M9 strap as a pin shape. Each bump's 16 um pad must land on the M9 straps of
+its own net, which the 6 um pattern allows anywhere over the core.
+
+The drop is signed off with the array centred on the core (6 columns by 4 rows, VDD at the
+south-west site) and each bump feeding every strap of its net under its pad. At the workload
+power of 183.1 mW, 151.6 mW of it in the macros, the drop is 1.63% on VDD and 2.03% on VSS,
+against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
+because the macros' power is only their typical Liberty energy plus the specification's 4 mW for
+an entry macro and 1.5 mW for a count macro. The worst nodes are at the count macros north of
+the keep-out, which draw 46 mA from a 41 x 56 um pocket. The drop with the array moved by half a
+pitch in x and y is given in the release record; another placement against the chip's bumps must
+be run again with ``make ir-shifted`` or a bump list of its own. The drop in the bumps and the
+package is the chip's.
 
 Keep-out
 --------
 
 The 30 x 30 um keep-out for the chip's thermal sensor and process monitor is centred at x =
-164.52 um, y = 98 um from the core's lower-left corner. The block places no cells, rows or rails
+169.26 um, y = 100.71 um from the core's lower-left corner (x = 170.34 um, y = 101.79 um from the
+die's). The block places no cells, rows or rails
 in it and routes nothing below M5 over it. Its own signals cross it on M5 to M7, and its grid on
 M8 and M9. The LEF leaves M1 to M4 free over the keep-out. How the chip's wiring reaches the
 sensor is not settled yet: the block has no free path to its edge below M5.
@@ -323,14 +486,15 @@ sensor is not settled yet: the block has no free path to its edge below M5.
 Open items
 ----------
 
-The block is not signed off. Two whole sign-off runs were made on the routed layout of the RTL
-frozen at ``cd28e5c`` (records in ``runs/``). What stays open for integration:
+The block is signed off (release record in ``runs/``). What the chip team should know:
 
-* Static IR drop is 11.3% on VDD and 9.4% on VSS at the workload's 185 mW, against 2.4%, worst at
-  the count macros beside the keep-out. The grid and the bump feed of that corner are not final,
-  so the block's supply pins and bump positions may still change.
-* The macro timing, power and IR figures rest on typical-only views and are estimates.
-* Utilization of the routed layout is 64.8% against the 63% target; the outline 282.1 x 201.4 um
-  core is fixed.
+* The macros' timing, power and IR figures rest on typical-only views and are estimates.
+* The timing model leaves out the exceptions given with ``-through`` or ``-to`` (the crossing
+  bounds between clocks and the hold false paths), and only its SS setup and clock-to-output are
+  compared with flat timing. A top that times paths across the block's clock crossings, or its
+  hold against the block, should use the netlist and SPEF.
+* The SS, TT and FF parasitics are extracted with the kit's one set of rules and are equal.
+* The inverter that drives each entry macro's write enable is not observed by scan; a stuck-at
+  there is caught only by BIST, which writes through the same pin.
 * The thermal sensor in the keep-out has no route below M5 out of the block; its wiring must come
   from above.
