@@ -129,3 +129,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,043 (62.9% utilization)
      - `2026-12-24-fourth-signoff.rst`
+   * - Recorded whole sign-off (``--record``), same layout
+     - ``9fbde57``
+     - GDS, sign-off (PASS, 28 checks)
+     - +18.2 (sign-off)
+     - 0
+     - +7.0 (FF, sign-off)
+     - 26 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,043 (62.9% utilization)
+     - `2026-12-24-recorded-signoff.rst`
