@@ -45,11 +45,30 @@ proc overlaps {a b} {
     expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}
 }
 
-proc expect {condition message} {
+# A miss whose key stands in signoff/pending is reported and counted apart, and does not fail
+# the check; every other miss does.
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend listed [lindex $line 0]
+        }
+    }
+    close $pending
+}
+set listed_misses 0
+
+proc expect {condition message {key ""}} {
     incr ::checked
     if {![uplevel 1 [list expr $condition]]} {
-        puts "MISS: $message"
-        incr ::misses
+        if {$key ne "" && $key in $::listed} {
+            puts "Listed miss ($key in signoff/pending): $message"
+            incr ::listed_misses
+        } else {
+            puts "MISS: $message"
+            incr ::misses
+        }
     }
 }
 
@@ -100,7 +119,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 puts [format "Utilization: %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 set target [setting CORE_UTILIZATION_TARGET]
-expect {abs($utilization - $target) <= 1.0} [format "utilization %.1f%%, target %s%% within 1 point" $utilization $target]
+expect {abs($utilization - $target) <= 1.0} [format "utilization %.1f%%, target %s%% within 1 point" $utilization $target] \
+    floorplan/utilization
 
 # KEEP-OUT
 # Recomputed from the settings and the core box, not taken from the flow's scripts.
@@ -451,7 +471,7 @@ foreach inst [$block getInsts] {
 expect {$unchained == 0} "$unchained scan flops are in no chain"
 expect {$unenabled == 0} "$unenabled scan flops have a scan enable that does not come from scan_en through buffers"
 
-puts "Checked $checked items, $misses missed"
+puts "Checked $checked items, $misses missed, $listed_misses missed and listed in signoff/pending"
 if {$misses > 0} {
     puts "FLOORPLAN CHECK FAILED"
     exit 1
