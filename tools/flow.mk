@@ -96,7 +96,7 @@ CHECK_ENV = FLOW_CONFIG=flow/config.mk SCAN_CHAIN_FILE=$(FLOW_BUILD)/scan_chains
 
 check-floorplan: $(FLOW_BUILD)/place.done
 	$(CHECK_ENV) LAYOUT_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl \
-		2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E "^(MISS|Core|Utilization|Keep-out|Scan|Checked|FLOORPLAN)"
+		2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E "^(MISS|Listed|Core|Utilization|Keep-out|Scan|Checked|FLOORPLAN)"
 	@grep -q "FLOORPLAN CHECK PASSED" $(FLOW_BUILD)/check_floorplan.log
 
 check-floorplan-bad: $(FLOW_BUILD)/place.done
