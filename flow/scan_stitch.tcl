@@ -198,6 +198,37 @@ for {set c 0} {$c < $chains} {incr c} {
     }
     lset shares $c $share
 }
+
+# Those moves can leave the shares more than one flop apart. The longest then gives the shortest
+# the flop nearest to it of a domain that the shortest already holds, until they are balanced.
+while 1 {
+    set lengths [lmap share $shares {llength $share}]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+    set receiver [lindex $shares $shortest]
+    set center [expr {[tcl::mathop::+ {*}[lmap flop $receiver {lindex $flop 1}]] / [llength $receiver]}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop [lindex $shares $longest] {
+        if {![is_first_stage $flop] && [has_other_stage $receiver [lindex $flop 3]]} {
+            set distance [expr {abs([lindex $flop 1] - $center)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "chain $longest has no flop that chain $shortest can take without a new domain"
+    }
+    set giver [lindex $shares $longest]
+    lset shares $shortest [concat $receiver [list [lindex $giver $best]]]
+    lset shares $longest [lreplace $giver $best $best]
+    puts "Scan: [[lindex $giver $best 0] getName] moves from chain $longest to chain $shortest to balance them"
+}
 set chain_members [lmap share $shares {chain_order [serpentine $share $strip_width]}]
 
 # SCAN PORTS
