@@ -139,3 +139,23 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,043 (62.9% utilization)
      - `2026-12-24-recorded-signoff.rst`
+   * - Chains rebalanced; recorded whole sign-off (``--record``)
+     - ``61cfded``
+     - GDS, sign-off (PASS, 28 checks)
+     - +18.8 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 25 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,051 (62.9% utilization; 61.3% placed)
+     - `2026-12-24-release.rst`
+   * - Release run: clean clone, ``.ci/run`` then ``make signoff``
+     - ``87ad8c7``
+     - GDS, sign-off (PASS, 29 checks) and every project script
+     - +18.8 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 25 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,051 (62.9% utilization; 61.3% placed)
+     - `2026-12-24-release.rst`
