@@ -343,10 +343,10 @@ TDI 0. TDO reads 0x1C0E_5001 from bit 0:
 1. Load SCAN_MODE. Scan the data register with n = 1 and d0 = 1; TDO reads the old value, 0.
 2. Keep TMS low and ``trst_n`` high from here on. ``tck`` may stop low.
 3. Load and unload: set ``scan_en`` high and pulse ``clk`` and ``pclk`` together at up to
-   100 MHz, once for every flop of the longest chain (946), with ``scan_in`` applied before and
+   100 MHz, once for every flop of the longest chain (945), with ``scan_in`` applied before and
    ``scan_out`` read after each pulse. Hold ``rst_n`` and ``presetn`` high unless the pattern
-   tests them. The 16 chains hold 944 to 946 flops. Chain 10 passes from the ``clk`` flops to the
-   ``pclk`` flops through one lockup latch (``scan_lockup_10_882``); the other chains hold one
+   tests them. The 16 chains hold 944 to 945 flops. Chain 10 passes from the ``clk`` flops to the
+   ``pclk`` flops through one lockup latch (``scan_lockup_10_881``); the other chains hold one
    domain each. No chain flop is clocked by ``tck``.
 4. Capture: set ``scan_en`` low, wait at least one 10 ns period, give exactly one pulse on one
    clock (``clk``, ``pclk`` or ``tck``) with the other two held low, then set ``scan_en`` high
@@ -464,12 +464,12 @@ its own net, which the 6 um pattern allows anywhere over the core.
 
 The drop is signed off with the array centred on the core (6 columns by 4 rows, VDD at the
 south-west site) and each bump feeding every strap of its net under its pad. At the workload
-power of 183.1 mW, 151.6 mW of it in the macros, the drop is 1.63% on VDD and 2.03% on VSS,
+power of 183.8 mW, 151.6 mW of it in the macros, the drop is 1.60% on VDD and 2.04% on VSS,
 against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
 because the macros' power is only their typical Liberty energy plus the specification's 4 mW for
 an entry macro and 1.5 mW for a count macro. The worst nodes are at the count macros north of
-the keep-out, which draw 46 mA from a 41 x 56 um pocket. The drop with the array moved by half a
-pitch in x and y is given in the release record; another placement against the chip's bumps must
+the keep-out, which draw 46 mA from a 41 x 56 um pocket. With the array moved by half a pitch in x and y
+it is 1.61% and 1.40% (release record); another placement against the chip's bumps must
 be run again with ``make ir-shifted`` or a bump list of its own. The drop in the bumps and the
 package is the chip's.
 

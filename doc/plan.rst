@@ -115,7 +115,7 @@ nearest 80,000.
      - 42,070 in synthesis at 40 entries
    * - Growth, synthesis to placed
      - 13% (estimate)
-     - 25% (62,006 synthesized to 77,492 placed, CAM_DEPTH 40, fourth whole sign-off)
+     - 24% (62,006 synthesized to 77,142 placed, CAM_DEPTH 40, release run)
    * - ``CAM_DEPTH``
      - 40
      - 40
@@ -125,7 +125,7 @@ clock tree and hold buffers came short of 80,000, so we set the depth to 48. The
 then held 85,222 cells: repair and hold buffering grew the design by 27% from synthesis, twice the
 planned share. At 40 entries the same growth gives about 79,300 (62,476 x 1.27), which is nearer
 80,000 than the 85,222 at 48. The rule therefore pointed back to 40, and the last RTL batch after
-the freeze set it (below). The routed layout at 40 entries holds 77,492 placed cells, 2,508 short of
+the freeze set it (below). The routed layout at 40 entries holds 77,142 placed cells, 2,858 short of
 80,000; 48 entries would have given about 83,800 at the same growth, 3,800 over.
 
 Units and cell budget
@@ -468,8 +468,10 @@ cells at an assumed 0.08 um2 (estimate). The outline is fixed at RTL freeze.
 from the placed design: with CAM_DEPTH 48 the standard cells, taps and macros need a core of
 282.096 x 201.42 um (56,820 um2, ratio 1.40) at the 63% target, with the die 1.08 um larger on
 each side (284.256 x 203.58 um). At CAM_DEPTH 48 the routed layout measured 64.9%, because repair after placement added cells.
-At CAM_DEPTH 40 it measures 62.9% (sign-off's figure, fourth whole run), and the floorplan and
-utilization checks accept 63% within one point. Later RTL changes need a reason from a report, a
+At CAM_DEPTH 40 the routed layout measures 62.9% (sign-off's figure, release run), within the
+one point that the utilization check accepts. The placed design measures 61.3%, 1.7 points below
+the target, because the outline was fixed for the placement at 48 entries; the floorplan check
+reports that as a miss listed in the pending list. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 We made one batch of changes after the freeze, before the closure runs, each with its reason:
@@ -638,8 +640,9 @@ The entry macros' path uses the core straps: about 42 crossings a macro for each
 each, about 3 mV from M8 to the M4 bars. The grid trials and their figures are in the run record
 Power grid for the drop budget.
 
-At CAM_DEPTH 40 the fourth whole sign-off measured 1.63% on VDD and 2.03% on VSS (14.19 mV at a
-clock leaf buffer beside the count macros) at 183.1 mW.
+At CAM_DEPTH 40 the release run measured 1.60% on VDD and 2.04% on VSS (14.26 mV at a macro
+clock buffer beside count macro 0) at 183.8 mW, and 1.61% and 1.40% with the array moved by half
+a pitch.
 
 Port timing budgets
 -------------------
