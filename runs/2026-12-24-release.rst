@@ -43,8 +43,9 @@ only), and ran ``make signoff`` (35.6 minutes, exit 0):
 
 The record check compared the run's 21 figures with ``runs/signoff.csv`` and passed. The
 hand-off folder holds 21 views and reports with their SHA-256 in ``MANIFEST.sha256``.
-``make handoff-bad`` and ``make targets-bad`` are not part of ``make signoff``; they were run on
-the previous layouts (each damaged copy rejected), not on this one.
+``make handoff-bad`` and ``make targets-bad`` are not part of ``make signoff``. They were run
+afterwards on the working build of the same layout (byte-identical DEF, netlist and parasitics),
+and every damaged copy was rejected.
 
 Timing, every mode at each corner (worst slack in ps, recorded run, same layout):
 
@@ -136,6 +137,8 @@ repeatable could not be reproduced, and its cause is not known; no setting was c
 Not run or open
 ---------------
 
+A last clean clone of ``fdef24b`` (documents changed since ``87ad8c7``) passed ``.ci/run`` in 13.1
+minutes, ``ci: 10 passed, 0 failed``.
+
 - ``floorplan/utilization``: 61.3% on the placed design, listed in ``signoff/pending``.
 - The macros' figures rest on typical-only views and are estimates.
-- The damaged-view probes of the hand-off and target checks were not repeated on this layout.

@@ -114,7 +114,5 @@ parasitics byte for byte.
   denser M8 mesh doubled the via stacks to M5.
 - The placed design measures 61.3% utilization against 63% within one point (listed in
   `signoff/pending`); the final layout measures 62.9%.
-- The damaged-view probes (`make handoff-bad`, `make targets-bad`) ran on earlier layouts, not
-  on the release layout.
 - Two mutants survive in control logic; [tb/README.rst](tb/README.rst) explains why no check
   written from the specification can catch them.
