@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG = signoff/colne_hte.toml
 PLACED_DEF = build/flow/place.def
+SCAN_CAPTURE_BENCH = test/scan
 
 include tools/flow.mk
 include tools/sim.mk
