@@ -44,8 +44,9 @@ scan-sim-bad: $(SCAN_CELLS)
 # SCAN CAPTURE SIMULATION
 # Random loads are deposited into the RTL's registers, one clock domain is pulsed and the state is
 # read back; the patterns made from that response are then applied to the final netlist through
-# the TAP and the scan ports (scripts/scan_capture_*.py, test/scan/). SCAN_CAPTURE_RTL is the
-# folder that holds design.json, rtl/ and models/ of the RTL that the netlist was built from.
+# the TAP and the scan ports (scripts/scan_capture_*.py and the testbenches in
+# $(SCAN_CAPTURE_BENCH)). SCAN_CAPTURE_RTL is the folder that holds design.json, rtl/ and models/
+# of the RTL that the netlist was built from.
 SCAN_CAPTURE_BUILD ?= $(FLOW_BUILD)/scan_capture
 SCAN_CAPTURE_RTL ?= .
 SCAN_CAPTURE_CPUS ?= $(FLOW_CPUS)
@@ -60,7 +61,7 @@ SCAN_CAPTURE_LIBERTY ?= $(ASAP7)/lib/NLDM
 SCAN_CAPTURE_MODELS = $(addprefix $(SCAN_CAPTURE_RTL)/models/,ram_fault_pkg.sv fakeram_256x128.sv fakeregfile_64x64.sv)
 SCAN_CAPTURE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(SCAN_CAPTURE_RTL))
 SCAN_CAPTURE_SIM = taskset -c $(SCAN_CAPTURE_CPUS) timeout $(SCAN_CAPTURE_TIMEOUT) poppy sim -nospecify \
-	--timescale 1ns/1ps --threads $(SCAN_CAPTURE_THREADS) -v $(SCAN_CELLS) +incdir+test/scan
+	--timescale 1ns/1ps --threads $(SCAN_CAPTURE_THREADS) -v $(SCAN_CELLS) +incdir+$(SCAN_CAPTURE_BENCH)
 
 # The reference is the RTL as synthesized, with SYNTHESIS defined and the assertions dropped,
 # because random loads are not functional states and the RTL's own checks reject them.
@@ -73,7 +74,7 @@ define scan_capture_reference
 		--seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --candidates $(SCAN_CAPTURE_CANDIDATES) \
 		$(addprefix --fault ,$(SCAN_CAPTURE_FAULTS)) || { echo "SCAN CAPTURE FAILED: generator"; exit 1; }
 	$(SCAN_CAPTURE_SIM) -D SYNTHESIS --no-assert $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_SOURCES) \
-		test/scan/scan_capture_rtl_tb.sv +incdir+$(1) --top scan_capture_rtl_tb +dir=$(1) > $(1)/rtl.log 2>&1 \
+		$(SCAN_CAPTURE_BENCH)/scan_capture_rtl_tb.sv +incdir+$(1) --top scan_capture_rtl_tb +dir=$(1) > $(1)/rtl.log 2>&1 \
 		|| { tail -20 $(1)/rtl.log; echo "SCAN CAPTURE FAILED: RTL reference"; exit 1; }
 	@grep "^SCAN CAPTURE REFERENCE DONE" $(1)/rtl.log || { echo "SCAN CAPTURE FAILED: RTL reference"; exit 1; }
 	python3 scripts/scan_capture_patterns.py --chains $(2) --run $(1) --skew $(SCAN_CAPTURE_SKEW_PS) \
@@ -85,9 +86,9 @@ endef
 # with fault taps.
 define scan_capture_netlist
 	@status=0; \
-	$(SCAN_CAPTURE_SIM) $(SCAN_CAPTURE_MODELS) test/scan/scan_capture_tb.sv $(SCAN_NETLIST) +incdir+$(1) \
+	$(SCAN_CAPTURE_SIM) $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_BENCH)/scan_capture_tb.sv $(SCAN_NETLIST) +incdir+$(1) \
 		--top scan_capture_tb +dir=$(1) +jobs=netlist_jobs.txt > $(1)/netlist.log 2>&1 || status=$$?; \
-	$(SCAN_CAPTURE_SIM) -D SCAN_CAPTURE_FAULTS $(SCAN_CAPTURE_MODELS) test/scan/scan_capture_tb.sv $(1)/fault_netlist.v \
+	$(SCAN_CAPTURE_SIM) -D SCAN_CAPTURE_FAULTS $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_BENCH)/scan_capture_tb.sv $(1)/fault_netlist.v \
 		+incdir+$(1) --top scan_capture_tb +dir=$(1) +jobs=fault_jobs.txt > $(1)/fault_netlist.log 2>&1 || status=$$?; \
 	python3 scripts/scan_capture_check.py --chains $(2) --run $(1) --log $(1)/netlist.log \
 		--fault-log $(1)/fault_netlist.log > $(1)/report.txt || status=1; \

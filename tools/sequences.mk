@@ -1,5 +1,5 @@
 # SEQUENCE PLAYER
-# scripts/svf_player_tb.sv plays each SVF file of test/sequences in the simulator, against the
+# scripts/svf_player_tb.sv plays each SVF file of $(SEQUENCE_DIR) in the simulator, against the
 # final netlist with the kit's cell models and our macro models, or against the RTL.
 SEQ_BUILD ?= build/sequences
 SEQ_NETLIST ?= $(FLOW_BUILD)/final.v
