@@ -4,12 +4,12 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG = signoff/colne_hte.toml
 PLACED_DEF = build/flow/place.def
-SCAN_CAPTURE_BENCH = test/scan
+SCAN_CAPTURE_BENCH = tests/cases/scan
 
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
-include test/sequences/sequences.mk
+include tests/cases/sequences/sequences.mk
 include tools/sequences.mk
 include tools/handoff.mk
 

@@ -173,8 +173,8 @@ rejected.
 Test sequences
 --------------
 
-The TAP and BIST sequences are delivered as SVF files in ``test/sequences``, written by its
-generator from the interface specification and committed with it. Each starts with a TAP reset
+The TAP and BIST sequences are delivered as SVF files in ``tests/cases/sequences``, written by
+its generator from the interface specification and committed with it. Each starts with a TAP reset
 (``trst_n`` for three TCK cycles, then five TMS ones) at 50 MHz, and compares every TDO bit that
 it gives. Each was played against the final netlist by ``make sequences-sim``.
 

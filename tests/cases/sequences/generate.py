@@ -37,7 +37,7 @@ BIST_WAIT_MARGIN = 1.2
 BYPASS_PATTERN = 0x5AC30F69
 BYPASS_LENGTH = 32
 
-GENERATOR = "test/sequences/generate.py"
+GENERATOR = "tests/cases/sequences/generate.py"
 
 
 def hex_value(value, length):

@@ -1,6 +1,6 @@
 # TESTER SEQUENCES
 # The SVF files here are written by generate.py and committed with it.
-SEQUENCE_DIR = test/sequences
+SEQUENCE_DIR = tests/cases/sequences
 SEQUENCE_NAMES = idcode bypass scan_mode bist
 
 .PHONY: sequences

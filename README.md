@@ -93,7 +93,8 @@ parasitics byte for byte.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, hand-off views, test sequences and scan patterns
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [runs/](runs/): the run table and records; drop maps in [doc/images](doc/images)
-- [model/README.rst](model/README.rst), [tb/README.rst](tb/README.rst), [test/sequences/README.rst](test/sequences/README.rst)
+- [model/README.rst](model/README.rst), [tb/README.rst](tb/README.rst), [tests/cases/sequences/README.rst](tests/cases/sequences/README.rst)
+- [tests/README.rst](tests/README.rst): the test inputs that the project writes
 
 ## Open items and known weaknesses
 
