@@ -21,9 +21,9 @@ Recorded run
 Release run
 -----------
 
-A clean clone of ``61cfded`` with the shared folder beside it ran ``.ci/run`` with an empty HOME
-(14.4 minutes, ``ci: 10 passed, 0 failed``), was brought to ``87ad8c7`` (the recorded figures
-only), and ran ``make signoff`` (35.6 minutes, exit 0):
+A clean clone of ``61cfded``, with the specification's locked limits beside it as CI has them,
+ran ``.ci/run`` with an empty HOME (14.4 minutes, ``ci: 10 passed, 0 failed``), was brought to
+``87ad8c7`` (the recorded figures only), and ran ``make signoff`` (35.6 minutes, exit 0):
 
 .. code-block:: text
 
