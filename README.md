@@ -16,14 +16,23 @@ each sub-table's two slot columns facing across its channel, the keep-out column
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region.
 
-**Status: signed off, release 1.0.** From a clean checkout, `make signoff` gives `SIGNOFF PASS`
-(29 checks passed, the run record among them) and every project script that it runs passes
-(release record `runs/2026-12-24-release.rst`, run at `87ad8c7`; later commits change documents
-and pictures only). One project check item is a listed miss: the floorplan check measures the
-*placed* design at 61.3% utilization against 63% within one point, because the outline was frozen
-for 48 CAM entries and the specification locks it; the final layout measures 62.9%, within the
-target (`signoff/pending`). The macros have typical-only timing and power views, so every figure
-that involves them (their paths, power and IR drop) is an estimate.
+**Status: signed off, release 1.0; release 1.1 in progress.** A clean checkout of the 1.0
+commit `87ad8c7` builds the release: `make signoff` gives `SIGNOFF PASS` (29 checks passed, the
+run record among them) and every project script that it runs passes (release record
+`runs/2026-12-24-release.rst`). One project check item is a listed miss: the floorplan check
+measures the *placed* design at 61.3% utilization against 63% within one point, because the
+outline was frozen for 48 CAM entries and the specification locks it; the final layout measures
+62.9%, within the target (`signoff/pending`). The macros have typical-only timing and power
+views, so every figure that involves them (their paths, power and IR drop) is an estimate.
+
+## Releases
+
+| Release | Commit | Sign-off record | What changed |
+|---|---|---|---|
+| 1.0 | `87ad8c7` | [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst) | First signed-off release: routed layout at 1.2 GHz with the 40-entry CAM, balanced scan chains, hand-off views and SVF tester sequences |
+| 1.1 | in progress | in progress | So far: figures and drop maps of the 1.0 layout, test inputs in `tests/cases`, a flow-gate probe that checks the gate's verdicts |
+
+The commit and the record of 1.1 are filled in by its release run.
 
 ## Targets and results
 
