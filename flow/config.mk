@@ -66,10 +66,20 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hooks.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.58
+
+# SPARE CELLS
+# Islands on a grid of this pitch in um, each within the search radius of its grid point, in
+# bins of one window for the routing demand. Every register and macro pin group has an island
+# within reach.
+export SPARE_PITCH = 30
+export SPARE_SEARCH = 12
+export SPARE_WINDOW = 4
+export SPARE_REACH = 25
+export SPARE_KEEPOUT_MARGIN = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -100,7 +110,22 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/timing_modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
+# DECAP
+# The planned capacitance in pF goes in before detailed routing, from the highest current
+# down, in bins of one window in um.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export DECAP_TARGET_PF = 200
+export DECAP_WINDOW = 5
+
+# HOLD ECO
+# After detailed routing, hold is repaired again against the extracted wires to this margin
+# in ps, and the new buffers are routed on the routed database.
+export ECO_HOLD_MARGIN = 10
+
 # FINISHING
-# Filler cells only: decap cells placed after routing can break the spacing to its wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Filler cells only after routing, of each threshold flavour so that every gap matches the
+# implant of its neighbours. The platform adds decap cells of every flavour to this list, so
+# the setting is an override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R \
+	FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

@@ -29,11 +29,6 @@ proc new_cell {master name x y} {
     return $inst
 }
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc pin_center {bterm} {
     set box [$bterm getBBox]
     lassign [core_box] x0 y0 x1 y1
