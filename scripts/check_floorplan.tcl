@@ -450,14 +450,34 @@ if {[llength $chain_lengths] > 0} {
     puts "Scan: [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops"
     expect {$spread <= 1} "scan chains differ by $spread flops"
 }
+# Spare flops stay out of the chains with every input tied low, so that they never shift.
+proc tied_low {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set unchained 0
 set unenabled 0
+set spares 0
 set enable_net [[[$block findBTerm scan_en] getNet] getName]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [string map {\\ {}} [$inst getName]]
     if {[string match u_tap.* $name]} continue
-    if {[regexp {^DFF} $master]} {
+    if {[string match spare_* $name] && [regexp {^SDF} $master]} {
+        incr spares
+        expect {![dict exists $in_chains $name]} "spare flop $name is in a scan chain"
+        foreach pin {CLK D SE SI} {
+            expect {[tied_low $inst $pin]} "spare flop $name: $pin is not tied low"
+        }
+    } elseif {[regexp {^DFF} $master]} {
         expect 0 "flop $name ($master) is no scan flop"
     } elseif {[regexp {^SDF} $master]} {
         if {![dict exists $in_chains $name]} {
@@ -469,6 +489,7 @@ foreach inst [$block getInsts] {
     }
 }
 expect {$unchained == 0} "$unchained scan flops are in no chain"
+puts "Spares: $spares spare flops, in no chain, every input tied low"
 expect {$unenabled == 0} "$unenabled scan flops have a scan enable that does not come from scan_en through buffers"
 
 puts "Checked $checked items, $misses missed, $listed_misses missed and listed in signoff/pending"

@@ -392,6 +392,34 @@ def write_compare_report(options, step, path):
 # Each read-back is given a copy of its view damaged in the one way that it judges, and must
 # reject it.
 
+def check_spares(options, paths):
+    """Every line of the spare list names an instance of the hand-off netlist, of the listed cell."""
+    step = Step("spare list", "python", paths["spares"])
+    try:
+        lines = [line.split() for line in open(paths["spares"]) if line.strip() and not line.startswith("#")]
+        netlist = open(paths["netlist"]).read()
+    except OSError as error:
+        step.misses.append(str(error))
+        return step
+    cells = {name: cell for cell, name in re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\(", netlist, re.M)}
+    if not lines:
+        step.misses.append("the list names no spare cell")
+    for fields in lines:
+        if len(fields) != 5:
+            step.misses.append(f"unparsed line: {' '.join(fields)}")
+            continue
+        name, cell = fields[0], fields[1]
+        if name not in cells:
+            step.misses.append(f"{name} is not in the netlist")
+        elif cells[name] != cell:
+            step.misses.append(f"{name} is {cells[name]} in the netlist, {cell} in the list")
+    listed = {fields[0] for fields in lines}
+    for name in sorted(set(cells) - listed):
+        step.misses.append(f"{name} is in the netlist but not in the list")
+    step.notes.append(f"{len(lines)} spare cells, {len(cells)} in the netlist")
+    return step
+
+
 def damage(options, bad):
     os.makedirs(bad, exist_ok=True)
     paths = options.paths
@@ -440,6 +468,11 @@ def damage(options, bad):
     subprocess.run(["taskset", "-c", options.cpus, python, "-c", script, paths["gds"], gds], check=True)
     cases.append(("GDS with an M2 wire in the keep-out", check_gds, {"gds": gds}))
 
+    spares = open(paths["spares"]).read().replace("spare_00_", "spare_xx_", 1)
+    open(os.path.join(bad, "renamed_spare.txt"), "w").write(spares)
+    cases.append(("spare list naming an instance that the netlist lacks", check_spares,
+                  {"spares": os.path.join(bad, "renamed_spare.txt")}))
+
     failures = 0
     logs = options.logs
     for title, check, replaced in cases:
@@ -483,6 +516,7 @@ def main():
         "spef": {corner: f"{base}_{corner}.spef" for corner in options.corners},
         "liberty": {corner: f"{base}_{corner}.lib" for corner in options.corners},
         "sdc": {mode: f"{base}_{mode}.sdc" for mode in options.modes.split()},
+        "spares": os.path.join(options.handoff, "spare_cells.txt"),
     }
 
     if options.bad:
@@ -496,6 +530,7 @@ def main():
     steps.append(check_parasitics(options, paths))
     steps += [check_constraints(options, paths, mode) for mode in options.modes.split()]
     steps.append(check_gds(options, paths))
+    steps.append(check_spares(options, paths))
     comparison = compare_models(options, paths)
     steps.append(comparison)
     write_compare_report(options, comparison, os.path.join(options.handoff, "compare_report.txt"))

@@ -30,7 +30,8 @@ puts "Netlist read: [llength [get_cells *]] instances"
 
 # PARASITICS
 # Each file is read in turn against the netlist. A driver may lack parasitics only where its
-# net has no load, such as the unused carry outputs of the adder cells, which are not routed.
+# net has no load, such as the unused carry outputs of the adder cells, which are not routed,
+# and the spare cells, whose outputs are on no net.
 if {$::env(STEP) eq "spef"} {
     set listing $::env(REPORT_DIR)/unannotated.txt
     foreach spef $::env(SPEFS) {
@@ -49,6 +50,7 @@ if {$::env(STEP) eq "spef"} {
                 dict incr counts $section
                 if {$section eq "unannotated"} {
                     set net [get_nets -quiet -of_objects [get_pins $name]]
+                    if {$net eq "" || $net eq "NULL"} continue
                     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                         [get_ports -quiet -of_objects $net -filter "direction == output"]]
                     if {[llength $loads] > 0} {

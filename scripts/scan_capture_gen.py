@@ -535,7 +535,15 @@ def main():
     missing = [name for name in [flop["instance"] for flop in flops] + latches if name not in instances]
     if missing:
         fail(f"{len(missing)} chain elements are not in the netlist, first {missing[0]}")
-    scan_cells = {name for name, (cell, _pins) in instances.items() if re.match(r"SDF", cell)}
+    # Spare flops have every input tied low and drive nothing, so they hold no state to capture.
+    tied_low = {pins.get("L") for cell, pins in instances.values() if cell.startswith("TIELO")}
+    driven = {net for name, (cell, pins) in instances.items() if not re.match(r"SDF", cell)
+              for pin, net in pins.items() if pin not in OUTPUT_PINS}
+    spares = {name for name, (cell, pins) in instances.items() if re.match(r"SDF", cell)
+              and all(pins.get(pin) in tied_low for pin in ("CLK", "D", "SE", "SI"))
+              and pins.get("QN") not in driven}
+    scan_cells = {name for name, (cell, _pins) in instances.items() if re.match(r"SDF", cell)} - spares
+    print(f"{len(spares)} spare flops with every input tied low, left out")
     unchained = scan_cells - {flop["instance"] for flop in flops}
     if unchained:
         fail(f"{len(unchained)} scan flops of the netlist are in no chain, first {sorted(unchained)[0]}")
