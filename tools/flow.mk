@@ -70,6 +70,7 @@ floorplan: $(FLOW_BUILD)/floorplan.done
 
 # PLACEMENT
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.stamp flow/config.mk flow/geometry.tcl flow/pins.tcl flow/scan_stitch.tcl \
+	flow/global_place_hooks.tcl flow/spares.tcl \
 	flow/place_repair.tcl flow/write_def.tcl flow/save_image.tcl flow/report_place.tcl
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.done FORCE
@@ -96,7 +97,7 @@ CHECK_ENV = FLOW_CONFIG=flow/config.mk SCAN_CHAIN_FILE=$(FLOW_BUILD)/scan_chains
 
 check-floorplan: $(FLOW_BUILD)/place.done
 	$(CHECK_ENV) LAYOUT_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) scripts/check_floorplan.tcl \
-		2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E "^(MISS|Listed|Core|Utilization|Keep-out|Scan|Checked|FLOORPLAN)"
+		2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E "^(MISS|Listed|Core|Utilization|Keep-out|Scan|Spares|Checked|FLOORPLAN)"
 	@grep -q "FLOORPLAN CHECK PASSED" $(FLOW_BUILD)/check_floorplan.log
 
 check-floorplan-bad: $(FLOW_BUILD)/place.done
@@ -135,13 +136,20 @@ $(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/grt.stamp
 grt: $(FLOW_BUILD)/grt.done
 
 # DETAILED ROUTE
-ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/config.mk
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/config.mk flow/geometry.tcl flow/decap.tcl flow/eco_hold.tcl \
+	flow/timing_modes.tcl $(SDC_INPUTS)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.done FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_SETTINGS))
 
+# The hold ECO runs on the routed database and replaces it; the database from before it is kept.
 $(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.stamp
 	$(ORFS) do-5_2_route
+	rm -f $(ORFS_RESULTS)/5_2_route_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
+	@grep -E "^ECO hold|^worst slack" $(ORFS_WORK)/logs/asap7/$(SYNTH_TOP)/base/5_2_route_eco.log
+	mv $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_pre_eco.odb
+	mv $(ORFS_RESULTS)/5_2_route_eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	cp $< $@
 
 route: $(FLOW_BUILD)/route.done
@@ -173,7 +181,16 @@ $(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/final.done FORCE
 $(FLOW_BUILD)/power_sources_place.toml: $(FLOW_BUILD)/place.done FORCE
 	python3 signoff/power_sources.py $(FLOW_BUILD)/place.def $@
 
-final: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/power_sources.toml
+# SPARE CELL LIST
+# Written from the final layout for the hand-off and a later metal-only fix. The spare check
+# writes it, and make targets judges the check's verdict.
+$(FLOW_BUILD)/spare_cells.txt: $(FLOW_BUILD)/final.done scripts/check_spares.tcl flow/config.mk
+	-LAYOUT_DEF=$(FLOW_BUILD)/final.def FLOW_CONFIG=flow/config.mk SPARE_LIST=$@.new REPORT=$(FLOW_BUILD)/spares_list.log \
+		$(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/spares_list_run.log 2>&1
+	@test -s $@.new || { tail -5 $(FLOW_BUILD)/spares_list_run.log; echo "no spare cell list written"; exit 1; }
+	mv $@.new $@
+
+final: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/power_sources.toml $(FLOW_BUILD)/spare_cells.txt
 
 .PHONY: final targets targets-bad
 
@@ -182,8 +199,8 @@ final: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/power_sources.toml
 # a short report in build/flow. Every check runs, and the target fails if one of them missed.
 UTILIZATION_TARGET = $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' flow/config.mk)
 TARGET_ENV = LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_SPEF=$(FLOW_BUILD)/final.spef \
-	FUNC_SDC=constraints/func.sdc UTILIZATION_TARGET=$(UTILIZATION_TARGET)
-TARGET_CHECKS = utilization hold_buffers threshold
+	FUNC_SDC=constraints/func.sdc UTILIZATION_TARGET=$(UTILIZATION_TARGET) FLOW_CONFIG=flow/config.mk
+TARGET_CHECKS = utilization hold_buffers threshold spares
 SKEW_CORNERS = slow typical fast
 
 targets: $(FLOW_BUILD)/final.done

@@ -43,18 +43,24 @@ HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(SYNTH_TOP)_
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(SYNTH_TOP)_$(corner).lib)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(SYNTH_TOP)_$(mode).sdc)
 HANDOFF_CHAINS = $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_SPARES = $(HANDOFF_DIR)/spare_cells.txt
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
-	$(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS) $(HANDOFF_CHAINS)
+	$(HANDOFF_SPEFS) $(HANDOFF_LIBERTY) $(HANDOFF_SDCS) $(HANDOFF_CHAINS) $(HANDOFF_SPARES)
 
 .PHONY: handoff handoff-views handoff-sequences handoff-check handoff-bad
 
-# GDS AND SCAN CHAINS
-# The merged GDS that sign-off judged, and the chain file written when the chains were stitched.
+# GDS, SCAN CHAINS AND SPARES
+# The merged GDS that sign-off judged, the chain file written when the chains were stitched,
+# and the spare cell list of the final layout.
 $(HANDOFF_GDS): $(FLOW_BUILD)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 $(HANDOFF_CHAINS): $(FLOW_BUILD)/scan_chains.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_SPARES): $(FLOW_BUILD)/spare_cells.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
