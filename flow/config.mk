@@ -119,8 +119,11 @@ export DECAP_WINDOW = 5
 
 # HOLD ECO
 # After detailed routing, hold is repaired again against the extracted wires to this margin
-# in ps, and the new buffers are routed on the routed database.
+# in ps, and the new buffers are routed on the routed database. No buffer takes a path's
+# setup slack below the setup margin. The flow times the learning port 6 ps more kindly than
+# sign-off, so the margin lies that far above the release 1.0 worst setup of 18.8 ps and more.
 export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN = 30
 
 # FINISHING
 # Filler cells only after routing, of each threshold flavour so that every gap matches the

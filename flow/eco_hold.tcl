@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# A hold buffer may not take a path's setup slack below the setup margin, so that the ECO gives
+# no setup away on the learning port's input paths, which need hold buffers too.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
