@@ -49,7 +49,11 @@ if {$::env(STEP) eq "spef"} {
             } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
                 dict incr counts $section
                 if {$section eq "unannotated"} {
+                    # A pin on no net (a spare cell's output) makes the query warn that the
+                    # net NULL is not found, so those two messages are held back for it.
+                    suppress_msg 101 361
                     set net [get_nets -quiet -of_objects [get_pins $name]]
+                    unsuppress_msg 101 361
                     if {$net eq "" || $net eq "NULL"} continue
                     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                         [get_ports -quiet -of_objects $net -filter "direction == output"]]

@@ -12,10 +12,20 @@ def read_def(path):
     text = open(path).read()
     unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / unit for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    blockage = re.search(r"- PLACEMENT.*?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.S)
+    keepout = [int(value) / unit for value in blockage.groups()] if blockage else None
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     cells = [(name, master, int(x) / unit, int(y) / unit) for name, master, x, y in
              re.findall(r"- (\S+) (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components)]
-    return die, cells
+    return die, cells, keepout
+
+
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for name, width, height in re.findall(r"MACRO (\S+)\n(?:.*\n)*?\s*SIZE ([\d.]+) BY ([\d.]+)", open(path).read()):
+            sizes[name] = (float(width), float(height))
+    return sizes
 
 
 def read_png(path):
@@ -33,7 +43,7 @@ def write_png(image, path, width):
 # SPARE ISLANDS ON THE ROUTED PICTURE
 # The picture shows the die inside a black border, so the die is the box of the lit pixels.
 def mark_spares(arguments):
-    die, cells = read_def(arguments.def_file)
+    die, cells, _keepout = read_def(arguments.def_file)
     image = read_png(arguments.picture)
     lit = numpy.argwhere(image.sum(axis=2) > 60)
     (top, left), (bottom, right) = lit.min(axis=0), lit.max(axis=0)
@@ -58,9 +68,12 @@ def mark_spares(arguments):
 
 # DECAP MAP
 # Decap capacitance per bin, from white (none) to dark blue (the fullest bin), with macros in
-# grey and the keep-out in black.
+# grey and the keep-out, the first placement blockage of the DEF, in black.
 def decap_map(arguments):
-    die, cells = read_def(arguments.def_file)
+    die, cells, keepout = read_def(arguments.def_file)
+    if keepout is None:
+        raise SystemExit(f"{arguments.def_file} has no placement blockage for the keep-out")
+    sizes = macro_sizes(arguments.lef)
     step = arguments.bin_um
     columns = int((die[2] - die[0]) / step) + 1
     rows = int((die[3] - die[1]) / step) + 1
@@ -73,14 +86,14 @@ def decap_map(arguments):
             capacitance[int((y - die[1]) / step), int((x - die[0]) / step)] += DECAP_FF[kind]
             total += DECAP_FF[kind]
         elif master.startswith("fake"):
-            width, height = arguments.macro_size[master]
+            width, height = sizes[master]
             macros[int(y / step):int((y + height) / step) + 1, int(x / step):int((x + width) / step) + 1] = True
     share = capacitance / max(capacitance.max(), 1e-9)
     image = numpy.zeros((rows, columns, 3), dtype=numpy.uint8)
     for channel, dark in enumerate((20, 40, 140)):
         image[:, :, channel] = numpy.round(255 - share * (255 - dark)).astype(numpy.uint8)
     image[macros] = (170, 170, 170)
-    x0, y0, x1, y1 = arguments.keepout
+    x0, y0, x1, y1 = keepout
     image[int(y0 / step):int(y1 / step), int(x0 / step):int(x1 / step)] = (0, 0, 0)
     image = numpy.flipud(image).repeat(arguments.pixels, axis=0).repeat(arguments.pixels, axis=1)
     write_png(numpy.ascontiguousarray(image), arguments.out, arguments.width)
@@ -97,13 +110,8 @@ def main():
     parser.add_argument("--bin-um", type=float, default=2.0)
     parser.add_argument("--pixels", type=int, default=4)
     parser.add_argument("--width", type=int, default=640)
-    parser.add_argument("--keepout", type=float, nargs=4, default=(0, 0, 0, 0))
-    parser.add_argument("--macro", action="append", default=[], metavar="NAME:WIDTH:HEIGHT")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
     arguments = parser.parse_args()
-    arguments.macro_size = {}
-    for entry in arguments.macro:
-        name, width, height = entry.split(":")
-        arguments.macro_size[name] = (float(width), float(height))
     if arguments.kind == "spares":
         mark_spares(arguments)
     else:
