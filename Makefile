@@ -41,10 +41,12 @@ early: place $(FLOW_BUILD)/power_sources_place.toml
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
 		--out build/signoff/early
 
-# The whole sign-off: the command on the final layout, then the project's own scripts.
+# The whole sign-off: the command on the final layout, then the project's own scripts. A release
+# runs it with SIGNOFF_FLAGS=--release, the release bars.
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
@@ -92,7 +94,11 @@ drop-map:
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv doc/images/drop_vss.png --limit-mv 16.8 --ground \
 		--def $(FLOW_BUILD)/final.def
 
-# README PICTURE
-# doc/images/layout.png is generated from the routed layout's picture by this target.
+# PICTURES
+# doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
+# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
 picture: build/flow/final.png
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
+	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png
+	python3 scripts/layout_marks.py decap build/flow/final.def doc/images/decap.png \
+		--lef $(filter %.lef,$(MACRO_VIEWS))
