@@ -157,6 +157,9 @@ core.
      - For each of the 16 chains: its ``scan_in`` and ``scan_out`` ports, length, the flops in
        shift order, each lockup latch, the clock domain of each element and the inversion of each
        element (ASAP7's scan flop has only an inverted output)
+   * - ``spare_cells.txt``
+     - Every spare cell of the final layout: instance, cell, centre in um from the die's origin,
+       and island. Written by ``scripts/check_spares.tcl``, which also judges the islands.
    * - ``sequences/*.svf``
      - The tester sequences of the next section, copied unchanged
    * - ``extraction_report.txt``, ``readback_report.txt``, ``compare_report.txt``
@@ -472,6 +475,30 @@ the keep-out, which draw 46 mA from a 41 x 56 um pocket. With the array moved by
 it is 1.61% and 1.40% (release record); another placement against the chip's bumps must
 be run again with ``make ir-shifted`` or a bump list of its own. The drop in the bumps and the
 package is the chip's.
+
+The block holds 200 pF of decap cells (estimate), placed before routing where its logic and clock
+tree switch most. Only static drop is analysed: no dynamic drop analysis was run on the block,
+and the decap is judged by its amount and placement against the plan's section Decoupling
+capacitance. The chip's own decap and its package are the chip's.
+
+Spare cells
+-----------
+
+For a fix in the metal layers only, the base layers hold 63 islands of 19 spare cells on a 30 um
+grid: two each of INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1 (a mux with a spare inverter on the
+select) and SDFHx1, one each of AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and TIEHIx1, and two TIELOx1 that
+hold every spare input low. Every register and macro pin group has an island centre within 25
+um. ``spare_cells.txt`` lists them. To use a spare:
+
+* Disconnect its inputs from the island's tie-low net and connect them to the signals of the fix.
+  The tie-low cells and their nets are dont_touch in the database; clear that on what the fix
+  changes.
+* A spare flop's clock is tied low too. Connect it to the nearest leaf net of its domain's clock
+  tree and time it there. Spare flops are in no scan chain, so a flop used for a fix is not
+  scanned unless the chain is edited as well.
+* The gates are LVT and the flops RVT, as placed; a metal-only fix cannot change their flavour.
+* The rows are nearly full of decap, so a fix that also needs new base-layer cells (a hold
+  buffer, say) takes decap out beside them first, as the flow's hold ECO does.
 
 Keep-out
 --------

@@ -644,6 +644,122 @@ At CAM_DEPTH 40 the release run measured 1.60% on VDD and 2.04% on VSS (14.26 mV
 clock buffer beside count macro 0) at 183.8 mW, and 1.61% and 1.40% with the array moved by half
 a pitch.
 
+Decoupling capacitance
+----------------------
+
+The static drop above is judged by sign-off. The droop within a clock cycle, when the clock tree
+and the flops switch together, is not analysed: no dynamic drop analysis is run on this block.
+We size the decap cells from the charge that the logic switches in one cycle instead, and place
+them before detailed routing where that charge is drawn.
+
+**Charge.** The release 1.0 sign-off power run measured 183.1 mW at the workload, of which the
+macros take 151.6 mW. The logic and the clock tree take the other 31.5 mW (clock tree 5.9,
+flops 13.6, combinational logic 11.9). At 0.7 V and 1.2 GHz that is 37.5 pC a cycle. The clock
+tree and the flops (62% of it) switch within about a quarter of the cycle after the edge, the
+combinational logic over the whole cycle, so the first quarter draws 0.62 x 37.5 + 0.38 x 37.5 / 4
+= 26.8 pC. The bumps and the mesh deliver the average current, 9.4 pC in that quarter, so the
+local capacitance must deliver 17.5 pC.
+
+**Droop.** The slow corner's cells are characterized at 0.63 V, 10% below the nominal supply. The
+static drop may take 2.4% at the workload power, so we allow 7.5% (52.5 mV) for the droop within
+a cycle. This leaves the regulator's and the package's tolerance to the chip's own supply budget.
+
+**Capacitance.** Holding 17.5 pC to 52.5 mV takes 333 pF. The circuit itself supplies part of it:
+its nets carry 174.7 pF of wire and 146.3 pF of cell input capacitance (release 1.0 layout, typical
+Liberty), of which 53.6 pF switches each cycle (31.5 mW / (0.7 V)^2 / 1.2 GHz). We count half of
+the 267 pF that does not switch as decoupling, 134 pF, because each such node holds to one rail
+through a conducting transistor. The macros' own supply capacitance is not known and is not
+counted. The decap cells must give the other 200 pF. These are estimates.
+
+**Cells.** A decap cell is a row of gate capacitors of three fins each. We take each three-fin
+gate at half the input capacitance of the kit's smallest inverter (0.62 fF at TT for two such
+gates), so DECAPx1 gives 0.62 fF and DECAPx10 6.2 fF in 0.32 um2 (19 fF/um2). 200 pF then takes
+about 11,000 um2, some 60% of the free rows of the routed layout.
+
+**Placement.** The flow's hook before detailed routing (``flow/decap.tcl``) weights every cell by
+what it switches at the clock edge: the clock tree's leaf buffers and gates most, then the CAM,
+the lookup and learning front ends with their hash units, the sub-tables with the entry compare
+in the channels, the insert engine with the count stage, and the flops, then the rest. It sums
+the weights in 5 um bins, sorts the free gaps of every row by the weight around them, and fills
+them from the highest down with the widest decap cells that fit, until 200 pF is placed. The
+router then sees the decap cells as placed cells, and filler cells of the neighbours' threshold
+flavour fill the rest after routing. The gaps are small and many, so 200 pF fills about 95% of
+them, and the coolest 5% (the far west corners and parts of the south pocket) get filler only.
+Per area the map follows the free rows, because the hottest regions have the least room.
+
+The hold repair after detailed routing (``flow/eco_hold.tcl``) times the extracted wires, where
+the global route could only estimate them: short scan hops into gated clock branches lost up to
+5 ps of hold to their routed wires. Its buffers need room in rows that are nearly full, so it
+takes out the decap cells within 20 sites of each buffer in its row, legalizes the buffers with
+every other cell locked, places the same capacitance again in the next gaps by weight, and routes
+the buffers' nets again.
+
+Release 1.0 did have decap cells, which its flow settings did not intend: the platform adds
+decap cells of every threshold flavour to the filler list, and the filler step placed 45,159 of
+them after routing, about 150 pF, wherever the gaps were. Its router and deck were clean. Release
+1.1 states the filler list in full, so that only the planned decap goes in.
+
+Spare cells
+-----------
+
+A later fix that changes only the metal layers needs cells already in the base layers. The fixes
+that such an ECO makes on this block are small: a gate or two added to a control path (a stall
+or a credit condition), an enable gated or inverted, a signal delayed by one cycle with a flop, a
+mux put on a select, a compare bit corrected with an XOR, and a buffer for a long reconnection.
+Each island holds enough for two such fixes of about four gates and one flop:
+
+.. list-table:: One spare island
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Used for
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - inverting an enable or a select, buffering a long reconnection
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating a condition
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gated condition in one stage
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - inverting a bit under a condition, a compare bit
+   * - ``AO22x1``
+     - 2
+     - a two-input mux, with a spare inverter on the select (the kit has no mux cell)
+   * - ``SDFHx1`` (RVT)
+     - 2
+     - delaying a signal by one cycle, the design's own scan flop
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 2
+     - the tie-low cells hold every spare input, the tie-high cell is a spare constant
+
+The gates are LVT, because a late fix tends to sit in a path that is already timed tight, and the
+flops are the RVT kind that the design uses. The islands lie on a 30 um grid over the core, so
+the block has 63 islands of 19 cells: 1,197 cells and 146 um2, 1.5% of the placed cells and 0.26
+points of utilization. Every register and every macro pin group must have an island centre within
+25 um, so that a reconnection stays within a few global-route cells of the logic that it fixes.
+
+The flow's hook after global placement (``flow/spares.tcl``) finds the islands by query. It takes
+the cut rows as the standard-cell area, so no island lies on a macro or in the keep-out, and
+estimates the routing demand from each net's bounding box (RUDY) in 4 um bins. Each grid point
+gets an island at the spot of least demand within 12 um that keeps 8 um from the keep-out, never
+in the busiest tenth of the block. The keep-out margin follows the 1.0 global route, whose tightest
+gcells were at the keep-out's corners, where M2 to M4 are blocked. A grid point on a macro moves to
+the nearest channel or band. Registers and pin groups left beyond reach get an island of their
+own, at the nearest free spot outside the busiest tenth (11 at CAM_DEPTH 40).
+
+Every input of a spare, the flops' clock, scan enable and scan input included, is tied to one of
+its island's two tie-low cells. The flops are thus off the clock tree: on it they would add 126
+sinks for the tree builder to balance and load its leaves, and they would be clocked flops outside
+the chains. An ECO that uses a flop connects its clock to the nearest leaf net of its domain and
+times it there. The spares are in no scan chain, and the chains stay 16, balanced within one flop.
+Spare cells and their tie nets are marked dont_touch, so that repair, resizing and buffer removal
+leave them in place, and the outputs are left unconnected. The list of spares (instance, cell,
+centre and island) is written from the final layout and is a hand-off view.
+
 Port timing budgets
 -------------------
 
