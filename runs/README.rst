@@ -159,3 +159,33 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,051 (62.9% utilization; 61.3% placed)
      - `2026-12-24-release.rst`
+   * - First 1.1 layout: spares, planned decap; whole sign-off
+     - ``9af2582`` without the ECO
+     - GDS, sign-off (PASS, 29 checks)
+     - +19.7 (sign-off)
+     - 0
+     - +5.3 (FF, sign-off)
+     - 25 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,144 (63.1% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`
+   * - Hold ECO after routing; recorded whole sign-off (``--record``)
+     - ``9af2582``
+     - GDS, sign-off (PASS, 28 checks)
+     - +17.6 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 28 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,137 (63.0% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`
+   * - Release 1.1 run with the release bars, working build
+     - ``a288ac9``
+     - GDS, sign-off (PASS, 29 checks, release bars) and every project script
+     - +17.6 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 28 edges one track over the reserve, none short of tracks
+     - 0 router, 0 deck
+     - 12,137 (63.0% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`

@@ -11,62 +11,77 @@ TAP; configuration and counters are on APB.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout, 284.3 x 203.6 um: bank-0 macros along the north edge, bank-1 along the south,
+The routed layout of release 1.1, 284.3 x 203.6 um: bank-0 macros along the north edge, bank-1 along the south,
 each sub-table's two slot columns facing across its channel, the keep-out column between
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region.
 
-**Status: signed off, release 1.0; release 1.1 in progress.** A clean checkout of the 1.0
-commit `87ad8c7` builds the release: `make signoff` gives `SIGNOFF PASS` (29 checks passed, the
-run record among them) and every project script that it runs passes (release record
-`runs/2026-12-24-release.rst`). One project check item is a listed miss: the floorplan check
-measures the *placed* design at 61.3% utilization against 63% within one point, because the
-outline was frozen for 48 CAM entries and the specification locks it; the final layout measures
-62.9%, within the target (`signoff/pending`). The macros have typical-only timing and power
-views, so every figure that involves them (their paths, power and IR drop) is an estimate.
+**Status: release 1.1, signed off in the working build.** Release 1.1 adds 63 islands of spare
+cells for metal-only fixes, 200 pF of planned decap placed before routing, and a hold ECO on the
+routed database, to the frozen RTL of 1.0. Its release run with the release bars
+(`signoff run --release`) gives SIGNOFF PASS, 29 checks passed with the run record among them, and every project script of `make signoff`
+passes on the same layout (record `runs/2026-12-24-release-1.1.rst`). The clean-clone run of
+`make signoff` was not made for 1.1. Two project items are open: the floorplan check measures
+the *placed* design at 61.5% utilization against 63% within one point, because the outline was
+frozen for 48 CAM entries and the specification locks it (the final layout measures 63.0%,
+`signoff/pending`), and setup slack is 1.2 ps below 1.0's. The macros have typical-only timing
+and power views, so every figure that involves them (their paths, power and IR drop) is an
+estimate. Dynamic drop is not analysed: the decap is judged by its amount and placement against
+the plan.
+
+![Spare islands](doc/images/spares.png)
+
+The spare islands (red) on the routed layout. Each holds 19 cells: inverters, buffers, NAND2,
+NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 as a mux, two scan flops and tie cells
+(`build/flow/spare_cells.txt`, a hand-off view).
+
+![Decap placement](doc/images/decap.png)
+
+Decap capacitance per 2 um square, from none (white) to 99 fF (dark blue), with the macros grey
+and the keep-out black.
 
 ## Releases
 
 | Release | Commit | Sign-off record | What changed |
 |---|---|---|---|
 | 1.0 | `87ad8c7` | [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst) | First signed-off release: routed layout at 1.2 GHz with the 40-entry CAM, balanced scan chains, hand-off views and SVF tester sequences |
-| 1.1 | in progress | in progress | So far: figures and drop maps of the 1.0 layout, test inputs in `tests/cases`, a flow-gate probe that checks the gate's verdicts |
+| 1.1 | `a288ac9` | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | Spare-cell islands and their list in the hand-off, 200 pF of planned decap before routing, a hold ECO after routing, test inputs in `tests/cases`, release run with the release bars |
 
-The commit and the record of 1.1 are filled in by its release run.
+Release 1.0 stays buildable from its commit.
 
 ## Targets and results
 
-"Release" is the release run: `.ci/run` and then `make signoff` in a clean clone, at `87ad8c7`
-(record `runs/2026-12-24-release.rst`); its sign-off figures equal the recorded ones in
-`runs/signoff.csv`.
+"Release" is the 1.1 release run in the working build (record `runs/2026-12-24-release-1.1.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +18.8 ps worst over four modes and three corners | release |
-| Hold | met at every corner | +8.2 ps worst (FF) | release |
+| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +17.6 ps worst over four modes and three corners (1.0: +18.8) | release |
+| Hold | met at every corner | +9.0 ps worst (FF; 1.0: +8.2) | release |
 | Lookup latency | at most 8 cycles | 6 cycles | release (bench `test=workload`) |
 | Insert interval at full lookup load | at most 4 cycles | 2.56 (random), 2.23 (one flow), 2.21 (two flows) | release (bench `test=workload`) |
 | BIST length | within 15,000 cycles, final netlist | 2,949 cycles (bench, gate simulation, and the delivered SVF played on the final netlist) | release |
-| Placed cells | about 80,000 | 77,142 (taps and fill left out) | release |
-| Utilization | 63% | 62.9% final; 61.3% placed (**listed miss** of the floorplan check) | release, `make targets`, `make check-floorplan` |
+| Placed cells | about 80,000 | 78,661 with 1,197 spare cells (taps, fill and decap left out) | release |
+| Utilization | 63% | 63.0% final; 61.5% placed (**listed miss** of the floorplan check) | release, `make targets`, `make check-floorplan` |
 | Outline | die 57,810 to 57,930 um2, aspect 1.39 to 1.41 | 57,869 um2, 1.4005 | release |
-| Core-domain skew | under 60 ps | 30.2 ps (sign-off); own check 31.5 / 24.3 / 24.0 ps at SS / TT / FF | release |
-| Hold buffers | under 7% of cell area | 5.10% | release (`make targets`) |
-| SLVT cells | at most 32% | 5.2% | release (`make targets`) |
+| Core-domain skew | under 60 ps | 45.6 ps (sign-off); own check 48.2 / 43.0 / 41.4 ps at SS / TT / FF | release, `make targets` |
+| Hold buffers | under 7% of cell area | 4.97% | `make targets` |
+| SLVT cells | at most 32% | 4.3% | `make targets` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | release |
 | Router and deck DRC | none | 0 and 0 | release |
-| Static IR drop | under 2.4% at workload power (estimate) | 1.60% VDD, 2.04% VSS at 183.8 mW; 1.61% and 1.40% with the bump array moved by half a pitch | release, `make ir-shifted` |
-| Scan chains | 16, balanced within one flop, lockup latches | 944 to 945 flops, one lockup latch; shift simulation passes | release (`make scan-sim`) |
-| Scan capture | one domain per pulse, macro inputs observed | 12 captures and 24 skewed reruns match the RTL on 15,116 flops; both macro-input faults seen | release (`make scan-capture`) |
-| Tester sequences | IDCODE, BYPASS, scan mode, BIST | all four SVF files pass on the final netlist | release (`make sequences-sim`) |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC, chains, sequences | built and read back; SS model within 0.68 ps of flat timing on 373 ports | release (`make handoff`) |
-| Equivalence, layout against RTL | proved | proved | release (`equiv`, `rtl`) |
+| Static IR drop | under 2.4% at workload power (estimate) | 1.53% VDD, 2.05% VSS at 182.7 mW; 1.57% and 1.41% with the bump array moved by half a pitch | release, `make ir-shifted` |
+| Spare cells | islands within reach of every register and macro pin group | 63 islands, 1,197 cells; farthest register 24.4 um, farthest pin group 18.7 um, reach 25 um | `make targets` |
+| Decap | the plan's 200 pF, before routing | 200 pF in 56,273 cells | flow log |
+| Scan chains | 16, balanced within one flop, lockup latches | 944 to 945 flops, one lockup latch, no spare in a chain; shift simulation passes | `make scan-sim` |
+| Scan capture | one domain per pulse, macro inputs observed | 12 captures and 24 skewed reruns match the RTL on 15,116 flops; both macro-input faults seen | `make scan-capture` |
+| Tester sequences | IDCODE, BYPASS, scan mode, BIST | all four SVF files pass on the final netlist | `make sequences-sim` |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC, chains, spare list, sequences | built and read back; SS model within 0.95 ps of flat timing | `make handoff` |
+| Equivalence, layout against RTL | proved | proved | release (`equiv`, `rtl`), `make equiv` |
 | Coverage | 90% lines and branches | 98.8% and 96.9% | release |
 | Mutants | 26 of 30, 14 of 20 control | 100% and 90% | release |
 
 ![Static drop on VSS](doc/images/drop_vss.png)
 
-Static drop on VSS in the recorded run of the release layout, scaled to the 16.8 mV limit
+Static drop on VSS in the 1.1 release run, scaled to the 16.8 mV limit
 (`doc/images/drop_vdd.png` for VDD).
 
 ## Using the repository
@@ -81,8 +96,8 @@ sign-off.
 | `make ci` | What CI runs: function sign-off (bench, coverage, mutants), the flow to a routed layout, the flow gate, early sign-off, the floorplan check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
 | `make bench` | Every testbench run on the RTL |
 | `make synth place cts grt route final` | The flow stages, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off on the final layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff` and `xcheck` |
-| `make targets` | Utilization, skew, hold buffers and SLVT on the final layout (`make targets-bad` shows each check failing) |
+| `make signoff` | The whole sign-off on the final layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff` and `xcheck`; a release adds `SIGNOFF_FLAGS=--release` |
+| `make targets` | Utilization, skew, hold buffers, SLVT and the spare islands on the final layout (`make targets-bad` shows each check failing) |
 | `make scan-sim`, `make scan-capture` | Shift simulation through every chain, and capture simulation through the TAP and the scan ports |
 | `make sequences-sim` | The SVF tester sequences played against the final netlist |
 | `make handoff` | The hand-off views, read back and checked (`make handoff-bad` shows each read-back failing) |
@@ -120,9 +135,17 @@ parasitics byte for byte.
 - The timing model leaves out exceptions given with `-through` or `-to` (the crossing bounds and
   hold false paths); only setup and clock-to-output of the SS model are compared with flat timing.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are equal.
-- Global route ends with 25 gcell edges one track over the reserve (none short of tracks); the
-  denser M8 mesh doubled the via stacks to M5.
-- The placed design measures 61.3% utilization against 63% within one point (listed in
-  `signoff/pending`); the final layout measures 62.9%.
+- Global route ends with 28 gcell edges one track over the reserve (none short of tracks; 1.0 had
+  25); the denser M8 mesh doubled the via stacks to M5.
+- Setup slack is +17.6 ps, 1.2 ps below 1.0's +18.8 ps, on the learning port's input paths, whose
+  budget counts from a reference register that the tree moved (release record, Timing).
+- Core-domain skew rose from 30.2 to 45.6 ps (sign-off) with the tree built on the placement with
+  spare islands; the cause was not isolated further.
+- Dynamic drop is not analysed. The 200 pF of decap rests on an estimated charge per cycle and an
+  estimated capacitance per cell (plan, Decoupling capacitance).
+- The rows are nearly full of decap, so a fix that needs new base-layer cells must take decap out
+  first, as the hold ECO does. A metal-only fix uses the spare islands.
+- The placed design measures 61.5% utilization against 63% within one point (listed in
+  `signoff/pending`); the final layout measures 63.0%.
 - Two mutants survive in control logic; [tb/README.rst](tb/README.rst) explains why no check
   written from the specification can catch them.
