@@ -13,8 +13,9 @@ Runs
 * Recorded whole sign-off (``signoff run --record``) in the working build of the first complete
   1.1 layout: SIGNOFF PASS, 28 checks passed, its figures written to ``runs/signoff.csv``.
 * Release run with the release bars (``signoff run --release``) in the working build of the
-  release commit, whose layout is byte-identical to the recorded one (the ECO setup margin
-  added before it changed no cell): SIGNOFF PASS, 29 checks passed with the run record among them.
+  release commit, whose layout was rebuilt after the ECO setup margin was added and matches
+  the recorded one in every slack, skew and drop figure (cell area within 0.03 um2, wire length
+  within 0.2 um; the margin added no buffer): SIGNOFF PASS, 29 checks passed with the run record among them.
 * The project scripts of ``make signoff`` on the same layout, each run on its own beside the
   release run: ``make targets`` (utilization, hold buffers, SLVT, spare cells and skew at three
   corners: passed), ``scan-sim``, ``scan-capture`` and ``sequences-sim`` (passed), ``make handoff``
