@@ -117,11 +117,13 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_TARGET_PF = 200
 export DECAP_WINDOW = 5
 
-# HOLD ECO
-# After detailed routing, hold is repaired again against the extracted wires to this margin
-# in ps, and the new buffers are routed on the routed database. No buffer takes a path's
-# setup slack below the setup margin. The flow times the learning port 6 ps more kindly than
-# sign-off, so the margin lies that far above the release 1.0 worst setup of 18.8 ps and more.
+# TIMING ECO
+# After detailed routing, setup is repaired to the setup margin and hold to the hold margin
+# (ps) against the extracted wires, and the changed cells are routed on the routed database.
+# No hold buffer takes a path's setup slack below the setup margin. The flow times the learning
+# port's inputs about 8 ps more kindly than sign-off, because its mean clock arrival picks
+# another reference register, so the margin lies that far above the release 1.0 worst setup of
+# 18.8 ps and more.
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 30
 
