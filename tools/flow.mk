@@ -136,18 +136,18 @@ $(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/grt.stamp
 grt: $(FLOW_BUILD)/grt.done
 
 # DETAILED ROUTE
-ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/config.mk flow/geometry.tcl flow/decap.tcl flow/eco_hold.tcl \
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp flow/config.mk flow/geometry.tcl flow/decap.tcl flow/eco_timing.tcl \
 	flow/timing_modes.tcl $(SDC_INPUTS)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.done FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_SETTINGS))
 
-# The hold ECO runs on the routed database and replaces it; the database from before it is kept.
+# The timing ECO runs on the routed database and replaces it; the database from before it is kept.
 $(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.stamp
 	$(ORFS) do-5_2_route
 	rm -f $(ORFS_RESULTS)/5_2_route_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
-	@grep -E "^ECO hold|^worst slack" $(ORFS_WORK)/logs/asap7/$(SYNTH_TOP)/base/5_2_route_eco.log
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_route_eco > /dev/null
+	@grep -E "^ECO|^worst slack" $(ORFS_WORK)/logs/asap7/$(SYNTH_TOP)/base/5_2_route_eco.log
 	mv $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_pre_eco.odb
 	mv $(ORFS_RESULTS)/5_2_route_eco.odb $(ORFS_RESULTS)/5_2_route.odb
 	cp $< $@
