@@ -13,7 +13,7 @@ include tests/cases/sequences/sequences.mk
 include tools/sequences.mk
 include tools/handoff.mk
 
-.PHONY: help model early signoff-function signoff ir-shifted ci
+.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -27,6 +27,7 @@ help:
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
+	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
 
 # ORDERING MODELS
 model:
@@ -93,6 +94,14 @@ drop-map:
 		--def $(FLOW_BUILD)/final.def
 	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv doc/images/drop_vss.png --limit-mv 16.8 --ground \
 		--def $(FLOW_BUILD)/final.def
+
+# CLOCK ARRIVALS
+# An analysis for the records: the clock arrival of clk by unit on the final layout.
+clock-arrivals: final
+	LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_SPEF=$(FLOW_BUILD)/final.spef FUNC_SDC=constraints/func.sdc \
+		REPORT=$(FLOW_BUILD)/clock_arrivals.txt $(OPENROAD) scripts/clock_arrivals.tcl > $(FLOW_BUILD)/clock_arrivals.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/clock_arrivals.log; exit 1; }
+	cat $(FLOW_BUILD)/clock_arrivals.txt
 
 # PICTURES
 # doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
