@@ -498,7 +498,7 @@ um. ``spare_cells.txt`` lists them. To use a spare:
   scanned unless the chain is edited as well.
 * The gates are LVT and the flops RVT, as placed; a metal-only fix cannot change their flavour.
 * The rows are nearly full of decap, so a fix that also needs new base-layer cells (a hold
-  buffer, say) takes decap out beside them first, as the flow's hold ECO does.
+  buffer, say) takes decap out beside them first, as the flow's timing ECO does.
 
 Keep-out
 --------

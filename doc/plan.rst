@@ -688,12 +688,15 @@ flavour fill the rest after routing. The gaps are small and many, so 200 pF fill
 them, and the coolest 5% (the far west corners and parts of the south pocket) get filler only.
 Per area the map follows the free rows, because the hottest regions have the least room.
 
-The hold repair after detailed routing (``flow/eco_hold.tcl``) times the extracted wires, where
-the global route could only estimate them: short scan hops into gated clock branches lost up to
-5 ps of hold to their routed wires. Its buffers need room in rows that are nearly full, so it
-takes out the decap cells within 20 sites of each buffer in its row, legalizes the buffers with
-every other cell locked, places the same capacitance again in the next gaps by weight, and routes
-the buffers' nets again.
+The timing ECO after detailed routing (``flow/eco_timing.tcl``) times the extracted wires, where
+the global route could only estimate them. It first repairs setup to the ECO setup margin by
+sizing and threshold swaps alone, with no gate copied and the clock tree left as it is: the
+learning port's input paths, the worst of the first 1.1 layouts, gain their slack in the gates
+ahead of their last mux. It then repairs hold: short scan hops into gated clock branches lost up
+to 5 ps of hold to their routed wires. New, resized and moved cells need room in rows that are
+nearly full, so it takes out the decap cells within 20 sites of each in its row, legalizes them
+with every other cell locked, places the same capacitance again in the next gaps by weight, and
+routes again every net whose cells or pins changed.
 
 Release 1.0 did have decap cells, which its flow settings did not intend: the platform adds
 decap cells of every threshold flavour to the filler list, and the filler step placed 45,159 of
