@@ -4,17 +4,17 @@ colne_hte,bench_insert_interval_alternating_cycles,2.21
 colne_hte,bench_insert_interval_cycles,2.56
 colne_hte,bench_insert_interval_hot_cycles,2.23
 colne_hte,bench_lookup_latency_cycles,6
-colne_hte,cell_area_um2,12136.7
+colne_hte,cell_area_um2,12155.3
 colne_hte,core_area_um2,56819.8
 colne_hte,core_aspect_ratio,1.40054
 colne_hte,die_area_um2,57868.8
 colne_hte,excepted_endpoints,9156
 colne_hte,exceptions,22
-colne_hte,hold_slack_ns,0.008962
+colne_hte,hold_slack_ns,0.008942
 colne_hte,max_delays_ns,0.8333
 colne_hte,period_ns,0.8333
-colne_hte,power_mw,182.726
-colne_hte,setup_slack_ns,0.017634
+colne_hte,power_mw,182.795
+colne_hte,setup_slack_ns,0.021903
 colne_hte,synth_cells,62006
 colne_hte,timed_endpoints,132890
-colne_hte,wire_length_um,950777
+colne_hte,wire_length_um,950757
