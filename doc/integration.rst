@@ -467,7 +467,7 @@ its own net, which the 6 um pattern allows anywhere over the core.
 
 The drop is signed off with the array centred on the core (6 columns by 4 rows, VDD at the
 south-west site) and each bump feeding every strap of its net under its pad. At the workload
-power of 182.7 mW, most of it in the macros, the drop is 1.53% on VDD and 2.05% on VSS,
+power of 182.8 mW, most of it in the macros, the drop is 1.53% on VDD and 2.05% on VSS,
 against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
 because the macros' power is only their typical Liberty energy plus the specification's 4 mW for
 an entry macro and 1.5 mW for a count macro. The worst nodes are at the count macros north of

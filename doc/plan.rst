@@ -643,7 +643,7 @@ Power grid for the drop budget.
 At CAM_DEPTH 40 the release run measured 1.60% on VDD and 2.04% on VSS (14.26 mV at a macro
 clock buffer beside count macro 0) at 183.8 mW, and 1.61% and 1.40% with the array moved by half
 a pitch. The release 1.1 run, with spares and decap, measured 1.53% and 2.05% (14.4 mV at a
-clock buffer beside the count macros) at 182.7 mW, and 1.57% and 1.41% with the array moved.
+clock buffer beside the count macros) at 182.8 mW, and 1.57% and 1.41% with the array moved.
 
 Decoupling capacitance
 ----------------------

@@ -179,7 +179,7 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,137 (63.0% utilization; 61.5% placed)
      - `2026-12-24-release-1.1.rst`
-   * - Release 1.1 run with the release bars, working build
+   * - 1.1 candidate: run with the release bars, working build (setup below 1.0's; superseded)
      - ``a288ac9``
      - GDS, sign-off (PASS, 29 checks, release bars) and every project script
      - +17.6 (sign-off)
@@ -188,4 +188,34 @@ from the sign-off command's report of that layout.
      - 28 edges one track over the reserve, none short of tracks
      - 0 router, 0 deck
      - 12,137 (63.0% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`
+   * - Timing ECO (setup, then hold): clean clone, ``make signoff``
+     - ``aae8109``
+     - GDS, sign-off (PASS, 28 checks; lock not applicable, nothing beside) and every project script
+     - +21.9 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 28 edges one track over the reserve after the first route, 61 after the repairs; none short of tracks
+     - 0 router, 0 deck
+     - 12,155 (63.1% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`
+   * - Recorded whole sign-off (``--record``), same clone, locked limits beside
+     - ``aae8109``
+     - GDS, sign-off (PASS, 28 checks with the lock check), figures to ``runs/signoff.csv`` (``9ceaa80``)
+     - +21.9 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 28 after the first route, 61 after the repairs
+     - 0 router, 0 deck
+     - 12,155 (63.1% utilization; 61.5% placed)
+     - `2026-12-24-release-1.1.rst`
+   * - Release 1.1 run: clean clone, ``.ci/run`` then ``make signoff SIGNOFF_FLAGS=--release``
+     - ``9ceaa80``
+     - GDS, sign-off (PASS, 29 checks, release bars) and every project script
+     - +21.9 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - 28 after the first route, 61 after the repairs
+     - 0 router, 0 deck
+     - 12,155 (63.1% utilization; 61.5% placed)
      - `2026-12-24-release-1.1.rst`

@@ -16,18 +16,18 @@ each sub-table's two slot columns facing across its channel, the keep-out column
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region.
 
-**Status: release 1.1, signed off in the working build.** Release 1.1 adds 63 islands of spare
-cells for metal-only fixes, 200 pF of planned decap placed before routing, and a hold ECO on the
-routed database, to the frozen RTL of 1.0. Its release run with the release bars
-(`signoff run --release`) gives SIGNOFF PASS, 29 checks passed with the run record among them, and every project script of `make signoff`
-passes on the same layout (record `runs/2026-12-24-release-1.1.rst`). The clean-clone run of
-`make signoff` was not made for 1.1. Two project items are open: the floorplan check measures
-the *placed* design at 61.5% utilization against 63% within one point, because the outline was
-frozen for 48 CAM entries and the specification locks it (the final layout measures 63.0%,
-`signoff/pending`), and setup slack is 1.2 ps below 1.0's. The macros have typical-only timing
-and power views, so every figure that involves them (their paths, power and IR drop) is an
-estimate. Dynamic drop is not analysed: the decap is judged by its amount and placement against
-the plan.
+**Status: release 1.1, signed off.** Release 1.1 adds 63 islands of spare cells for metal-only
+fixes, 200 pF of planned decap placed before routing, and a timing ECO on the routed database
+(setup, then hold, against the extracted wires), to the frozen RTL of 1.0. A clean clone of the
+release commit ran `.ci/run` (10 of 10 steps passed) and then `make signoff` with the release
+bars (`SIGNOFF_FLAGS=--release`): SIGNOFF PASS, 29 checks passed with the run record among
+them, and every project script passed (record `runs/2026-12-24-release-1.1.rst`). One
+project item is open: the floorplan check measures the *placed* design at 61.5% utilization
+against 63% within one point, because the outline was frozen for 48 CAM entries and the
+specification locks it (the final layout measures 63.1%, `signoff/pending`). The macros have
+typical-only timing and power views, so every figure that involves them (their paths, power and
+IR drop) is an estimate. Dynamic drop is not analysed: the decap is judged by its amount and
+placement against the plan.
 
 ![Spare islands](doc/images/spares.png)
 
@@ -45,32 +45,32 @@ and the keep-out black.
 | Release | Commit | Sign-off record | What changed |
 |---|---|---|---|
 | 1.0 | `87ad8c7` | [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst) | First signed-off release: routed layout at 1.2 GHz with the 40-entry CAM, balanced scan chains, hand-off views and SVF tester sequences |
-| 1.1 | `a288ac9` | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | Spare-cell islands and their list in the hand-off, 200 pF of planned decap before routing, a hold ECO after routing, test inputs in `tests/cases`, release run with the release bars |
+| 1.1 | `9ceaa80` | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | Spare-cell islands and their list in the hand-off, 200 pF of planned decap before routing, a timing ECO after routing (setup, then hold), test inputs in `tests/cases`, release run with the release bars |
 
 Release 1.0 stays buildable from its commit.
 
 ## Targets and results
 
-"Release" is the 1.1 release run in the working build (record `runs/2026-12-24-release-1.1.rst`).
+"Release" is the 1.1 release run, in a clean clone of the release commit (record `runs/2026-12-24-release-1.1.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +17.6 ps worst over four modes and three corners (1.0: +18.8) | release |
-| Hold | met at every corner | +9.0 ps worst (FF; 1.0: +8.2) | release |
+| Core clock, setup | 1.2 GHz at SS, 0.63 V, 100 C, 5% OCV | +21.9 ps worst over four modes and three corners (1.0: +18.8) | release |
+| Hold | met at every corner | +8.9 ps worst (FF; 1.0: +8.2) | release |
 | Lookup latency | at most 8 cycles | 6 cycles | release (bench `test=workload`) |
 | Insert interval at full lookup load | at most 4 cycles | 2.56 (random), 2.23 (one flow), 2.21 (two flows) | release (bench `test=workload`) |
 | BIST length | within 15,000 cycles, final netlist | 2,949 cycles (bench, gate simulation, and the delivered SVF played on the final netlist) | release |
-| Placed cells | about 80,000 | 78,661 with 1,197 spare cells (taps, fill and decap left out) | release |
-| Utilization | 63% | 63.0% final; 61.5% placed (**listed miss** of the floorplan check) | release, `make targets`, `make check-floorplan` |
+| Placed cells | about 80,000 | 78,634 with 1,197 spare cells (taps, fill and decap left out) | release |
+| Utilization | 63% | 63.1% final; 61.5% placed (**listed miss** of the floorplan check) | release, `make targets`, `make check-floorplan` |
 | Outline | die 57,810 to 57,930 um2, aspect 1.39 to 1.41 | 57,869 um2, 1.4005 | release |
 | Core-domain skew | under 60 ps | 45.6 ps (sign-off); own check 48.2 / 43.0 / 41.4 ps at SS / TT / FF | release, `make targets` |
-| Hold buffers | under 7% of cell area | 4.97% | `make targets` |
+| Hold buffers | under 7% of cell area | 5.11% | `make targets` |
 | SLVT cells | at most 32% | 4.3% | `make targets` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | release |
 | Router and deck DRC | none | 0 and 0 | release |
-| Static IR drop | under 2.4% at workload power (estimate) | 1.53% VDD, 2.05% VSS at 182.7 mW; 1.57% and 1.41% with the bump array moved by half a pitch | release, `make ir-shifted` |
+| Static IR drop | under 2.4% at workload power (estimate) | 1.53% VDD, 2.05% VSS at 182.8 mW; 1.57% and 1.41% with the bump array moved by half a pitch | release, `make ir-shifted` |
 | Spare cells | islands within reach of every register and macro pin group | 63 islands, 1,197 cells; farthest register 24.4 um, farthest pin group 18.7 um, reach 25 um | `make targets` |
-| Decap | the plan's 200 pF, before routing | 200 pF in 56,273 cells | flow log |
+| Decap | the plan's 200 pF, before routing | 200 pF in 56,270 cells | flow log |
 | Scan chains | 16, balanced within one flop, lockup latches | 944 to 945 flops, one lockup latch, no spare in a chain; shift simulation passes | `make scan-sim` |
 | Scan capture | one domain per pulse, macro inputs observed | 12 captures and 24 skewed reruns match the RTL on 15,116 flops; both macro-input faults seen | `make scan-capture` |
 | Tester sequences | IDCODE, BYPASS, scan mode, BIST | all four SVF files pass on the final netlist | `make sequences-sim` |
@@ -102,6 +102,7 @@ sign-off.
 | `make sequences-sim` | The SVF tester sequences played against the final netlist |
 | `make handoff` | The hand-off views, read back and checked (`make handoff-bad` shows each read-back failing) |
 | `make ir-shifted` | IR drop with the bump array moved by half a pitch |
+| `make clock-arrivals` | Clock arrival of `clk` by unit on the final layout (an analysis for the records, not a check) |
 | `make equiv` | Equivalence of the last netlist with the RTL |
 | `make model` | The ordering model (needs the Debian package rumur; outside CI) |
 
@@ -135,17 +136,21 @@ parasitics byte for byte.
 - The timing model leaves out exceptions given with `-through` or `-to` (the crossing bounds and
   hold false paths); only setup and clock-to-output of the SS model are compared with flat timing.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are equal.
-- Global route ends with 28 gcell edges one track over the reserve (none short of tracks; 1.0 had
-  25); the denser M8 mesh doubled the via stacks to M5.
-- Setup slack is +17.6 ps, 1.2 ps below 1.0's +18.8 ps, on the learning port's input paths, whose
-  budget counts from a reference register that the tree moved (release record, Timing).
-- Core-domain skew rose from 30.2 to 45.6 ps (sign-off) with the tree built on the placement with
-  spare islands; the cause was not isolated further.
+- Global route hands detailed routing 61 gcell edges one track over the reserve, after the
+  repairs' incremental routes (28 after the first route; none short of tracks). Release 1.0 had
+  36 (25 after the first route). Earlier records gave the first figure alone.
+- Core-domain skew rose from 30.2 to 45.6 ps (sign-off). The clock tree builder made a shallower,
+  less even tree on the placement with spare islands (depth 6 to 9 against 7 to 8, skew 28.2
+  against 18.5 ps at the tree stage, same settings); why was not found (release record, Clock
+  skew).
+- The flow's timer picks another reference register for the port budgets than sign-off does, and
+  so sees the learning port's input paths about 8 ps better; the timing ECO's setup margin of 30
+  ps allows for it.
 - Dynamic drop is not analysed. The 200 pF of decap rests on an estimated charge per cycle and an
   estimated capacitance per cell (plan, Decoupling capacitance).
 - The rows are nearly full of decap, so a fix that needs new base-layer cells must take decap out
-  first, as the hold ECO does. A metal-only fix uses the spare islands.
+  first, as the timing ECO does. A metal-only fix uses the spare islands.
 - The placed design measures 61.5% utilization against 63% within one point (listed in
-  `signoff/pending`); the final layout measures 63.0%.
+  `signoff/pending`); the final layout measures 63.1%.
 - Two mutants survive in control logic; [tb/README.rst](tb/README.rst) explains why no check
   written from the specification can catch them.
