@@ -183,9 +183,12 @@ $(FLOW_BUILD)/power_sources_place.toml: $(FLOW_BUILD)/place.done FORCE
 
 # SPARE CELL LIST
 # Written from the final layout for the hand-off and a later metal-only fix. The spare check
-# writes it, and make targets judges the check's verdict.
+# writes it, and make targets judges the check's verdict. After the ECO, SPARES_USED lists the
+# spares that it connected, with their fix.
+SPARES_USED ?=
 $(FLOW_BUILD)/spare_cells.txt: $(FLOW_BUILD)/final.done scripts/check_spares.tcl flow/config.mk
-	-LAYOUT_DEF=$(FLOW_BUILD)/final.def FLOW_CONFIG=flow/config.mk SPARE_LIST=$@.new REPORT=$(FLOW_BUILD)/spares_list.log \
+	-LAYOUT_DEF=$(FLOW_BUILD)/final.def FLOW_CONFIG=flow/config.mk SPARES_USED=$(SPARES_USED) SPARE_LIST=$@.new \
+		REPORT=$(FLOW_BUILD)/spares_list.log \
 		$(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/spares_list_run.log 2>&1
 	@test -s $@.new || { tail -5 $(FLOW_BUILD)/spares_list_run.log; echo "no spare cell list written"; exit 1; }
 	mv $@.new $@
@@ -199,7 +202,8 @@ final: $(FLOW_BUILD)/final.done $(FLOW_BUILD)/power_sources.toml $(FLOW_BUILD)/s
 # a short report in build/flow. Every check runs, and the target fails if one of them missed.
 UTILIZATION_TARGET = $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' flow/config.mk)
 TARGET_ENV = LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_SPEF=$(FLOW_BUILD)/final.spef \
-	FUNC_SDC=constraints/func.sdc UTILIZATION_TARGET=$(UTILIZATION_TARGET) FLOW_CONFIG=flow/config.mk
+	FUNC_SDC=constraints/func.sdc UTILIZATION_TARGET=$(UTILIZATION_TARGET) FLOW_CONFIG=flow/config.mk \
+	SPARES_USED=$(SPARES_USED)
 TARGET_CHECKS = utilization hold_buffers threshold spares
 SKEW_CORNERS = slow typical fast
 
