@@ -476,6 +476,26 @@ From the start of a run until the table has been cleared after it (about 260 cyc
 run ends or is aborted), ``lrn_ready`` is low and lookups return misses. The table is empty
 afterwards, as after a core reset.
 
+The learning unit should stop offering commands and wait for every response before it sets
+BIST_RUN. Commands taken before the start are still defined, and each gets exactly one response,
+in order:
+
+* a command whose response is given while ``lrn_ready`` is low was carried out before the clear,
+  which erases its changes; its status is not defined, because it may have been decided on the
+  BIST's data;
+* a command still in the learning queue when the run starts (at most two) waits through the run
+  and the clear, is carried out on the cleared table, and is answered after ``lrn_ready`` has
+  risen; its changes stand.
+
+The rebalancer stops at the start of a run. A move that the engine has not decided by then is
+abandoned: it writes nothing, before or after the clear, and ``MOVE_COUNT`` does not count it. A
+move decided before the start is counted, and its writes are erased by the clear like every
+other change. No move starts during the run or the clear.
+
+A core reset after a run has ended starts no new run, even with BIST_RUN still set, and the
+results are cleared as for any core reset. The next run starts when BIST_RUN is cleared and set
+again.
+
 BIST_STATUS holds, from bit 0: DONE; then for each entry macro ``m`` = 0 to 15 a FAIL bit and the
 first failing address (8 bits); then for each count macro ``c`` = 0 to 3 a FAIL bit and the
 first failing address (6 bits). A read that fails in any element, the seventh included, sets

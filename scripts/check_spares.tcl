@@ -37,6 +37,23 @@ if {[info exists ::env(BAD_DEF)] && $::env(BAD_DEF) ne ""} {
     exit 0
 }
 
+# USED SPARES
+# After a metal-only ECO, the spares that it connected are listed with the fix that each serves.
+# They are exempt from the tie check and must drive a net instead.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set list [open $::env(SPARES_USED)]
+    while {[gets $list line] >= 0} {
+        if {[regexp {^(spare_\S+)\s+(.*)$} $line -> spare fix]} {
+            dict set used $spare $fix
+        }
+    }
+    close $list
+    if {[dict size $used] == 0} {
+        error "$::env(SPARES_USED) lists no spare cell"
+    }
+}
+
 # SPARES BY ISLAND
 set islands [dict create]
 foreach inst [$block getInsts] {
@@ -56,6 +73,21 @@ foreach island [lsort [dict keys $islands]] {
         lassign [center_um $inst] x y
         lappend xs $x
         lappend ys $y
+        if {[dict exists $used [$inst getName]]} {
+            lappend list_lines [format "%-24s %-22s %9.3f %9.3f %s  used: %s" [$inst getName] $master $x $y $island \
+                [dict get $used [$inst getName]]]
+            set drives 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    set drives 1
+                }
+            }
+            if {!$drives} {
+                lappend misses "[$inst getName] is listed as used and drives no net"
+            }
+            continue
+        }
         lappend list_lines [format "%-24s %-22s %9.3f %9.3f %s" [$inst getName] $master $x $y $island]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -97,7 +129,7 @@ foreach island [lsort [dict keys $islands]] {
 if {[info exists ::env(SPARE_LIST)]} {
     set out [open $::env(SPARE_LIST) w]
     puts $out "# Spare cells of $::env(LAYOUT_DEF), written by scripts/check_spares.tcl"
-    puts $out "# instance cell x_um y_um island (cell centres)"
+    puts $out "# instance cell x_um y_um island (cell centres), and the fix that a used spare serves"
     foreach line $list_lines {
         puts $out $line
     }
@@ -158,7 +190,7 @@ if {$worst_pins > $reach} {
 }
 
 set lines [list "Layout: $::env(LAYOUT_DEF)" \
-    "Spare islands: [dict size $islands], [llength $list_lines] cells" \
+    "Spare islands: [dict size $islands], [llength $list_lines] cells, [dict size $used] used by the ECO" \
     [format "Farthest register: %.1f um (%s of %d), reach %s um" $worst_register $worst_register_name $registers $reach] \
     [format "Farthest macro pin group: %.1f um (%s)" $worst_pins $worst_pins_name]]
 foreach miss $misses {
