@@ -14,7 +14,7 @@ include tools/sequences.mk
 include tools/handoff.mk
 include tools/eco.mk
 
-.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals eco-sources
+.PHONY: help model early signoff-function signoff-function-base signoff ir-shifted ci clock-arrivals eco-sources
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -62,14 +62,30 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(EC
 final-eco: $(ECO_BUILD)/layout.done
 	$(ECO_MAKE) $(ECO_BUILD)/power_sources.toml $(ECO_BUILD)/spare_cells.txt
 
-.PHONY: final-eco signoff-base eco-slack
+# The reference of sign-off's equivalence check is the patched RTL as synthesized, with the
+# register that the ECO holds in a spare flop named after that flop, so that the check pairs them.
+eco-reference: final-eco eco-synth
+	python3 scripts/eco_names.py --to-spare $(ECO_BUILD)/synth/$(SYNTH_TOP).v $(ECO_BUILD)/eco_scan.txt u_rebal.mv_abandon \
+		$(ECO_BUILD)/synth/$(SYNTH_TOP)_names.v
+
+.PHONY: final-eco signoff-base eco-slack eco-reference
 
 # ORDERING MODELS
 model:
 	MODEL_BUILD=$(abspath build/model) model/run
 
 # SIGN-OFF
-signoff-function:
+# The function sign-off of CI: the frozen 1.1 RTL with its bench, and the patched RTL of release
+# 1.2 with its bench, coverage and mutants. signoff-function-base adds coverage and mutants of 1.1.
+signoff-function: $(ECO_BUILD)/src.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench \
+		--out build/signoff/function || status=1; \
+	signoff run $(ECO_CONFIG) -D power_sources=signoff/no_layout.toml --only design,bench,coverage,mutants \
+		--out build/signoff/function_eco || status=1; \
+	exit $$status
+
+signoff-function-base:
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/function
 
@@ -82,7 +98,7 @@ early: place $(FLOW_BUILD)/power_sources_place.toml
 # SIGNOFF_FLAGS=--release, the release bars. signoff-base is the sign-off of release 1.1.
 SIGNOFF_FLAGS ?=
 ECO_CAPTURE_FAULTS ?= $(SCAN_CAPTURE_FAULTS)
-signoff: final final-eco eco-synth
+signoff: final final-eco eco-reference
 	@status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(ECO_MAKE) targets || status=1; \

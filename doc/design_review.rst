@@ -195,3 +195,63 @@ Second review
        ``pclk`` and ``tck`` gives the same unload with the other two clocks and ``scan_en``
        moved by +300 ps and by -300 ps. It has no cell delays, so it checks the order of the
        edges and the lockup latches; hold is sign-off timing in ``scan_capture``.
+
+Release 1.2 reading
+-------------------
+
+After release 1.1 the RTL was read against the interface specification, with short directed runs
+of the bench on a copy, where the rebalancer and BIST meet a clear, a reset or a register
+setting. Each finding below is fixed by the metal-only ECO of release 1.2, or settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - REBAL_IDLE 0 and a CAM key K with a free slot in one of its buckets. "Delete K" offered 0
+       to 5 cycles after the previous response is in the front end's hash stage while the
+       engine's idle signal is high, because that signal does not see the hash stage. The
+       rebalancer starts, moves K after the DELETED response, and K hits again.
+     - high
+     - Fixed (ECO). The rebalancer runs only while no learning command is in the hash stage.
+     - Bench run ``rebal_moves`` (case ``delete_rebal``), which fails on the 1.1 RTL.
+   * - E2
+     - BIST_RUN rises, or a run is aborted, while the rebalancer is between choosing a source
+       and handing the move over, or while the move waits in the front end. The move is written
+       into the cleared table: MOVE_COUNT rises after the run and a key hits in the empty table.
+     - high
+     - Fixed (ECO). BIST stops the rebalancer's search, and a move handed over before the start
+       is marked and abandoned by the engine.
+     - Bench run ``rebal_moves`` (case ``bist_move``, 36 starts swept over the attempts), which
+       fails on the 1.1 RTL.
+   * - E3
+     - A core reset after a finished run with BIST_RUN still set starts a new run: ``lrn_ready``
+       stays low for about 3,470 cycles instead of about 260, and the results are lost.
+     - medium
+     - Fixed (ECO). The BIST_RUN synchronizer and the arm state keep their values through a core
+       reset, and the arm state is cleared by a normal end.
+     - Bench run ``bist_commands`` (case ``bist_reset_after``), which fails on the 1.1 RTL;
+       ``bist_reset`` still shows a run restarted by a core reset during the run.
+   * - E4
+     - In eight entry wrappers the write-enable inverter in front of the macro's ``we_in`` is not
+       observed by scan, so a stuck-at there escapes the capture patterns.
+     - medium
+     - Fixed (ECO). A spare inverter feeds the observation tree from the ``we_in`` net; a ninth
+       wrapper reads after its hold buffer. The other seven already read the ``we_in`` net.
+     - The scan capture simulation with a stuck-at on the ``we_in`` net.
+   * - E5
+     - Commands taken in the last cycles before a BIST start: those in the learning queue run
+       after the clear, those one stage further on are wiped, and the specification said neither.
+     - medium
+     - Fixed in the specification (BIST): a command answered while ``lrn_ready`` is low is erased
+       by the clear, one still in the queue is carried out after it and stands. The 1.1 RTL
+       already behaves so.
+     - Bench run ``bist_commands`` (case ``bist_queue``, 24 phases), which passes on both RTLs
+       and fails on three mutated copies.
+

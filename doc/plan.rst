@@ -764,6 +764,84 @@ Spare cells and their tie nets are marked dont_touch, so that repair, resizing a
 leave them in place, and the outputs are left unconnected. The list of spares (instance, cell,
 centre and island) is written from the final layout and is a hand-off view.
 
+Metal-only ECO (release 1.2)
+----------------------------
+
+Release 1.2 keeps the base layers of release 1.1 as made and fixes three defects and one test
+gap in metal. The frozen design's RTL and scripts stay as they are, so ``make`` still builds the
+1.1 database. The RTL and bench changes are patches (``eco/rtl.patch``, ``eco/bench.patch``) that
+``make`` applies to a copy in ``build/eco/src``, and the layout change is a script on the routed
+1.1 database (``eco/metal_eco.tcl``). Release 1.2 has its own sign-off configuration
+(``signoff/colne_hte_eco.toml``), with the same limits, a frozen table and its own targets.
+
+.. list-table:: Fixes
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Defect
+     - RTL change
+     - Gates
+   * - A deleted CAM key comes back when REBAL_IDLE is 0: the rebalancer starts while the delete
+       is in the front end's hash stage, which the engine's idle signal does not see
+     - The rebalancer runs only while REBAL_EN is set, no learning command is in the hash stage
+       (``lrn_hashing``) and BIST is not active
+     - NOR2, AO22, NAND2 and AO22 (the AO22 as OR gates with the island's tie-high) in front of
+       the one gate at which the rebalancer reads REBAL_EN
+   * - A move begun before a BIST run lands after the clear
+     - The same enable drops the rebalancer's search at the start of a run. A new register
+       ``mv_abandon`` is set while BIST is active and a move is handed over, and cleared by
+       ``mv_done`` and the core reset. The engine abandons a marked move as if a learning
+       command were pending
+     - A spare flop, NOR2, OAI21 and AO22 for its next state, and an AO22 (as AND) on the queue
+       input of the AND gate that gives the engine ``~lrn_pending``
+   * - A core reset after a finished run starts a new run while BIST_RUN is still set
+     - The BIST_RUN synchronizer has no reset. The arm flop has no reset either; it is cleared
+       by the end of a run with BIST_RUN still high, which is a normal end, and set while
+       BIST_RUN is low
+     - An INV beside the TAP's run flop drives the first stage in place of the AND with the
+       reset; an INV replaces the second stage's NOR with the reset; INV and AO22 form the arm
+       flop's next state
+   * - The write-enable inverter of eight entry wrappers is not observed by scan
+     - None: the observed value keeps its polarity
+     - An INV from the ``we_in`` net into the observation tree, in place of the inverter's
+       input; one wrapper reads after its hold buffer instead. Seven wrappers already read the
+       ``we_in`` net
+
+Each fix takes its gates from the island nearest to the logic that it changes which still holds
+every kind of gate that the fix needs, and the script records the choice and the distance. The
+spare flop is clocked from the nearest leaf of the ungated ``clk`` branch that also clocks a flop
+of one of the shortest chains, and goes into that chain behind that flop, so that the new shift
+hop starts and ends on one leaf and the chains stay 16, within one flop of each other. The
+frozen clock-tree check lists this one added sink as its exception.
+
+The ECO changes 78 pin connections on 78 nets and uses 23 spare cells. We allow 90 changed nets
+in the ECO's targets. No cell is added, removed, moved or resized, fill and decap included.
+
+The router rips up a whole net when one of its pins changes, and it moves neighbouring wires to
+make room. Many nets that the fixes tap run on M5 to M7, so both would change upper masks. The
+ECO therefore treats nets in two ways:
+
+* A net that gains a pin, and every new net, is rerouted whole, in a session of its own in which
+  every other net is held as special wiring with its shapes unchanged. Each signal that a fix
+  reads is taken from a copy (a flop's output, a buffer or a hold buffer on its scan hop) whose
+  wires lie on M1 to M4 only. The routed wiring is then spliced into the layout.
+* A net that only loses a pin (the tie nets of the spares used, the observation tree inputs, the
+  nets the fixes bypass) keeps its wiring. Its wires on M1 and M2 that reach no remaining pin, and
+  the vias up from them, are cut back (``eco/trim_def.py``). Wiring from M3 up stays as an open
+  stub, so that its masks and its minimum areas stay as they were, and a via that loses its wire
+  on a layer gets a patch within the metal that was cut.
+
+The rerouted nets take M2 to M4 and reach the pins on M1, so M1 to M4 and V1 to V3 change, and
+V4 up to M9, where the grid lies, keep the masks of release 1.1. A trial with M5 allowed used it
+for about a quarter of the new wiring, and the run with M4 as the top layer routed clean, so M5
+stays frozen. The flow's final report and GDS steps run on the result as the flow variant
+``eco``.
+
+No buffer or sizing is possible, so each new path rests on the spares' drive and their routes.
+The gates are LVT, each fix's island lies 5 to 17 um from the logic that it changes, and every
+new path starts at a register. The record of
+release 1.2 gives the slack of every path through the ECO's nets in each mode and corner.
+
 Port timing budgets
 -------------------
 

@@ -203,17 +203,18 @@
    assign bucket_turn = ~(|cam_candidate) & (words_left != '0);
  
    // A held word is evaluated at once, and after a bucket move that found no target the
-@@ -299,6 +310,17 @@
+@@ -299,6 +310,18 @@
      end
    end
  
 +  // A move handed over before a BIST run can still wait in the front end, or reach the
 +  // engine's decision, after the run has started. It is marked here and abandoned there,
-+  // so that it writes nothing into the table that the run clears.
++  // so that it writes nothing into the table that the run clears. R_MOVE is the last state, so
++  // the compare reads state bit 3 alone, as the spare gates of the ECO do.
 +  always_ff @(posedge clk) begin
 +    if (rst || mv_done) begin
 +      mv_abandon <= 1'b0;
-+    end else if (bist_active && state == R_MOVE) begin
++    end else if (bist_active && state >= R_MOVE) begin
 +      mv_abandon <= 1'b1;
 +    end
 +  end

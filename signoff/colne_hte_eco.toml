@@ -9,7 +9,7 @@ design = "build/eco/design.json"
 power_sources = "build/eco/power_sources.toml"
 
 [files]
-synth = "build/eco/synth/colne_hte.v"
+synth = "build/eco/synth/colne_hte_names.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
@@ -20,9 +20,10 @@ from = ["u_tap.bist_run_q*"]
 reason = "BIST run level into its two-flop synchronizer in clk, which has no reset, so that a level left set after a run is not taken for a new rising edge when a core reset ends"
 
 # RETIMED
-# The ECO holds mv_abandon in a spare flop, which keeps its instance name, so sign-off cannot
-# pair it with the RTL's register by name. The project's own proof (make eco-equiv) pairs them
-# and proves the ECO layout's netlist equal to the patched RTL.
+# The ECO holds mv_abandon in a spare flop, which keeps its instance name, so the rtl check
+# cannot pair it with the RTL's register by name. The equiv check's reference names that
+# register after the flop (make eco-reference), and the project's own proof (make eco-equiv)
+# proves the ECO layout's netlist equal to the patched RTL.
 [[retimed]]
 registers = ["u_rebal.mv_abandon"]
 reason = "the spare flop spare_37_sdfh_0 holds u_rebal.mv_abandon under its own instance name; make eco-equiv proves the ECO netlist equal to the patched RTL"
