@@ -58,7 +58,15 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.stamp
 eco-layout: $(ECO_BUILD)/layout.done
 
 # EQUIVALENCE OF THE ECO LAYOUT
-# The routed ECO netlist against the patched RTL, as "make equiv" proves the flow's netlist.
+# The routed ECO netlist against the patched RTL, as "make equiv" proves the flow's netlist. The
+# spare flop that holds u_rebal.mv_abandon takes that register's name in the proof's copy of the
+# netlist, so that the registers pair by name.
+ECO_EQUIV = $(MAKE) --no-print-directory EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_ODB=$(ECO_BUILD)/final.odb \
+	SYNTH_SOURCES="$(ECO_SOURCES)"
+
 eco-equiv: $(ECO_BUILD)/src.done
-	$(MAKE) --no-print-directory equiv EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_ODB=$(ECO_BUILD)/final.odb \
-		SYNTH_SOURCES="$(ECO_SOURCES)"
+	$(ECO_EQUIV) $(ECO_BUILD)/equiv/in/ref.v $(ECO_BUILD)/equiv/in/net.v
+	python3 scripts/eco_names.py --to-register $(ECO_BUILD)/equiv/in/net.v $(ECO_BUILD)/eco_scan.txt u_rebal.mv_abandon \
+		$(ECO_BUILD)/equiv/in/net_named.v
+	mv $(ECO_BUILD)/equiv/in/net_named.v $(ECO_BUILD)/equiv/in/net.v
+	$(ECO_EQUIV) equiv
