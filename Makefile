@@ -65,6 +65,7 @@ final-eco: $(ECO_BUILD)/layout.done
 # The reference of sign-off's equivalence check is the patched RTL as synthesized, with the
 # register that the ECO holds in a spare flop named after that flop, so that the check pairs them.
 eco-reference: final-eco eco-synth
+	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
 	python3 scripts/eco_names.py --to-spare $(ECO_BUILD)/synth/$(SYNTH_TOP).v $(ECO_BUILD)/eco_scan.txt u_rebal.mv_abandon \
 		$(ECO_BUILD)/synth/$(SYNTH_TOP)_names.v
 
@@ -127,10 +128,9 @@ signoff-base: final
 # corner or check, and the paths through them are listed. The 1.1 layout's timing comes from a
 # sign-off timing run of its own, the ECO layout's from the whole run in build/signoff/full.
 ECO_SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
-eco-slack: final final-eco
+eco-slack: final final-eco eco-reference
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/base_timing > $(ECO_BUILD)/base_timing.log 2>&1 \
 		|| { tail -5 $(ECO_BUILD)/base_timing.log; exit 1; }
-	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
 	python3 scripts/eco_slack.py --base build/signoff/base_timing --eco build/signoff/full --netlist $(ECO_BUILD)/final.v \
 		--nets $(ECO_BUILD)/eco_changed_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt
 

@@ -785,8 +785,8 @@ gap in metal. The frozen design's RTL and scripts stay as they are, so ``make`` 
        is in the front end's hash stage, which the engine's idle signal does not see
      - The rebalancer runs only while REBAL_EN is set, no learning command is in the hash stage
        (``lrn_hashing``) and BIST is not active
-     - NOR2, AO22, NAND2 and AO22 (the AO22 as OR gates with the island's tie-high) in front of
-       the one gate at which the rebalancer reads REBAL_EN
+     - NOR2, OAI21, NOR2 and INV in front of the one gate at which the rebalancer reads
+       REBAL_EN
    * - A move begun before a BIST run lands after the clear
      - The same enable drops the rebalancer's search at the start of a run. A new register
        ``mv_abandon`` is set while BIST is active and a move is handed over, and cleared by
@@ -799,7 +799,7 @@ gap in metal. The frozen design's RTL and scripts stay as they are, so ``make`` 
        by the end of a run with BIST_RUN still high, which is a normal end, and set while
        BIST_RUN is low
      - An INV beside the TAP's run flop drives the first stage in place of the AND with the
-       reset; an INV replaces the second stage's NOR with the reset; INV and AO22 form the arm
+       reset; an INV replaces the second stage's NOR with the reset; INV and OAI21 form the arm
        flop's next state
    * - The write-enable inverter of eight entry wrappers is not observed by scan
      - None: the observed value keeps its polarity
@@ -814,19 +814,23 @@ of one of the shortest chains, and goes into that chain behind that flop, so tha
 hop starts and ends on one leaf and the chains stay 16, within one flop of each other. The
 frozen clock-tree check lists this one added sink as its exception.
 
-The ECO changes 78 pin connections on 78 nets and uses 23 spare cells. We allow 90 changed nets
-in the ECO's targets. No cell is added, removed, moved or resized, fill and decap included.
+The ECO changes 71 pin connections on 74 nets and uses 21 spare cells. We allow 90 changed nets
+in the ECO's targets. No cell is added, removed, moved or resized, fill and decap included. The
+fixes use no spare tie-high cell: it has no connection in the base layout, so a netlist written
+from that layout leaves it out, and once connected it would count as an added cell.
 
 The router rips up a whole net when one of its pins changes, and it moves neighbouring wires to
 make room. Many nets that the fixes tap run on M5 to M7, so both would change upper masks. The
 ECO therefore treats nets in two ways:
 
-* A net that gains a pin, and every new net, is rerouted whole, in a session of its own in which
-  every other net is held as special wiring with its shapes unchanged. Each signal that a fix
-  reads is taken from a copy (a flop's output, a buffer or a hold buffer on its scan hop) whose
-  wires lie on M1 to M4 only. The routed wiring is then spliced into the layout.
-* A net that only loses a pin (the tie nets of the spares used, the observation tree inputs, the
-  nets the fixes bypass) keeps its wiring. Its wires on M1 and M2 that reach no remaining pin, and
+* A net that gains a pin, every new net, and a net that only loses a pin but has no wire above
+  M4 (the tie nets of the islands used, the nets that the fixes bypass) is rerouted whole, in a
+  session of its own in which every other net is held as special wiring with its shapes
+  unchanged. Each signal that a fix reads is taken from a copy (a flop's output, a buffer or a
+  hold buffer on its scan hop) whose wires lie on M1 to M4 only. The routed wiring is then
+  spliced into the layout.
+* A net that only loses a pin and has wires above M4 (seven observation tree inputs) keeps its
+  wiring. Its wires on M1 and M2 that reach no remaining pin, and
   the vias up from them, are cut back (``eco/trim_def.py``). Wiring from M3 up stays as an open
   stub, so that its masks and its minimum areas stay as they were, and a via that loses its wire
   on a layer gets a patch within the metal that was cut.

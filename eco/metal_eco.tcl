@@ -35,8 +35,9 @@ proc center {inst_name} {
 
 # SPARE CHOICE
 # A fix takes its gates from the island nearest to the logic that it changes which still has
-# every kind of gate that the fix needs. The tie-high cell of that island drives the fix's
-# constant inputs.
+# every kind of gate that the fix needs. The fixes need no constant, because a spare tie-high
+# cell has no connection in the base layout, so a netlist written from it leaves it out and a
+# tie-high that the ECO connects would count as an added cell.
 set spares {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -94,20 +95,6 @@ proc take_island {fix kinds reference} {
     return $cells
 }
 
-proc tie_high {island_cell} {
-    regexp {^spare_(\d+)_} $island_cell -> island
-    set tie spare_${island}_tiehi_0
-    set net [[pin $tie H] getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block eco_${island}_tie_high]
-        reconnect $tie H $net
-        lappend ::used_spares $tie
-        lappend ::spare_report [format "%-24s %-26s %s %6s %s" $tie \
-            [[[$::block findInst $tie] getMaster] getName] $island - "constant inputs of the island's fix"]
-    }
-    return $net
-}
-
 # EDITS
 # Every net whose pins change is rerouted, so the old and the new net of each moved pin are
 # recorded. Spares and their tie nets are held against repair, so the hold is lifted on the
@@ -148,31 +135,25 @@ proc drive {inst_name pin_name net_name} {
 # complement of REBAL_EN & ~lrn_hashing & ~bist_active, where lrn_hashing is a learning
 # command in the front end's hash stage (in_valid with in_op not a move). Each signal is taken
 # from a copy whose wires lie on M1 to M4, so that rerouting it leaves the upper masks alone.
-lassign [take_island rebalancer_enable {nor2 ao22 nand2 ao22} {u_rebal._1737_}] move_gate learn_gate busy_gate enable_gate
-set high [tie_high $learn_gate]
+lassign [take_island rebalancer_enable {nor2 oai21 nor2 inv} {u_rebal._1737_}] move_gate busy_gate enabled_gate enable_gate
 
 # in_op[0] & in_op[1]
 reconnect $move_gate A [net_at u_learn.in_op\[0\]\$_DFFE_PP_ QN]
 reconnect $move_gate B [net_at u_learn.in_op\[1\]\$_DFFE_PP_ QN]
 set moving [drive $move_gate Y eco_learn_moving]
 
-# ~lrn_hashing = (in_op[0] & in_op[1]) | ~in_valid, the latter from the hold buffer on its scan hop
-reconnect $learn_gate A1 $moving
-reconnect $learn_gate A2 $high
-reconnect $learn_gate B1 [net_at hold13503 Y]
-reconnect $learn_gate B2 $high
-set not_hashing [drive $learn_gate Y eco_learn_not_hashing]
-
-# bist_active | lrn_hashing
-reconnect $busy_gate A [net_at rebuffer15408 Y]
-reconnect $busy_gate B $not_hashing
+# bist_active | lrn_hashing = ~((moving | ~in_valid) & ~bist_active), ~in_valid from the hold
+# buffer on its scan hop
+reconnect $busy_gate A1 $moving
+reconnect $busy_gate A2 [net_at hold13503 Y]
+reconnect $busy_gate B [net_at rebuffer15408 Y]
 set busy [drive $busy_gate Y eco_rebal_busy]
 
-# ~REBAL_EN | bist_active | lrn_hashing, in place of ~REBAL_EN
-reconnect $enable_gate A1 [net_at rebuffer11190 Y]
-reconnect $enable_gate A2 $high
-reconnect $enable_gate B1 $busy
-reconnect $enable_gate B2 $high
+# REBAL_EN & ~busy, and its complement in place of ~REBAL_EN
+reconnect $enabled_gate A [net_at rebuffer11190 Y]
+reconnect $enabled_gate B $busy
+set enabled [drive $enabled_gate Y eco_rebal_enabled]
+reconnect $enable_gate A $enabled
 reconnect u_rebal._1737_ A [drive $enable_gate Y eco_rebal_not_enabled]
 
 # FIX 2: MOVES ABANDONED FOR BIST
@@ -186,7 +167,7 @@ lassign [take_island move_abandon {nor2 oai21 ao22 sdfh} \
 set abandon_n [drive $abandon_flop QN eco_mv_abandon_n]
 
 # ~rst & ~mv_done
-reconnect $clear_gate A [net_at _5711_ Y]
+reconnect $clear_gate A [net_at rebuffer11218 Y]
 reconnect $clear_gate B [net_at u_rebal._1547_ Y]
 set clear_n [drive $clear_gate Y eco_abandon_keep]
 
@@ -215,21 +196,20 @@ lassign [take_island bist_run_level {inv} {_4750_}] level_gate
 reconnect $level_gate A [net_at u_tap.bist_run_q\$_DFFE_PN0P_ QN]
 reconnect hold15517 A [drive $level_gate Y eco_bist_run_level]
 
-lassign [take_island bist_arming {inv inv ao22} {u_mbist.armed_q$_SDFFE_PP1P_ u_bist_run_sync._04_}] \
-    stage_gate armed_gate arm_gate
-set high [tie_high $arm_gate]
+lassign [take_island bist_arming {inv inv oai21} {u_mbist.armed_q$_SDFFE_PP1P_ u_bist_run_sync._04_}] \
+    stage_gate end_gate arm_gate
 
 reconnect $stage_gate A [net_at u_bist_run_sync.stage1_q\$_SDFF_PP0_ QN]
 reconnect u_bist_run_sync.stage2_q\$_SDFF_PP0_ D [drive $stage_gate Y eco_bist_run_stage1]
 
-reconnect $armed_gate A [net_at u_mbist.armed_q\$_SDFFE_PP1P_ QN]
-set armed [drive $armed_gate Y eco_bist_armed]
+# end_q, from the hold buffer on its scan hop, which carries its complement
+reconnect $end_gate A [net_at hold12806 Y]
+set ended [drive $end_gate Y eco_bist_end]
 
-# (armed & ~end_q) | ~bist_run, ~end_q from the hold buffer on end_q's scan hop
-reconnect $arm_gate A1 $armed
-reconnect $arm_gate A2 [net_at hold12806 Y]
-reconnect $arm_gate B1 [net_at u_bist_run_sync.stage2_q\$_SDFF_PP0_ QN]
-reconnect $arm_gate B2 $high
+# ~((~armed | end_q) & bist_run) = ~bist_run | (armed & ~end_q)
+reconnect $arm_gate A1 [net_at u_mbist.armed_q\$_SDFFE_PP1P_ QN]
+reconnect $arm_gate A2 $ended
+reconnect $arm_gate B [net_at rebuffer1871 Y]
 reconnect u_mbist.armed_q\$_SDFFE_PP1P_ D [drive $arm_gate Y eco_bist_arm_next]
 
 # FIX 4: WRITE-ENABLE OBSERVATION
@@ -341,13 +321,36 @@ puts [format "ECO: %s on %s (buffer %.1f um away), in chain %s after %s, before 
     $abandon_flop [$best_leaf getName] $best_distance $chain $predecessor $successor]
 
 # RESULTS
-# A net that gained a pin, or is new, is rerouted whole. A net that only lost pins keeps its
+# A net that gained a pin, or is new, is rerouted whole, and so is a net that only lost pins if
+# all its wires lie on M1 to M4. A net that only lost pins and has wires above M4 keeps its
 # wiring, and the branch to each lost pin is cut in the DEF (eco/trim_def.py).
+proc wired_above {net level} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shape [odb::dbShape]
+    set walker [odb::dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $level} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set routed {}
 set trimmed {}
 foreach name [lsort [dict keys $eco_nets]] {
     set net [$block findNet $name]
-    if {[dict exists $gained $name]} {
+    if {[dict exists $gained $name] || ![wired_above $net 4]} {
         lappend routed $name
         set wire [$net getWire]
         if {$wire ne "NULL"} {

@@ -33,5 +33,6 @@ else:
 found = pattern.findall(text)
 if len(found) != 1:
     sys.exit(f"eco_names: {len(found)} instances to rename in {args.netlist}, one expected")
-open(args.out, "w").write(pattern.sub(lambda match: replacement, text))
+text = pattern.sub(lambda match: replacement, text)
+open(args.out, "w").write(text)
 print(f"eco_names: {found[0].strip()} is named {replacement.strip()}")
