@@ -62,7 +62,7 @@ eco-layout: $(ECO_BUILD)/layout.done
 # spare flop that holds u_rebal.mv_abandon takes that register's name in the proof's copy of the
 # netlist, so that the registers pair by name.
 ECO_EQUIV = $(MAKE) --no-print-directory EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_ODB=$(ECO_BUILD)/final.odb \
-	SYNTH_SOURCES="$(ECO_SOURCES)"
+	SYNTH_SOURCES="$(ECO_SOURCES)" EQUIV_EXTRA="unset_registers: chosen_after_reset"
 
 eco-equiv: $(ECO_BUILD)/src.done
 	$(ECO_EQUIV) $(ECO_BUILD)/equiv/in/ref.v $(ECO_BUILD)/equiv/in/net.v

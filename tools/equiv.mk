@@ -7,6 +7,9 @@ EQUIV_ODB ?= $(ORFS_RESULTS)/3_place.odb
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIV_WALL_S ?= 3000
+# Extra job lines: the ECO's netlist has registers without a reset (the BIST arm state and the
+# BIST_RUN synchronizer), which the proof takes at their values after the reset.
+EQUIV_EXTRA ?=
 equiv_comma := ,
 
 .PHONY: equiv
@@ -44,7 +47,8 @@ $(EQUIV_BUILD)/job.yaml: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/net.v tools/equiv
 	   echo "threads: $(FLOW_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	   echo "report_json: 'report.json'"; \
-	   echo "log_file: 'eqcheck.log'"; } > $@
+	   echo "log_file: 'eqcheck.log'"; \
+	   $(if $(EQUIV_EXTRA),echo "$(EQUIV_EXTRA)";) } > $@
 
 # Only exit 0 is a pass: 1 is a difference and 2 an undecided proof, both failures.
 equiv: $(EQUIV_BUILD)/job.yaml
