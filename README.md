@@ -11,7 +11,7 @@ TAP; configuration and counters are on APB.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 1.1, 284.3 x 203.6 um: bank-0 macros along the north edge, bank-1 along the south,
+The routed layout of releases 1.1 and 1.2, 284.3 x 203.6 um: bank-0 macros along the north edge, bank-1 along the south,
 each sub-table's two slot columns facing across its channel, the keep-out column between
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region.
@@ -93,10 +93,13 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: function sign-off (bench, coverage, mutants), the flow to a routed layout, the flow gate, early sign-off, the floorplan check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
+| `make ci` | What CI runs: function sign-off (the 1.1 bench; the patched RTL's bench, coverage and mutants), the flow to a routed layout, the flow gate, early sign-off, the floorplan check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
 | `make bench` | Every testbench run on the RTL |
 | `make synth place cts grt route final` | The flow stages, each redone only when its inputs' content changes |
-| `make signoff` | The whole sign-off on the final layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff` and `xcheck`; a release adds `SIGNOFF_FLAGS=--release` |
+| `make signoff` | Release 1.2: the 1.1 layout, the metal-only ECO on it, then the whole sign-off of the ECO layout (`signoff/colne_hte_eco.toml`) and `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck`, `eco-equiv` and `eco-slack` on it; a release adds `SIGNOFF_FLAGS=--release` |
+| `make signoff-base` | The same for release 1.1 on its own layout |
+| `make final-eco` | The ECO layout in `build/eco` (`eco/`): spares connected, nets rerouted or cut back, the flow's final report and GDS |
+| `make eco-equiv`, `make eco-slack` | Equivalence of the ECO layout with the patched RTL, and its slack against release 1.1 outside the ECO's nets |
 | `make targets` | Utilization, skew, hold buffers, SLVT and the spare islands on the final layout (`make targets-bad` shows each check failing) |
 | `make scan-sim`, `make scan-capture` | Shift simulation through every chain, and capture simulation through the TAP and the scan ports |
 | `make sequences-sim` | The SVF tester sequences played against the final netlist |
@@ -129,8 +132,6 @@ parasitics byte for byte.
   forced write access.
 - Bucket-to-bucket moves: the rebalancer finds a possible move within about 17,000 idle cycles
   of a full table, not sooner, and the workload run's idle phase makes no moves on any seed.
-- The inverter that drives each entry macro's write enable is not observed by scan; a stuck-at
-  there is left to BIST, which writes through the same pin (read, not simulated).
 - The scan capture and sequence simulations run without cell delays; timing of the scan modes is
   sign-off's.
 - The timing model leaves out exceptions given with `-through` or `-to` (the crossing bounds and
