@@ -18,3 +18,22 @@ colne_hte,setup_slack_ns,0.021903
 colne_hte,synth_cells,62006
 colne_hte,timed_endpoints,132890
 colne_hte,wire_length_um,950757
+colne_hte_eco,bench_bist_cycles,2949
+colne_hte_eco,bench_insert_interval_alternating_cycles,2.21
+colne_hte_eco,bench_insert_interval_cycles,2.56
+colne_hte_eco,bench_insert_interval_hot_cycles,2.23
+colne_hte_eco,bench_lookup_latency_cycles,6
+colne_hte_eco,cell_area_um2,12155.3
+colne_hte_eco,core_area_um2,56819.8
+colne_hte_eco,core_aspect_ratio,1.40054
+colne_hte_eco,die_area_um2,57868.8
+colne_hte_eco,excepted_endpoints,9160
+colne_hte_eco,exceptions,22
+colne_hte_eco,hold_slack_ns,0.008942
+colne_hte_eco,max_delays_ns,0.8333
+colne_hte_eco,period_ns,0.8333
+colne_hte_eco,power_mw,182.804
+colne_hte_eco,setup_slack_ns,0.020617
+colne_hte_eco,synth_cells,59676
+colne_hte_eco,timed_endpoints,132904
+colne_hte_eco,wire_length_um,951806
