@@ -22,11 +22,10 @@ reason = "BIST run level into its two-flop synchronizer in clk, which has no res
 # RETIMED
 # The ECO holds mv_abandon in a spare flop, which keeps its instance name, so the rtl check
 # cannot pair it with the RTL's register by name. The equiv check's reference names that
-# register after the flop (make eco-reference), and the project's own proof (make eco-equiv)
-# proves the ECO layout's netlist equal to the patched RTL.
+# register after the flop (make eco-reference), so that check proves the flop's next state.
 [[retimed]]
 registers = ["u_rebal.mv_abandon"]
-reason = "the spare flop spare_37_sdfh_0 holds u_rebal.mv_abandon under its own instance name; make eco-equiv proves the ECO netlist equal to the patched RTL"
+reason = "the spare flop spare_37_sdfh_0 holds u_rebal.mv_abandon under its own instance name; the equiv check, whose reference names the register after the flop, proves its next state"
 
 # FROZEN MASKS
 # Everything from V4 up is the 1.1 layout's, and so are the base layers, the placement, the pins

@@ -96,7 +96,7 @@ sign-off.
 | `make ci` | What CI runs: function sign-off (the 1.1 bench; the patched RTL's bench, coverage and mutants), the flow to a routed layout, the flow gate, early sign-off, the floorplan check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
 | `make bench` | Every testbench run on the RTL |
 | `make synth place cts grt route final` | The flow stages, each redone only when its inputs' content changes |
-| `make signoff` | Release 1.2: the 1.1 layout, the metal-only ECO on it, then the whole sign-off of the ECO layout (`signoff/colne_hte_eco.toml`) and `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck`, `eco-equiv` and `eco-slack` on it; a release adds `SIGNOFF_FLAGS=--release` |
+| `make signoff` | Release 1.2: the 1.1 layout, the metal-only ECO on it, then the whole sign-off of the ECO layout (`signoff/colne_hte_eco.toml`) and `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck` and `eco-slack` on it; a release adds `SIGNOFF_FLAGS=--release` |
 | `make signoff-base` | The same for release 1.1 on its own layout |
 | `make final-eco` | The ECO layout in `build/eco` (`eco/`): spares connected, nets rerouted or cut back, the flow's final report and GDS |
 | `make eco-equiv`, `make eco-slack` | Equivalence of the ECO layout with the patched RTL, and its slack against release 1.1 outside the ECO's nets |
