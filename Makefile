@@ -184,9 +184,12 @@ clock-arrivals: final
 
 # PICTURES
 # doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
-# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
-picture: build/flow/final.png
+# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin; eco.png
+# from the ECO layout, with the nets that the ECO rerouted and the spares that it used.
+picture: build/flow/final.png $(ECO_BUILD)/layout.done
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
 	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png
 	python3 scripts/layout_marks.py decap build/flow/final.def doc/images/decap.png \
 		--lef $(filter %.lef,$(MACRO_VIEWS))
+	python3 scripts/layout_marks.py eco $(ECO_BUILD)/final.def doc/images/eco.png --picture $(ECO_BUILD)/final.png \
+		--nets $(ECO_BUILD)/eco_nets.txt --used $(ECO_BUILD)/spares_used.txt --mark-um 3
