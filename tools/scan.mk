@@ -56,7 +56,20 @@ SCAN_CAPTURE_SEED ?= 1
 SCAN_CAPTURE_PATTERNS ?= 4
 SCAN_CAPTURE_CANDIDATES ?= 48
 SCAN_CAPTURE_SKEW_PS ?= 300
+
+# Stuck faults are written KIND=WRAPPER:PORT:PIN or KIND=WRAPPER:SIGNAL@PIN, for pin PIN of the
+# macro WRAPPER.u_macro. The first form puts the fault on the wrapper's functional input PORT,
+# ahead of the collar mux. The second puts it on the net that drives the pin itself, which is
+# SIGNAL in the RTL (entry_pin=u_sub0.u_ram_b0s0:macro_we@we_in), and the netlist forces every
+# load of that net. Each fault must change the wrapper's observation flops. The kinds listed in
+# SCAN_CAPTURE_UNOBSERVED are known misses of the layout instead, and must change no flop while
+# the RTL reference sees them.
 SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in
+SCAN_CAPTURE_UNOBSERVED ?=
+
+# Chain flops that hold an RTL register under another instance name, as INSTANCE=REGISTER (the
+# spare flops that a metal ECO connects).
+SCAN_CAPTURE_REGISTERS ?=
 SCAN_CAPTURE_LIBERTY ?= $(ASAP7)/lib/NLDM
 SCAN_CAPTURE_MODELS = $(addprefix $(SCAN_CAPTURE_RTL)/models/,ram_fault_pkg.sv fakeram_256x128.sv fakeregfile_64x64.sv)
 SCAN_CAPTURE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(SCAN_CAPTURE_RTL))
@@ -72,7 +85,8 @@ define scan_capture_reference
 	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/netlist
 	python3 scripts/scan_capture_gen.py --chains $(2) --netlist $(SCAN_NETLIST) --liberty $(SCAN_CAPTURE_LIBERTY) --out $(1) \
 		--seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --candidates $(SCAN_CAPTURE_CANDIDATES) \
-		$(addprefix --fault ,$(SCAN_CAPTURE_FAULTS)) || { echo "SCAN CAPTURE FAILED: generator"; exit 1; }
+		$(addprefix --fault ,$(SCAN_CAPTURE_FAULTS)) $(addprefix --register ,$(SCAN_CAPTURE_REGISTERS)) \
+		|| { echo "SCAN CAPTURE FAILED: generator"; exit 1; }
 	$(SCAN_CAPTURE_SIM) -D SYNTHESIS --no-assert $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_SOURCES) \
 		$(SCAN_CAPTURE_BENCH)/scan_capture_rtl_tb.sv +incdir+$(1) --top scan_capture_rtl_tb +dir=$(1) > $(1)/rtl.log 2>&1 \
 		|| { tail -20 $(1)/rtl.log; echo "SCAN CAPTURE FAILED: RTL reference"; exit 1; }
@@ -91,7 +105,8 @@ define scan_capture_netlist
 	$(SCAN_CAPTURE_SIM) -D SCAN_CAPTURE_FAULTS $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_BENCH)/scan_capture_tb.sv $(1)/fault_netlist.v \
 		+incdir+$(1) --top scan_capture_tb +dir=$(1) +jobs=fault_jobs.txt > $(1)/fault_netlist.log 2>&1 || status=$$?; \
 	python3 scripts/scan_capture_check.py --chains $(2) --run $(1) --log $(1)/netlist.log \
-		--fault-log $(1)/fault_netlist.log > $(1)/report.txt || status=1; \
+		--fault-log $(1)/fault_netlist.log $(addprefix --unobserved ,$(SCAN_CAPTURE_UNOBSERVED)) \
+		> $(1)/report.txt || status=1; \
 	if [ $$status -ne 0 ] && ! grep -q "^SCAN CAPTURE FAILED" $(1)/report.txt; then \
 		sed -i '/^SCAN CAPTURE PASSED$$/d' $(1)/report.txt; \
 		echo "FAILED: the netlist simulation ended with status $$status" >> $(1)/report.txt; \
@@ -100,7 +115,7 @@ define scan_capture_netlist
 	echo $$status > $(1)/status
 endef
 
-.PHONY: scan-capture scan-capture-bad
+.PHONY: scan-capture scan-capture-bad scan-capture-fault-bad
 
 scan-capture: $(SCAN_CELLS)
 	$(call scan_capture_reference,$(SCAN_CAPTURE_BUILD)/run,$(SCAN_CHAIN_FILE))
@@ -126,3 +141,53 @@ scan-capture-bad: $(SCAN_CELLS)
 	@! grep -qE "no result|did not apply|ended with status" $(SCAN_CAPTURE_BUILD)/bad/report.txt
 	@! grep -q "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_BUILD)/bad/report.txt
 	@echo "scan-capture-bad: the check rejected the chain file with two flops of chain 0 exchanged, as it must"
+
+# A fault on a pin's net must not pass vacuously. The generator must reject a wrapper that is not
+# in the netlist and a pin whose net has no driver (a copy of the netlist with the pin of
+# u_sub0.u_ram_b0s0 cut loose). The RTL reference must reject a signal that does not drive the
+# pin (the functional port we), which leaves the pin free whenever the collar is on the BIST
+# side. The check of the last scan-capture run, whose faults passed, must fail for every fault once
+# its expectation is turned, so each observed fault is declared missed and each known miss observed.
+SCAN_CAPTURE_PROBE = $(SCAN_CAPTURE_BUILD)/fault_bad
+SCAN_CAPTURE_KINDS = $(foreach fault,$(SCAN_CAPTURE_FAULTS),$(firstword $(subst =, ,$(fault))))
+SCAN_CAPTURE_PROBE_GEN = python3 scripts/scan_capture_gen.py --chains $(SCAN_CHAIN_FILE) \
+	--liberty $(SCAN_CAPTURE_LIBERTY) $(addprefix --register ,$(SCAN_CAPTURE_REGISTERS))
+
+scan-capture-fault-bad: $(SCAN_CELLS)
+	@test -f $(SCAN_CAPTURE_BUILD)/run/report.txt \
+		&& ! grep -qE "^FAILED: (L5 |l5_|the simulation)" $(SCAN_CAPTURE_BUILD)/run/report.txt \
+		|| { echo "scan-capture-fault-bad: no run in $(SCAN_CAPTURE_BUILD)/run whose faults passed"; exit 1; }
+	@test "$$(cut -d' ' -f1 $(SCAN_CAPTURE_BUILD)/run/fault_sites.txt | LC_ALL=C sort | xargs)" \
+		= "$$(echo $(sort $(SCAN_CAPTURE_KINDS)))" \
+		|| { echo "scan-capture-fault-bad: the run in $(SCAN_CAPTURE_BUILD)/run has other faults"; exit 1; }
+	rm -rf $(SCAN_CAPTURE_PROBE) && mkdir -p $(SCAN_CAPTURE_PROBE)/signal/rtl
+
+	! $(SCAN_CAPTURE_PROBE_GEN) --netlist $(SCAN_NETLIST) --out $(SCAN_CAPTURE_PROBE)/wrapper \
+		--fault bad=u_sub0.u_ram_b9s9:macro_we@we_in > $(SCAN_CAPTURE_PROBE)/wrapper.log 2>&1
+	grep "macro instance u_sub0.u_ram_b9s9.u_macro not in the netlist" $(SCAN_CAPTURE_PROBE)/wrapper.log
+
+	sed '/^ *fakeram_256x128 \\u_sub0\.u_ram_b0s0\.u_macro /,/);$$/ s/\.we_in([^)]*)/.we_in(scan_capture_cut)/' \
+		$(SCAN_NETLIST) > $(SCAN_CAPTURE_PROBE)/cut.v
+	@test "$$(diff $(SCAN_NETLIST) $(SCAN_CAPTURE_PROBE)/cut.v | grep -c '^>')" = 1
+	! $(SCAN_CAPTURE_PROBE_GEN) --netlist $(SCAN_CAPTURE_PROBE)/cut.v --out $(SCAN_CAPTURE_PROBE)/cut \
+		--fault bad=u_sub0.u_ram_b0s0:macro_we@we_in > $(SCAN_CAPTURE_PROBE)/cut.log 2>&1
+	grep "net scan_capture_cut on u_sub0.u_ram_b0s0.u_macro.we_in has no driver" $(SCAN_CAPTURE_PROBE)/cut.log
+
+	$(SCAN_CAPTURE_PROBE_GEN) --netlist $(SCAN_NETLIST) --out $(SCAN_CAPTURE_PROBE)/signal \
+		--fault bad=u_sub0.u_ram_b0s0:we@we_in > $(SCAN_CAPTURE_PROBE)/signal.log 2>&1
+	! $(SCAN_CAPTURE_SIM) -D SYNTHESIS --no-assert $(SCAN_CAPTURE_MODELS) $(SCAN_CAPTURE_SOURCES) \
+		$(SCAN_CAPTURE_BENCH)/scan_capture_rtl_tb.sv +incdir+$(SCAN_CAPTURE_PROBE)/signal --top scan_capture_rtl_tb \
+		+dir=$(SCAN_CAPTURE_PROBE)/signal > $(SCAN_CAPTURE_PROBE)/signal/rtl.log 2>&1
+	grep -m 1 "SCAN CAPTURE REFERENCE FAILED: the bad fault does not hold its macro pin" \
+		$(SCAN_CAPTURE_PROBE)/signal/rtl.log
+
+	! python3 scripts/scan_capture_check.py --chains $(SCAN_CHAIN_FILE) --run $(SCAN_CAPTURE_BUILD)/run \
+		--log $(SCAN_CAPTURE_BUILD)/run/netlist.log --fault-log $(SCAN_CAPTURE_BUILD)/run/fault_netlist.log \
+		$(addprefix --unobserved ,$(filter-out $(SCAN_CAPTURE_UNOBSERVED),$(SCAN_CAPTURE_KINDS))) \
+		> $(SCAN_CAPTURE_PROBE)/turned.txt
+	@for kind in $(SCAN_CAPTURE_KINDS); do \
+		grep -m 1 "^FAILED: L5 $$kind[: ]" $(SCAN_CAPTURE_PROBE)/turned.txt \
+			|| { echo "scan-capture-fault-bad: the turned expectation of $$kind passed"; exit 1; }; \
+	done
+	@! grep -q "SCAN CAPTURE PASSED" $(SCAN_CAPTURE_PROBE)/turned.txt
+	@echo "scan-capture-fault-bad: the three bad pin faults and every turned expectation were rejected, as they must be"
