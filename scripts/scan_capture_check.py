@@ -73,6 +73,9 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--log", required=True, help="log of the final netlist simulation")
     parser.add_argument("--fault-log", required=True, help="log of the fault netlist simulation")
+    parser.add_argument("--unobserved", action="append", default=[], metavar="KIND",
+                        help="fault that the layout is known to miss: the check then requires that it changes "
+                             "no flop of the unload while the RTL reference sees it, and fails if it is observed")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -96,6 +99,9 @@ def main():
         for line in handle:
             fields = line.split()
             sites[fields[0]] = fields
+    for kind in args.unobserved:
+        if kind not in sites:
+            problems.append(f"the expected miss {kind} is no fault of this run")
     selection = {}
     with open(os.path.join(args.run, "l5_selection.txt")) as handle:
         for line in handle:
@@ -103,6 +109,9 @@ def main():
             selection[kind] = (active, masked)
 
     # COMPARISON
+    # The faulty patterns of an expected miss mismatch by design and are judged with the faults.
+    excused = {f"l5_{kind}_fault" for kind in args.unobserved}
+    excused |= {f"l5_{kind}_bist" for kind in args.unobserved if sites.get(kind, [None, None])[1] == "pin"}
     responses = {}
     for pattern, skew, fault, result in jobs:
         try:
@@ -115,7 +124,7 @@ def main():
             continue
         compared, mismatches = compare(chains, expected, actual)
         responses[result] = (header, expected, actual, compared, mismatches)
-        if mismatches:
+        if mismatches and result not in excused:
             problems.append(f"{result}: {len(mismatches)} mismatches")
 
     for pattern, skew, fault, result in jobs:
@@ -139,32 +148,78 @@ def main():
         lines += details(chains, mismatches)
 
     # STUCK FAULTS
+    # A fault that the caller expects the layout to miss must change no flop of the netlist's
+    # unload while the reference sees it, so its faulty pattern mismatches exactly there.
+    missed = []
     for kind, fields in sites.items():
-        good = responses.get(f"l5_{kind}_good")
-        faulty = responses.get(f"l5_{kind}_fault")
+        place, wrapper, signal, pin, stuck, forces, gate, _cell, _select, structural = fields[1:11]
+        expected_miss = kind in args.unobserved
+        pairs = [("active", f"l5_{kind}_good", f"l5_{kind}_fault")]
+        if place == "pin":
+            pairs.append(("BIST", f"l5_{kind}_bist_good", f"l5_{kind}_bist"))
+        results = [responses.get(name) for _label, good, faulty in pairs for name in (good, faulty)]
         bist = responses.get(f"l5_{kind}_bist")
-        if good is None or faulty is None or bist is None:
+        if None in results or bist is None:
             problems.append(f"L5 {kind}: no result")
             lines.append(f"L5 {kind}: no result")
             continue
-        wrapper, port, _pin, stuck, forces = fields[1:6]
         active, masked = selection.get(kind, ("?", "?"))
-        reference = differences(chains, good[1], faulty[1])
-        netlist = differences(chains, good[2], faulty[2])
-        observed = [name for name in netlist if name.startswith(f"{wrapper}.observe_q[")]
-        if good[4] or faulty[4] or not observed:
-            problems.append(f"L5 {kind}: the fault is not seen in the observation flops of {wrapper}")
-        if bist[4]:
-            problems.append(f"L5 {kind}: the fault changes the unload with the collar on the BIST side")
-        lines.append(f"L5 {kind}: {wrapper}.{port} stuck at {stuck} (netlist pins {forces.replace(',', ' ')}), "
-                     f"load {active}: fault-free {len(good[4])} mismatches, faulty {len(faulty[4])} mismatches "
-                     f"against the faulty reference; unload changes in {len(netlist)} "
-                     f"flop{'' if len(netlist) == 1 else 's'} ({', '.join(netlist) or 'none'}), the reference in "
-                     f"{len(reference)}")
-        lines.append(f"L5 {kind} with the collar on the BIST side: load {masked}, faulty {len(bist[4])} mismatches "
-                     f"against the reference, which the fault leaves unchanged")
-        lines += details(chains, good[4] + faulty[4] + bist[4])
+        if place == "pin":
+            site = (f"L5 {kind}: {wrapper}.{signal} stuck at {stuck} on the net of macro pin {pin} (driven by "
+                    f"{gate}; netlist loads {forces.replace(',', ' ')})")
+        else:
+            site = f"L5 {kind}: {wrapper}.{signal} stuck at {stuck} (netlist pins {forces.replace(',', ' ')})"
+        shown = []
+        for label, good_name, faulty_name in pairs:
+            good = responses[good_name]
+            faulty = responses[faulty_name]
+            load = active if label == "active" else masked
+            where = "" if label == "active" else " with the collar on the BIST side"
+            reference = differences(chains, good[1], faulty[1])
+            netlist = differences(chains, good[2], faulty[2])
+            observed = [name for name in netlist if name.startswith(f"{wrapper}.observe_q[")]
+            head = f"{site}, load {load}" if label == "active" else f"L5 {kind}{where}: load {load}"
+            changes = (f"unload changes in {len(netlist)} flop{'' if len(netlist) == 1 else 's'} "
+                       f"({', '.join(netlist) or 'none'}), the reference in {len(reference)}")
+            if expected_miss:
+                if good[4]:
+                    problems.append(f"L5 {kind}{where}: the fault-free pattern has {len(good[4])} mismatches")
+                if netlist:
+                    problems.append(f"L5 {kind}{where}: the caller expects a miss, but the unload changes in "
+                                    f"{len(netlist)} flop{'' if len(netlist) == 1 else 's'}")
+                if not reference:
+                    problems.append(f"L5 {kind}{where}: the reference does not see the fault either, so the miss "
+                                    "shows nothing")
+                mismatched = {flop_name(chains, chain, sample) for chain, sample, _want, _got in faulty[4]}
+                at_reference = mismatched == set(reference)
+                if not at_reference:
+                    problems.append(f"L5 {kind}{where}: the faulty pattern mismatches elsewhere than at the flops "
+                                    "that the reference changes")
+                verdict = "OBSERVED, though the caller expects a miss" if netlist else \
+                    "NOT OBSERVED, as the caller expects"
+                lines.append(f"{head}: fault-free {len(good[4])} mismatches, faulty {len(faulty[4])} mismatches "
+                             f"against the faulty reference; {changes}; {verdict}")
+                shown += good[4]
+                if not good[4] and not netlist and reference and at_reference:
+                    missed.append(f"{kind}{where}, load {load}: the reference changes {', '.join(reference)}")
+                continue
+            if good[4] or faulty[4] or not observed:
+                problems.append(f"L5 {kind}: the fault is not seen in the observation flops of {wrapper}{where}")
+            if place == "pin" and not set(observed) <= set(structural.split(",")):
+                problems.append(f"L5 {kind}{where}: observation flops change outside the fan-out of the pin's net")
+            lines.append(f"{head}: fault-free {len(good[4])} mismatches, faulty {len(faulty[4])} mismatches "
+                         f"against the faulty reference; {changes}")
+            shown += good[4] + faulty[4]
+        if place == "mux":
+            if bist[4]:
+                problems.append(f"L5 {kind}: the fault changes the unload with the collar on the BIST side")
+            lines.append(f"L5 {kind} with the collar on the BIST side: load {masked}, faulty {len(bist[4])} mismatches "
+                         f"against the reference, which the fault leaves unchanged")
+            shown += bist[4]
+        lines += details(chains, shown)
 
+    for entry in missed:
+        lines.append(f"MISSED AS EXPECTED: L5 {entry}")
     lines.append("SCAN CAPTURE PASSED" if not problems else "SCAN CAPTURE FAILED")
     for problem in problems:
         lines.insert(-1, f"FAILED: {problem}")

@@ -125,6 +125,13 @@ def main():
     # production patterns, since the faulty one expects the response of a broken part, and run on
     # the fault netlist. A second load, with the collar on the BIST side and the macro pin away
     # from the stuck value, must leave the unload as it is, which a fault behind the mux would not.
+    # A fault on the pin's own net is behind the mux, so that load must change the unload instead,
+    # and it gets a fault-free pattern as well.
+    places = {}
+    with open(os.path.join(args.run, "fault_sites.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            places[fields[0]] = fields[1]
     fault_patterns = os.path.join(args.run, "fault_patterns")
     os.makedirs(fault_patterns, exist_ok=True)
     fault_jobs = []
@@ -132,6 +139,8 @@ def main():
     candidates = sorted({name for name, _domain, _fault in jobs if name.startswith("l5_")})
     selection = []
     for kind in kinds:
+        if kind not in places:
+            fail(f"fault {kind} has no site in fault_sites.txt")
         picks = {}
         for flag in ("active", "masked"):
             for name in candidates:
@@ -141,15 +150,23 @@ def main():
                     break
             if flag not in picks:
                 fail(f"none of the {len(candidates)} candidate loads has the {kind} fault {flag}")
-        for label, flag, note in (("good", "active", "fault-free"), ("fault", "active", f"{kind} fault"),
-                                  ("bist", "masked", f"{kind} fault, collar on the BIST side")):
+        labels = [("good", "active", "fault-free"), ("fault", "active", f"{kind} fault")]
+        if places[kind] == "pin":
+            labels.append(("bist_good", "masked", "fault-free, collar on the BIST side"))
+        labels.append(("bist", "masked", f"{kind} fault, collar on the BIST side"))
+        for label, flag, note in labels:
             chosen = picks[flag]
             load = read_bits(os.path.join(args.run, "loads", chosen + ".state"), count)
-            result = "none" if label == "good" else kind
+            result = "none" if label.endswith("good") else kind
             expected, _flags = read_result(os.path.join(args.run, "rtl", f"{chosen}_{result}.result"), count)
-            if label == "bist" and expected != read_result(os.path.join(args.run, "rtl", f"{chosen}_none.result"),
-                                                           count)[0]:
-                fail(f"the {kind} fault changes the RTL response of load {chosen}, whose collar is on the BIST side")
+            if label == "bist":
+                good = read_result(os.path.join(args.run, "rtl", f"{chosen}_none.result"), count)[0]
+                if places[kind] == "mux" and expected != good:
+                    fail(f"the {kind} fault changes the RTL response of load {chosen}, whose collar is on the "
+                         "BIST side")
+                if places[kind] == "pin" and expected == good:
+                    fail(f"the {kind} fault on the pin's net leaves the RTL response of load {chosen}, whose "
+                         "collar is on the BIST side, unchanged")
             path = os.path.join(fault_patterns, f"l5_{kind}_{label}.pat")
             write_pattern(path, f"l5_{kind}_{label}", "clk", chains, load, expected, f"load {chosen}, {note}")
             fault_jobs.append((path, 0, result, f"l5_{kind}_{label}"))

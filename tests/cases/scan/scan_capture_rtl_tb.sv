@@ -153,6 +153,9 @@ module scan_capture_rtl_tb;
         active[k] = fault_active(FAULT_NAMES[k]);
         masked[k] = fault_masked(FAULT_NAMES[k]);
       end
+      if (fault != "none" && !fault_holds_pin(fault)) begin
+        $fatal(1, "SCAN CAPTURE REFERENCE FAILED: the %s fault does not hold its macro pin in load %s", fault, name);
+      end
       pulse(domain);
       scan_en = 1'b1;
       #PERIOD;
