@@ -100,13 +100,17 @@ early: place $(FLOW_BUILD)/power_sources_place.toml
 # proof of make eco-equiv stays out of it: the command's own equiv and rtl checks prove the ECO
 # layout, and that proof did not finish within its budget.
 SIGNOFF_FLAGS ?=
-ECO_CAPTURE_FAULTS ?= $(SCAN_CAPTURE_FAULTS)
+# The ECO's scan capture adds a stuck-at on the we_in net of a wrapper whose write-enable inverter
+# the ECO made observable, and pairs the spare flop in chain 12 with the register that it holds.
+ECO_CAPTURE_FAULTS ?= $(SCAN_CAPTURE_FAULTS) entry_pin=u_sub0.u_ram_b0s0:macro_we@we_in
+ECO_CAPTURE_REGISTERS = $(shell awk '{print $$3 "=u_rebal.mv_abandon"}' $(ECO_BUILD)/eco_scan.txt 2>/dev/null)
 signoff: final final-eco eco-reference
 	@status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(ECO_MAKE) targets || status=1; \
 	$(ECO_MAKE) scan-sim || status=1; \
-	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) SCAN_CAPTURE_FAULTS="$(ECO_CAPTURE_FAULTS)" || status=1; \
+	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) SCAN_CAPTURE_FAULTS="$(ECO_CAPTURE_FAULTS)" \
+		SCAN_CAPTURE_REGISTERS="$(ECO_CAPTURE_REGISTERS)" || status=1; \
 	$(ECO_MAKE) sequences-sim || status=1; \
 	$(ECO_MAKE) handoff || status=1; \
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_BUILD)/sim SIM_SOURCES="$(ECO_SIM_SOURCES)" || status=1; \
