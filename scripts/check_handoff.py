@@ -404,8 +404,12 @@ def check_spares(options, paths):
     cells = {name: cell for cell, name in re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\(", netlist, re.M)}
     if not lines:
         step.misses.append("the list names no spare cell")
+    used = 0
     for fields in lines:
-        if len(fields) != 5:
+        # After a metal-only ECO a used spare carries "used:" and the fix that it serves.
+        if len(fields) > 6 and fields[5] == "used:":
+            used += 1
+        elif len(fields) != 5:
             step.misses.append(f"unparsed line: {' '.join(fields)}")
             continue
         name, cell = fields[0], fields[1]
@@ -416,7 +420,7 @@ def check_spares(options, paths):
     listed = {fields[0] for fields in lines}
     for name in sorted(set(cells) - listed):
         step.misses.append(f"{name} is in the netlist but not in the list")
-    step.notes.append(f"{len(lines)} spare cells, {len(cells)} in the netlist")
+    step.notes.append(f"{len(lines)} spare cells, {used} of them used by an ECO, {len(cells)} in the netlist")
     return step
 
 
