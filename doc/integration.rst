@@ -484,6 +484,12 @@ capacitance. The chip's own decap and its package are the chip's.
 Spare cells
 -----------
 
+Release 1.2 is such a fix: it uses 21 spares, and its hand-off views, the spare list among them,
+come from the ECO layout in ``build/eco`` (``make final-eco`` and ``make handoff FLOW_BUILD=build/eco``,
+as ``make signoff`` calls them). The spare list marks each used spare with the fix that it serves,
+and the chain file of the ECO layout has the spare flop that holds ``u_rebal.mv_abandon`` in
+chain 12.
+
 For a fix in the metal layers only, the base layers hold 63 islands of 19 spare cells on a 30 um
 grid: two each of INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1 (a mux with a spare inverter on the
 select) and SDFHx1, one each of AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and TIEHIx1, and two TIELOx1 that
@@ -495,7 +501,9 @@ um. ``spare_cells.txt`` lists them. To use a spare:
   changes.
 * A spare flop's clock is tied low too. Connect it to the nearest leaf net of its domain's clock
   tree and time it there. Spare flops are in no scan chain, so a flop used for a fix is not
-  scanned unless the chain is edited as well.
+  scanned unless the chain is edited as well, as release 1.2 does.
+* An unused tie-high cell has no connection, so a netlist written from the layout leaves it out,
+  and a fix that connects it adds a cell to that netlist.
 * The gates are LVT and the flops RVT, as placed; a metal-only fix cannot change their flavour.
 * The rows are nearly full of decap, so a fix that also needs new base-layer cells (a hold
   buffer, say) takes decap out beside them first, as the flow's timing ECO does.

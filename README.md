@@ -146,8 +146,8 @@ parasitics byte for byte.
   1.3 ps (its register's clock leaf took the spare flop).
 - The project's own equivalence proof of the ECO layout (`make eco-equiv`) ended undecided
   within its budget; sign-off's equiv and rtl checks prove the layout.
-- Four spare islands' tie nets and seven observation tree inputs were rerouted or cut back; the
-  cut-back nets keep open stubs from M3 up.
+- Seven observation tree inputs keep their wires from M3 up as open stubs after the ECO cut their
+  branch to the lost pin; the tie nets of the islands used were rerouted whole.
 
 - The macros' timing, power and IR figures rest on typical-only views and are estimates.
 - Lookups that read one bank of a sub-table with a new bucket in every cycle hold writes to that
