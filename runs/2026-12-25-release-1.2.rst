@@ -191,7 +191,26 @@ The chain file of the ECO layout (``scripts/eco_chains.py``) inserts the spare f
 and turns the polarity of every element behind it; the shift simulation passes on all 16 chains
 (944 to 945 flops, 1,024 bits, no mismatch). The scan capture simulation pairs the spare flop with
 ``u_rebal.mv_abandon`` and has a second kind of fault, a stuck-at on the net that drives a macro
-pin. Results are in the release run below.
+pin (``entry_pin=u_sub0.u_ram_b0s0:macro_we@we_in``), which forces every load of the ``we_in``
+net. On the ECO layout (a copy of the working build's ``build/eco``, 1,127 s) all 12 captures and
+24 skewed reruns match, and the new fault changes one observation flop, with the collar on either
+side:
+
+.. code-block:: text
+
+   L5 entry_pin: u_sub0.u_ram_b0s0.macro_we stuck at 0 on the net of macro pin we_in (driven by
+   u_sub0.u_ram_b0s0._0681_; netlist loads spare_21_inv_0.A=0 u_sub0.u_ram_b0s0.u_macro.we_in=0),
+   load l5_07: ... unload changes in 1 flop (u_sub0.u_ram_b0s0.observe_q[8]$_DFF_P_), the reference in 1
+   SCAN CAPTURE PASSED
+
+On the 1.1 layout, with the fault declared a known miss (``SCAN_CAPTURE_UNOBSERVED=entry_pin``),
+the same fault changes no flop while the RTL reference changes ``observe_q[8]``: ``MISSED AS
+EXPECTED``. The probe ``make scan-capture-fault-bad`` shows the new kind failing on a wrapper that
+does not exist, a pin net with no driver, a signal that does not drive the pin, and every turned
+expectation. The first ECO run of the capture simulation failed on ``spare_37_sdfh_0`` while the
+patched RTL compared ``state == R_MOVE``, in a random load with the unreachable state 1110; the
+RTL now reads ``state >= R_MOVE``, which is state bit 3 alone as the spare gates read it. The
+fault was run stuck at 0 on one of the eight wrappers only.
 
 What was not run or not met
 ---------------------------
