@@ -219,3 +219,23 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,155 (63.1% utilization; 61.5% placed)
      - `2026-12-24-release-1.1.rst`
+   * - Release 1.2 ECO: first whole sign-off of the ECO layout, working build
+     - ``f776fda``
+     - ECO layout, sign-off (FAIL: equiv on the abandon flag, cells_added 2, no record row)
+     - +23.1 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - ECO session: no overflow
+     - 0 router
+     - 12,155
+     - `2026-12-25-release-1.2.rst`
+   * - Release 1.2 ECO: recorded whole sign-off (``--record``), working build
+     - ``29d06cd``
+     - ECO layout, sign-off (PASS, 29 checks), figures to ``runs/signoff.csv``
+     - +20.6 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - ECO session: no overflow
+     - 0 router, 0 deck
+     - 12,155 (63.1% utilization)
+     - `2026-12-25-release-1.2.rst`
