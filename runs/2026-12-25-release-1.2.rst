@@ -117,6 +117,10 @@ Runs
 * Recorded whole sign-off of the ECO layout in the working build (``signoff run --record``, 28
   minutes on 10 cores): SIGNOFF PASS, 29 checks passed; its figures are in ``runs/signoff.csv``.
 * ``make eco-slack`` against a sign-off timing run of the 1.1 layout (see Timing).
+* CI: a clean clone of ``ba91d60``, with the specification's locked limits beside it, ran
+  ``.ci/run`` with an empty HOME: ``ci: 10 passed, 0 failed`` in 40.7 minutes (31 for release
+  1.1), the function step now with the patched RTL's bench, coverage and mutants. Later commits
+  change the hand-off check, documents and the run table, none of which CI runs.
 * ``make eco-equiv``, the project's own proof of the ECO netlist against the patched RTL, ended
   undecided twice within its budget (2,116 and 2,361 s: no relation between the registers
   found). It is not part of ``make signoff``; sign-off's equiv and rtl checks prove the layout.
