@@ -117,6 +117,13 @@ Runs
 * Recorded whole sign-off of the ECO layout in the working build (``signoff run --record``, 28
   minutes on 10 cores): SIGNOFF PASS, 29 checks passed; its figures are in ``runs/signoff.csv``.
 * ``make eco-slack`` against a sign-off timing run of the 1.1 layout (see Timing).
+* Release run: a clean clone of ``d1b58b3`` with the locked limits beside it ran ``make signoff
+  SIGNOFF_FLAGS=--release`` on 8 cores (82 minutes, exit 0): the 1.1 flow from synthesis, the
+  ECO, ``SIGNOFF PASS colne_hte_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults`` with ``PASS record 21 of 21``, then targets, scan shift, scan capture (``SCAN CAPTURE
+  PASSED`` with the ``we_in`` fault seen in ``observe_q[8]``), sequences (``SEQUENCES PASSED``),
+  hand-off (``HANDOFF CHECK PASSED``), xcheck (``BENCH PASS``) and eco-slack (``ECO SLACK
+  PASSED``, the figures of Timing).
 * CI: a clean clone of ``ba91d60``, with the specification's locked limits beside it, ran
   ``.ci/run`` with an empty HOME: ``ci: 10 passed, 0 failed`` in 40.7 minutes (31 for release
   1.1), the function step now with the patched RTL's bench, coverage and mutants. Later commits

@@ -239,3 +239,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,155 (63.1% utilization)
      - `2026-12-25-release-1.2.rst`
+   * - Release 1.2 run: clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - ``d1b58b3``
+     - 1.1 flow, ECO layout, sign-off (PASS, 30 checks, release bars) and every project script
+     - +20.6 (sign-off)
+     - 0
+     - +8.9 (FF, sign-off)
+     - ECO session: no overflow
+     - 0 router, 0 deck
+     - 12,155 (63.1% utilization)
+     - `2026-12-25-release-1.2.rst`

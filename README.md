@@ -16,8 +16,9 @@ each sub-table's two slot columns facing across its channel, the keep-out column
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region.
 
-**Status: release 1.2, signed off in the working build; the clean-checkout release run is listed
-under Open items.** Release 1.2 is a metal-only ECO on the routed 1.1 layout: it fixes three
+**Status: release 1.2, signed off.** A clean clone of `d1b58b3` ran `make signoff
+SIGNOFF_FLAGS=--release` (82 minutes, exit 0): SIGNOFF PASS with the release bars, 30 checks with
+the lock and the run record, and every project script passed on the ECO layout. Release 1.2 is a metal-only ECO on the routed 1.1 layout: it fixes three
 defects where the rebalancer or BIST meets a clear, a reset or a register setting, and makes the
 write-enable inverter of eight entry wrappers observable by scan, with 21 spare cells and new
 wiring on M1 to M4 only (record `runs/2026-12-25-release-1.2.rst`). The RTL and bench changes are
@@ -136,10 +137,6 @@ parasitics byte for byte.
 
 ## Open items and known weaknesses
 
-- Release 1.2's release run (a clean checkout's `make signoff SIGNOFF_FLAGS=--release`) is not
-  recorded: it was started at the release commit and had not finished at this landing. The
-  recorded sign-off and each project script ran on the ECO layout in the working build, whose
-  layout a clean build reproduces.
 - The ECO's slack target holds only with two groups counted apart: the new wires couple to 6,193
   neighbouring nets, and the tree's new sink moves the clock reference of the port budgets. The
   worst setup path, the learning port into the key register, is one of the ECO's own and lost
