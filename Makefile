@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-SIGNOFF_CONFIG = signoff/colne_hte.toml
+SIGNOFF_CONFIG = signoff/colne_hte_1333.toml
 PLACED_DEF = build/flow/place.def
 SCAN_CAPTURE_BENCH = tests/cases/scan
 
@@ -12,9 +12,8 @@ include tools/equiv.mk
 include tests/cases/sequences/sequences.mk
 include tools/sequences.mk
 include tools/handoff.mk
-include tools/eco.mk
 
-.PHONY: help model early signoff-function signoff-function-base signoff ir-shifted ci clock-arrivals eco-sources
+.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -26,67 +25,17 @@ help:
 	@echo "make handoff          hand-off views of the final layout, read back and checked"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
-	@echo "make signoff          the whole sign-off of release 1.2 (the ECO layout)"
-	@echo "make signoff-base     the whole sign-off of release 1.1"
-	@echo "make final-eco        the ECO layout of release 1.2 on the 1.1 layout"
+	@echo "make signoff          the whole sign-off of the 1,333 MHz part"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
-
-# PATCHED SOURCES OF THE ECO
-# Release 1.2 changes the RTL and the bench only through eco/rtl.patch and eco/bench.patch, which
-# are applied to a copy in build/eco/src, so that rtl/ and tb/ still build release 1.1.
-ECO_SRC = $(ECO_BUILD)/src
-ECO_DESIGN = $(ECO_BUILD)/design.json
-ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_CONFIG = signoff/colne_hte_eco.toml
-
-$(ECO_BUILD)/src.stamp: FORCE
-	$(call content_stamp,eco/rtl.patch eco/bench.patch eco/design_json.py design.json $(wildcard rtl/*.sv tb/* models/*),)
-
-$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb models design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/bench.patch
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
-	cp $< $@
-
-eco-sources: $(ECO_BUILD)/src.done
-
-# ECO LAYOUT
-# The rules of the flow's finished layout serve the ECO layout as well, called with its folder
-# and the list of the spares that it used; its final.done comes from the ECO stage.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(ECO_BUILD)/spares_used.txt \
-	-o $(ECO_BUILD)/final.done
-
-final-eco: $(ECO_BUILD)/layout.done
-	$(ECO_MAKE) $(ECO_BUILD)/power_sources.toml $(ECO_BUILD)/spare_cells.txt
-
-# The reference of sign-off's equivalence check is the patched RTL as synthesized, with the
-# register that the ECO holds in a spare flop named after that flop, so that the check pairs them.
-eco-reference: final-eco eco-synth
-	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
-	python3 scripts/eco_names.py --to-spare $(ECO_BUILD)/synth/$(SYNTH_TOP).v $(ECO_BUILD)/eco_scan.txt u_rebal.mv_abandon \
-		$(ECO_BUILD)/synth/$(SYNTH_TOP)_names.v
-
-.PHONY: final-eco signoff-base eco-slack eco-reference
 
 # ORDERING MODELS
 model:
 	MODEL_BUILD=$(abspath build/model) model/run
 
 # SIGN-OFF
-# The function sign-off of CI: the frozen 1.1 RTL with its bench, and the patched RTL of release
-# 1.2 with its bench, coverage and mutants. signoff-function-base adds coverage and mutants of 1.1.
-signoff-function: $(ECO_BUILD)/src.done
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench \
-		--out build/signoff/function || status=1; \
-	signoff run $(ECO_CONFIG) -D power_sources=signoff/no_layout.toml --only design,bench,coverage,mutants \
-		--out build/signoff/function_eco || status=1; \
-	exit $$status
-
-signoff-function-base:
+# The function sign-off of CI: the lock, the bench, coverage and mutants on the RTL.
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/function
 
@@ -94,32 +43,12 @@ early: place $(FLOW_BUILD)/power_sources_place.toml
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
 		--out build/signoff/early
 
-# The whole sign-off of release 1.2: the 1.1 layout is rebuilt, the ECO applied, and the command
-# and the project's own scripts judge the ECO layout with the patched RTL. A release runs it with
-# SIGNOFF_FLAGS=--release, the release bars. signoff-base is the sign-off of release 1.1. The
-# proof of make eco-equiv stays out of it: the command's own equiv and rtl checks prove the ECO
-# layout, and that proof did not finish within its budget.
+# The whole sign-off: the layout is rebuilt, and the command and the project's own scripts judge
+# it. A release runs it with SIGNOFF_FLAGS=--release, the release bars.
 SIGNOFF_FLAGS ?=
-# The ECO's scan capture adds a stuck-at on the we_in net of a wrapper whose write-enable inverter
-# the ECO made observable, and pairs the spare flop in chain 12 with the register that it holds.
-ECO_CAPTURE_FAULTS ?= $(SCAN_CAPTURE_FAULTS) entry_pin=u_sub0.u_ram_b0s0:macro_we@we_in
-ECO_CAPTURE_REGISTERS = $(shell awk '{print $$3 "=u_rebal.mv_abandon"}' $(ECO_BUILD)/eco_scan.txt 2>/dev/null)
-signoff: final final-eco eco-reference
+signoff: final
 	@status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(ECO_MAKE) targets || status=1; \
-	$(ECO_MAKE) scan-sim || status=1; \
-	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) SCAN_CAPTURE_FAULTS="$(ECO_CAPTURE_FAULTS)" \
-		SCAN_CAPTURE_REGISTERS="$(ECO_CAPTURE_REGISTERS)" || status=1; \
-	$(ECO_MAKE) sequences-sim || status=1; \
-	$(ECO_MAKE) handoff || status=1; \
-	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_BUILD)/sim SIM_SOURCES="$(ECO_SIM_SOURCES)" || status=1; \
-	$(MAKE) --no-print-directory eco-slack || status=1; \
-	exit $$status
-
-signoff-base: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
@@ -127,17 +56,6 @@ signoff-base: final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
-
-# ECO SLACK
-# No endpoint outside the reach of the ECO's nets may lose slack against release 1.1, in any mode,
-# corner or check, and the paths through them are listed. The 1.1 layout's timing comes from a
-# sign-off timing run of its own, the ECO layout's from the whole run in build/signoff/full.
-ECO_SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
-eco-slack: final final-eco eco-reference
-	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/base_timing > $(ECO_BUILD)/base_timing.log 2>&1 \
-		|| { tail -5 $(ECO_BUILD)/base_timing.log; exit 1; }
-	python3 scripts/eco_slack.py --base build/signoff/base_timing --eco build/signoff/full --netlist $(ECO_BUILD)/final.v \
-		--nets $(ECO_BUILD)/eco_changed_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.
@@ -188,12 +106,9 @@ clock-arrivals: final
 
 # PICTURES
 # doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
-# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin; eco.png
-# from the ECO layout, with the nets that the ECO rerouted and the spares that it used.
-picture: build/flow/final.png $(ECO_BUILD)/layout.done
+# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
+picture: build/flow/final.png
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
 	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png
 	python3 scripts/layout_marks.py decap build/flow/final.def doc/images/decap.png \
 		--lef $(filter %.lef,$(MACRO_VIEWS))
-	python3 scripts/layout_marks.py eco $(ECO_BUILD)/final.def doc/images/eco.png --picture $(ECO_BUILD)/final.png \
-		--nets $(ECO_BUILD)/eco_nets.txt --used $(ECO_BUILD)/spares_used.txt --mark-um 3

@@ -77,7 +77,9 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=reset_transfer",
-      "+test=bist_reset"
+      "+test=bist_reset",
+      "+test=rebal_moves",
+      "+test=bist_commands"
     ],
     "timescale": "1ns/1ps"
   },

@@ -97,9 +97,11 @@ module colne_hte
   logic [31:0]  bist_cycles;
   logic [172:0] bist_status;
 
+  // The BIST run level is synchronized through a core reset too, so that a level left set after
+  // a run does not look like a new rising edge when the reset ends.
   sync_2ff #(.WIDTH(1)) u_bist_run_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (bist_run_tck),
     .q   (bist_run)
   );
@@ -401,6 +403,8 @@ module colne_hte
   logic [NUM_SUB-1:0][BUCKET_W-1:0] cmd_bucket;
   logic [SOURCE_W-1:0]              cmd_source;
   logic                             lrn_pending;
+  logic                             lrn_hashing;
+  logic                             mv_abandon;
   logic                             cam_full;
   logic                             engine_idle;
   logic                             mv_done;
@@ -443,7 +447,8 @@ module colne_hte
     .cmd_action   (cmd_action),
     .cmd_bucket   (cmd_bucket),
     .cmd_source   (cmd_source),
-    .lrn_pending  (lrn_pending)
+    .lrn_pending  (lrn_pending),
+    .lrn_hashing  (lrn_hashing)
   );
 
   insert_engine #(.CAM_DEPTH(CAM_DEPTH), .SOURCE_W(SOURCE_W)) u_engine (
@@ -460,6 +465,7 @@ module colne_hte
     .cmd_bucket      (cmd_bucket),
     .cmd_source      (cmd_source),
     .lrn_pending     (lrn_pending),
+    .mv_abandon      (mv_abandon),
     .lrn_rsp_valid   (lrn_rsp_valid),
     .lrn_rsp_status  (lrn_rsp_status),
     .mnt_valid       (mnt_valid),
@@ -521,7 +527,9 @@ module colne_hte
     .rebal_en      (rebal_en),
     .rebal_idle    (rebal_idle),
     .lrn_valid     (lrn_valid),
+    .lrn_hashing   (lrn_hashing),
     .engine_idle   (engine_idle),
+    .bist_active   (bist_active),
     .cam_valid_vec (cam_valid_vec),
     .cam_rd_index  (cam_rd_index),
     .cam_rd_entry  (cam_rd_entry),
@@ -541,7 +549,8 @@ module colne_hte
     .mv_action     (mv_action),
     .mv_source     (mv_source),
     .mv_done       (mv_done),
-    .mv_moved      (mv_moved)
+    .mv_moved      (mv_moved),
+    .mv_abandon    (mv_abandon)
   );
 
   // APB REGISTERS

@@ -23,6 +23,7 @@ module insert_engine
   input  logic [NUM_SUB-1:0][BUCKET_W-1:0]  cmd_bucket,
   input  logic [SOURCE_W-1:0]               cmd_source,
   input  logic                              lrn_pending,
+  input  logic                              mv_abandon,
 
   // RESPONSES
   output logic                              lrn_rsp_valid,
@@ -561,7 +562,7 @@ module insert_engine
         CMD_MOVE: begin
           next_wr_sub  = target_sub;
           next_wr_slot = used[target_sub][0];
-          if (target_found && !lrn_pending) begin
+          if (target_found && !lrn_pending && !mv_abandon) begin
             next_count_en[target_sub]   = 1'b1;
             next_count_mask[target_sub] = used[target_sub][0] ? 2'b10 : 2'b01;
             next_count_data[target_sub] = used[target_sub][0] ? 2'b10 : 2'b01;

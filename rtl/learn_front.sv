@@ -30,7 +30,8 @@ module learn_front
   output logic [ACTION_W-1:0]              cmd_action,
   output logic [NUM_SUB-1:0][BUCKET_W-1:0] cmd_bucket,
   output logic [SOURCE_W-1:0]              cmd_source,
-  output logic                             lrn_pending
+  output logic                             lrn_pending,
+  output logic                             lrn_hashing
 );
 
   // Command codes towards the engine
@@ -136,6 +137,8 @@ module learn_front
   assign cmd_source = queue[0].source;
 
   // PENDING LEARNING COMMANDS
+  assign lrn_hashing = in_valid & (in_op != CMD_MOVE);
+
   assign lrn_pending = lrn_valid
                      | (in_valid & (in_op != CMD_MOVE))
                      | ((queue_count != 2'd0) & (queue[0].op != CMD_MOVE))

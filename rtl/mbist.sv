@@ -127,7 +127,6 @@ module mbist (
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q   <= STATE_IDLE;
-      armed_q   <= 1'b1;
       element_q <= 3'd0;
       address_q <= 8'd0;
       op_q      <= 3'd0;
@@ -137,15 +136,11 @@ module mbist (
       done_q    <= 1'b0;
     end else begin
       end_q <= 1'b0;
-      if (!bist_run) begin
-        armed_q <= 1'b1;
-      end
 
       case (state_q)
         STATE_IDLE: begin
           if (start) begin
             state_q   <= STATE_RUN;
-            armed_q   <= 1'b0;
             element_q <= 3'd0;
             address_q <= 8'd0;
             op_q      <= 3'd0;
@@ -196,6 +191,19 @@ module mbist (
           active_q <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // ARMING
+  // The arm state has no reset, so that a core reset after a run has ended starts no new run
+  // while BIST_RUN is still set. It is cleared by the end of a run with BIST_RUN still high,
+  // which is a normal end, and set again while BIST_RUN is low. A core reset during a run
+  // leaves it set, and the run starts again.
+  always_ff @(posedge clk) begin
+    if (!bist_run) begin
+      armed_q <= 1'b1;
+    end else if (end_q) begin
+      armed_q <= 1'b0;
     end
   end
 

@@ -12,7 +12,9 @@ module rebalancer
   input  logic                         rebal_en,
   input  logic [7:0]                   rebal_idle,
   input  logic                         lrn_valid,
+  input  logic                         lrn_hashing,
   input  logic                         engine_idle,
+  input  logic                         bist_active,
 
   // CAM READ-OUT
   input  logic [CAM_DEPTH-1:0]         cam_valid_vec,
@@ -40,7 +42,8 @@ module rebalancer
   output logic [ACTION_W-1:0]          mv_action,
   output logic [SOURCE_W-1:0]          mv_source,
   input  logic                         mv_done,
-  input  logic                         mv_moved
+  input  logic                         mv_moved,
+  output logic                         mv_abandon
 );
 
   localparam int INDEX_W = $clog2(CAM_DEPTH);
@@ -60,6 +63,14 @@ module rebalancer
 
   state_t state;
 
+  // ENABLE
+  // The engine's idle signal does not see a learning command in the front end's hash stage,
+  // and BIST takes the macros from under a move. Both stop the rebalancer as a clear of
+  // REBAL_EN does.
+  logic enabled;
+
+  assign enabled = rebal_en & ~lrn_hashing & ~bist_active;
+
   // IDLE COUNT
   // The count restarts on a learning command and on engine work seen between moves, but
   // not on the engine work of a move, so that moves follow each other while the port stays
@@ -68,7 +79,7 @@ module rebalancer
   logic       idle_reached;
 
   always_ff @(posedge clk) begin
-    if (rst || !rebal_en || lrn_valid || (state == R_WAIT && !engine_idle)) begin
+    if (rst || !enabled || lrn_valid || (state == R_WAIT && !engine_idle)) begin
       idle_count <= '0;
     end else if (!idle_reached) begin
       idle_count <= idle_count + 1'b1;
@@ -163,8 +174,8 @@ module rebalancer
   logic               move_next;
   logic               evaluate;
 
-  assign drop        = lrn_valid | ~rebal_en;
-  assign start       = rebal_en & ~lrn_valid & engine_idle & idle_reached;
+  assign drop        = lrn_valid | ~enabled;
+  assign start       = enabled & ~lrn_valid & engine_idle & idle_reached;
   assign bucket_turn = ~(|cam_candidate) & (words_left != '0);
 
   // A held word is evaluated at once, and after a bucket move that found no target the
@@ -296,6 +307,18 @@ module rebalancer
       interrupted <= 1'b0;
     end else if (state == R_MOVE && lrn_valid) begin
       interrupted <= 1'b1;
+    end
+  end
+
+  // A move handed over before a BIST run can still wait in the front end, or reach the
+  // engine's decision, after the run has started. It is marked here and abandoned there,
+  // so that it writes nothing into the table that the run clears. R_MOVE is the last state, so
+  // the compare reads state bit 3 alone, as the spare gates of the ECO do.
+  always_ff @(posedge clk) begin
+    if (rst || mv_done) begin
+      mv_abandon <= 1'b0;
+    end else if (bist_active && state >= R_MOVE) begin
+      mv_abandon <= 1'b1;
     end
   end
 

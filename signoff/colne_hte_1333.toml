@@ -1,3 +1,16 @@
+# The 1,333 MHz part. The bump feed points are generated from the final DEF by the flow
+# (signoff/power_sources.py), and runs that judge no layout include signoff/no_layout.toml instead.
+include = ["signoff/colne_hte_1333.limits.toml", "$power_sources"]
+design = "design.json"
+
+[vars]
+power_sources = "build/flow/power_sources.toml"
+
+[files]
+synth = "build/flow/synth/colne_hte.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
 # MODES
 [[mode]]
 name = "func"
@@ -25,6 +38,11 @@ name = "fakeregfile_64x64"
 model = ["models/ram_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
 
 # CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run_q*"]
+reason = "BIST run level into its two-flop synchronizer in clk, which has no reset, so that a level left set after a run is not taken for a new rising edge when a core reset ends"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
