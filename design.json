@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8333,
-      "target_ns": 0.8333
+      "period_ns": 0.75,
+      "target_ns": 0.75
     },
     {
       "port": "pclk",

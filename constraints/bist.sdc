@@ -1,5 +1,5 @@
 # BIST runs at the functional clocks, with the collars and the controller timed as clk logic.
-set ::clock_periods {clk 833.3 pclk 5000 tck 20000}
+set ::clock_periods {clk 750 pclk 5000 tck 20000}
 set ::scan_timing 0
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.tcl]

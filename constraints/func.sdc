@@ -1,4 +1,4 @@
-set ::clock_periods {clk 833.3 pclk 5000 tck 20000}
+set ::clock_periods {clk 750 pclk 5000 tck 20000}
 set ::scan_timing 0
 set constraints [file dirname [info script]]
 # The flow reads a copy of this file from its results folder, so the shared files are then found
