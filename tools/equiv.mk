@@ -7,8 +7,7 @@ EQUIV_ODB ?= $(ORFS_RESULTS)/3_place.odb
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIV_WALL_S ?= 3000
-# Extra job lines: the ECO's netlist has registers without a reset (the BIST arm state and the
-# BIST_RUN synchronizer), which the proof takes at their values after the reset.
+# Extra job lines, such as a rule for registers without a reset.
 EQUIV_EXTRA ?=
 equiv_comma := ,
 

@@ -1,7 +1,7 @@
 SIM_BUILD ?= build/sim
 SIM_THREADS ?= 3
 SIM_SEED ?= 1
-SIM_PERIOD_NS ?= 0.8333
+SIM_PERIOD_NS ?= 0.75
 
 # The clock gate and the mode buffer instantiate kit cells, so the kit's sequential and buffer
 # cell models are read as libraries
