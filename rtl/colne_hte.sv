@@ -403,7 +403,8 @@ module colne_hte
   logic [NUM_SUB-1:0][BUCKET_W-1:0] cmd_bucket;
   logic [SOURCE_W-1:0]              cmd_source;
   logic                             lrn_pending;
-  logic                             lrn_hashing;
+  logic                             lrn_offered;
+  logic                             lrn_in_front;
   logic                             mv_abandon;
   logic                             cam_full;
   logic                             engine_idle;
@@ -448,7 +449,8 @@ module colne_hte
     .cmd_bucket   (cmd_bucket),
     .cmd_source   (cmd_source),
     .lrn_pending  (lrn_pending),
-    .lrn_hashing  (lrn_hashing)
+    .lrn_offered  (lrn_offered),
+    .lrn_in_front (lrn_in_front)
   );
 
   insert_engine #(.CAM_DEPTH(CAM_DEPTH), .SOURCE_W(SOURCE_W)) u_engine (
@@ -526,8 +528,8 @@ module colne_hte
     .rst           (rst),
     .rebal_en      (rebal_en),
     .rebal_idle    (rebal_idle),
-    .lrn_valid     (lrn_valid),
-    .lrn_hashing   (lrn_hashing),
+    .lrn_offered   (lrn_offered),
+    .lrn_in_front  (lrn_in_front),
     .engine_idle   (engine_idle),
     .bist_active   (bist_active),
     .cam_valid_vec (cam_valid_vec),

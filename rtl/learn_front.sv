@@ -31,7 +31,8 @@ module learn_front
   output logic [NUM_SUB-1:0][BUCKET_W-1:0] cmd_bucket,
   output logic [SOURCE_W-1:0]              cmd_source,
   output logic                             lrn_pending,
-  output logic                             lrn_hashing
+  output logic                             lrn_offered,
+  output logic                             lrn_in_front
 );
 
   // Command codes towards the engine
@@ -48,37 +49,88 @@ module learn_front
     logic [SOURCE_W-1:0]              source;
   } command_t;
 
+  // PORT STAGE
+  // Every learning input goes straight into a flop, and lrn_ready comes from a flop, so that
+  // the learning unit's share of the cycle holds at 750 ps. A command waits here for one cycle
+  // and then enters the input stage. lrn_ready for the next cycle counts the commands in all
+  // three places, so that at most two are in flight, as before.
+  logic                p_valid;
+  logic [1:0]          p_op;
+  logic [KEY_W-1:0]    p_key;
+  logic [ACTION_W-1:0] p_action;
+  logic                ready_q;
+  logic                hold_q;
+  logic                take_learn;
+  logic                drain;
+  logic                p_next;
+  logic                in_next;
+  logic [1:0]          queue_next;
+  logic [2:0]          flight_next;
+
   // INPUT STAGE
   logic                in_valid;
   logic [1:0]          in_op;
   logic [KEY_W-1:0]    in_key;
   logic [ACTION_W-1:0] in_action;
   logic [SOURCE_W-1:0] in_source;
-  logic                take_learn;
   logic                take_move;
   logic [1:0]          queue_count;
   logic                queue_empty;
+  logic                pop;
+
+  assign lrn_ready  = ~rst & ready_q;
+  assign take_learn = lrn_valid & lrn_ready;
+
+  // The port stage drains on the hold seen one cycle late, the same cycle by which lrn_ready
+  // falls. A command taken in the last cycle before a hold therefore moves on into the input
+  // stage and waits in the queue, and the port stage never holds one while lrn_ready is high.
+  assign drain = p_valid & ~rst & ~hold_q;
 
   assign queue_empty = ~in_valid & (queue_count == 2'd0);
-  assign lrn_ready   = ~rst & ~hold_traffic & ((queue_count + {1'b0, in_valid}) < 2'd2);
-  assign mv_ready    = ~rst & ~hold_traffic & ~lrn_valid & queue_empty;
-  assign take_learn  = lrn_valid & lrn_ready;
+  assign mv_ready    = ~rst & ~hold_traffic & ~lrn_offered & ~p_valid & queue_empty;
   assign take_move   = mv_valid & mv_ready;
+
+  assign p_next      = take_learn | (p_valid & ~drain);
+  assign in_next     = drain | take_move;
+  assign queue_next  = queue_count + {1'b0, in_valid} - {1'b0, pop};
+  assign flight_next = {2'b00, p_next} + {2'b00, in_next} + {1'b0, queue_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid     <= 1'b0;
+      ready_q     <= 1'b0;
+      hold_q      <= 1'b1;
+      lrn_offered <= 1'b0;
+    end else begin
+      p_valid     <= p_next;
+      ready_q     <= ~hold_traffic & (flight_next < 3'd2);
+      hold_q      <= hold_traffic;
+      lrn_offered <= lrn_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lrn_ready) begin
+      p_op     <= lrn_op;
+      p_key    <= lrn_key;
+      p_action <= lrn_action;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= take_learn | take_move;
+      in_valid <= in_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_learn) begin
-      in_key    <= lrn_key;
-      in_action <= lrn_action;
+    if (drain) begin
+      in_key    <= p_key;
+      in_action <= p_action;
       in_source <= '0;
-      case (lrn_op)
+      case (p_op)
         OP_INSERT: in_op <= CMD_INSERT;
         OP_DELETE: in_op <= CMD_DELETE;
         default:   in_op <= CMD_BAD;
@@ -106,7 +158,6 @@ module learn_front
 
   // COMMAND QUEUE
   command_t queue [2];
-  logic     pop;
 
   assign cmd_valid = queue_count != 2'd0;
   assign pop       = cmd_valid & cmd_ready;
@@ -115,7 +166,7 @@ module learn_front
     if (rst) begin
       queue_count <= 2'd0;
     end else begin
-      queue_count <= queue_count + {1'b0, in_valid} - {1'b0, pop};
+      queue_count <= queue_next;
     end
   end
 
@@ -137,9 +188,11 @@ module learn_front
   assign cmd_source = queue[0].source;
 
   // PENDING LEARNING COMMANDS
-  assign lrn_hashing = in_valid & (in_op != CMD_MOVE);
+  // A learning command offered at the port is seen one cycle late, from lrn_offered.
+  assign lrn_in_front = p_valid | (in_valid & (in_op != CMD_MOVE));
 
-  assign lrn_pending = lrn_valid
+  assign lrn_pending = lrn_offered
+                     | p_valid
                      | (in_valid & (in_op != CMD_MOVE))
                      | ((queue_count != 2'd0) & (queue[0].op != CMD_MOVE))
                      | (queue_count == 2'd2);

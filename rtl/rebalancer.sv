@@ -11,8 +11,8 @@ module rebalancer
   // CONTROL
   input  logic                         rebal_en,
   input  logic [7:0]                   rebal_idle,
-  input  logic                         lrn_valid,
-  input  logic                         lrn_hashing,
+  input  logic                         lrn_offered,
+  input  logic                         lrn_in_front,
   input  logic                         engine_idle,
   input  logic                         bist_active,
 
@@ -64,12 +64,12 @@ module rebalancer
   state_t state;
 
   // ENABLE
-  // The engine's idle signal does not see a learning command in the front end's hash stage,
-  // and BIST takes the macros from under a move. Both stop the rebalancer as a clear of
+  // The engine's idle signal does not see a learning command in the front end's port and hash
+  // stages, and BIST takes the macros from under a move. Both stop the rebalancer as a clear of
   // REBAL_EN does.
   logic enabled;
 
-  assign enabled = rebal_en & ~lrn_hashing & ~bist_active;
+  assign enabled = rebal_en & ~lrn_in_front & ~bist_active;
 
   // IDLE COUNT
   // The count restarts on a learning command and on engine work seen between moves, but
@@ -79,7 +79,7 @@ module rebalancer
   logic       idle_reached;
 
   always_ff @(posedge clk) begin
-    if (rst || !enabled || lrn_valid || (state == R_WAIT && !engine_idle)) begin
+    if (rst || !enabled || lrn_offered || (state == R_WAIT && !engine_idle)) begin
       idle_count <= '0;
     end else if (!idle_reached) begin
       idle_count <= idle_count + 1'b1;
@@ -93,7 +93,7 @@ module rebalancer
   // that found no target are not tried again until one of these.
   logic table_changed;
 
-  assign table_changed = lrn_valid | (state == R_MOVE & mv_done & mv_moved);
+  assign table_changed = lrn_offered | (state == R_MOVE & mv_done & mv_moved);
 
   // CAM SOURCE
   // Round robin over the valid entries not yet tried: the first at or above the pointer,
@@ -174,8 +174,8 @@ module rebalancer
   logic               move_next;
   logic               evaluate;
 
-  assign drop        = lrn_valid | ~enabled;
-  assign start       = enabled & ~lrn_valid & engine_idle & idle_reached;
+  assign drop        = lrn_offered | ~enabled;
+  assign start       = enabled & ~lrn_offered & engine_idle & idle_reached;
   assign bucket_turn = ~(|cam_candidate) & (words_left != '0);
 
   // A held word is evaluated at once, and after a bucket move that found no target the
@@ -305,7 +305,7 @@ module rebalancer
   always_ff @(posedge clk) begin
     if (rst || state == R_SEND) begin
       interrupted <= 1'b0;
-    end else if (state == R_MOVE && lrn_valid) begin
+    end else if (state == R_MOVE && lrn_offered) begin
       interrupted <= 1'b1;
     end
   end
