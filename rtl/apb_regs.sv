@@ -178,8 +178,11 @@ module apb_regs (
   logic [31:0] counter_q [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
 
+  // The request synchronizer leaves reset at the asserted level, so that a request still in it
+  // from before the reset cannot arm the core. Only a request seen low after the release does.
   sync_2ff #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk (clk),
     .rst (rst),
@@ -188,9 +191,9 @@ module apb_regs (
   );
 
   // HANDSHAKE
-  // A request that is already high when the core leaves reset is not served: armed_q is
-  // set only once the request has been seen low, and the APB side ends such a transfer
-  // with an error because it saw the core in reset.
+  // A request that is high when the core leaves reset is not served: armed_q is set only once
+  // the request has been seen low, and the APB side ends such a transfer with an error because
+  // it saw the core in reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       armed_q       <= 1'b0;

@@ -66,7 +66,7 @@ reason = "the TAP's flops are reset asynchronously by trst_n, which IEEE 1149.1 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_q*"]
-reason = "APB request level of the four-phase handshake into its two-flop synchronizer in clk"
+reason = "APB request level of the four-phase handshake into its two-flop synchronizer in clk, which the core reset sets, so that a request left from before the reset is not served"
 
 [[crossing]]
 scheme = "synchroniser"
