@@ -430,6 +430,7 @@ module colne_hte
   learn_front #(.SOURCE_W(SOURCE_W)) u_learn (
     .clk          (clk),
     .rst          (rst),
+    .rst_n        (rst_n),
     .hold_traffic (hold_traffic),
     .lrn_valid    (lrn_valid),
     .lrn_ready    (lrn_ready),

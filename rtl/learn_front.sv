@@ -6,6 +6,7 @@ module learn_front
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             rst_n,  // the reset port, for lrn_ready alone
   input  logic                             hold_traffic,
 
   // LEARNING PORT
@@ -78,7 +79,9 @@ module learn_front
   logic                queue_empty;
   logic                pop;
 
-  assign lrn_ready  = ~rst & ready_q;
+  // ready_q is cleared by the synchronous reset, so only the port's own assertion needs a gate.
+  // It comes from the port and not from the core's reset net, whose buffer tree is too slow.
+  assign lrn_ready  = rst_n & ready_q;
   assign take_learn = lrn_valid & lrn_ready;
 
   // The port stage drains on the hold seen one cycle late, the same cycle by which lrn_ready
