@@ -97,10 +97,14 @@ module rebalancer
 
   // CAM SOURCE
   // Round robin over the valid entries not yet tried: the first at or above the pointer,
-  // else the lowest.
+  // else the lowest. The choice is registered and used one cycle later. An entry that was
+  // deleted in that cycle is caught when it is read, and one that was written is found on the
+  // next turn.
   logic [INDEX_W-1:0]   cam_pointer;
   logic [INDEX_W-1:0]   cam_index;
   logic                 cam_found;
+  logic [INDEX_W-1:0]   cam_index_q;
+  logic                 cam_found_q;
   logic [CAM_DEPTH-1:0] cam_tried;
   logic [CAM_DEPTH-1:0] cam_candidate;
 
@@ -120,6 +124,11 @@ module rebalancer
         cam_index = INDEX_W'(i);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cam_index_q <= cam_index;
+    cam_found_q <= cam_found;
   end
 
   // BUCKET SOURCE
@@ -216,11 +225,11 @@ module rebalancer
         end
 
         R_CAM: begin
-          if (drop || !cam_found) begin
+          if (drop || !cam_found_q) begin
             state <= R_WAIT;
           end else begin
             state       <= R_CAM_READ;
-            cam_pointer <= (32'(cam_index) == CAM_DEPTH - 1) ? '0 : cam_index + 1'b1;
+            cam_pointer <= (32'(cam_index_q) == CAM_DEPTH - 1) ? '0 : cam_index_q + 1'b1;
           end
         end
 
@@ -334,7 +343,7 @@ module rebalancer
   // MOVE REGISTERS
   always_ff @(posedge clk) begin
     if (state == R_CAM) begin
-      read_index <= cam_index;
+      read_index <= cam_index_q;
     end
   end
 

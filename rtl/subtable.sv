@@ -460,10 +460,22 @@ module subtable
     .gated_clk   (gclk_response)
   );
 
+  // The key is compared in both banks, and the bank is chosen after the compare, so that the
+  // bank select does not sit between the macro outputs and the compare.
+  logic [NUM_BANK-1:0][NUM_SLOT-1:0] bank_match;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANK; b++) begin
+      for (int s = 0; s < NUM_SLOT; s++) begin
+        bank_match[b][s] = ram_rdata[b][s].valid && (ram_rdata[b][s].key == read_key);
+      end
+    end
+  end
+
   always_ff @(posedge gclk_response) begin
     for (int s = 0; s < NUM_SLOT; s++) begin
       mnt_rd_used[s]  <= read_bucket[s].valid;
-      mnt_rd_match[s] <= read_bucket[s].valid && (read_bucket[s].key == read_key);
+      mnt_rd_match[s] <= bank_match[read_bank][s];
     end
     mnt_rd_entry <= read_bucket[read_slot];
   end
