@@ -1,57 +1,77 @@
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-lassign [core_box] x0 y0 x1 y1
 
-proc ports_named {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
+# PIN LIST
+# Every signal pin keeps the position, layer and size that release 1.2 gave it, so that
+# release 2.0 is a drop-in for it.
+set list_path [file join [file dirname [info script]] pin_list.txt]
+set listed [dict create]
+set file [open $list_path]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+        design {
+            if {[lindex $fields 1] ne [$block getName]} {
+                error "pin list is of [lindex $fields 1], the design is [$block getName]"
             }
         }
+        die {
+            set die [$block getDieArea]
+            set actual [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [microns $value]}]
+            if {$actual ne [lmap value [lrange $fields 1 end] {format %.3f $value}]} {
+                error "die is $actual, the pin list was made for [lrange $fields 1 end]"
+            }
+        }
+        pin {
+            dict set listed [lindex $fields 1] [lrange $fields 2 end]
+        }
+        default {
+            error "pin list: line not understood: $line"
+        }
     }
-    return $names
+}
+close $file
+
+# PORTS AGAINST THE LIST
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName]
+}
+set unlisted {}
+foreach name $ports {
+    if {![dict exists $listed $name]} {
+        lappend unlisted $name
+    }
+}
+set strangers {}
+foreach name [dict keys $listed] {
+    if {$name ni $ports} {
+        lappend strangers $name
+    }
+}
+if {[llength $unlisted] > 0} {
+    error "ports missing from the pin list: $unlisted"
+}
+if {[llength $strangers] > 0} {
+    error "listed pins that are no port of the design: $strangers"
 }
 
-proc constrain {edge span patterns} {
-    lassign $span from to
-    set names [ports_named $patterns]
-    if {[llength $names] == 0} {
-        error "no ports match $patterns"
+# PLACEMENT
+# place_pin without -placed_status fixes the pin, so the IO placer leaves it where it is.
+dict for {name fields} $listed {
+    lassign $fields direction layer x y width height
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne $direction} {
+        error "port $name is [$bterm getIoType], listed $direction"
     }
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge [expr {$from + 0.5}] [expr {$to - 0.5}]]
-    puts "Pins: [llength $names] of $patterns on $edge [format %.1f-%.1f $from $to] um"
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    set box [$bterm getBBox]
+    set corners [list [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $height / 2}]] \
+        [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $height / 2}]]]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $corners} {
+        error "port $name went to [$box xMin] [$box yMin] [$box xMax] [$box yMax] in database units, listed $corners"
+    }
 }
-
-lassign [column_box] column_west cy0 column_east cy1
-set center_x [expr {($x0 + $x1) / 2}]
-set center_y [expr {($y0 + $y1) / 2}]
-
-# LOOKUP AND RESULTS
-# Requests enter the west region at mid height; results leave through the central band.
-set west_span [span_near [free_spans left] $center_y]
-lassign $west_span from to
-set half [expr {min(45.0, ($to - $from) / 2)}]
-constrain left [list [expr {$center_y - $half}] [expr {$center_y + $half}]] {lkp_*}
-constrain right [span_near [free_spans right] $center_y] {res_*}
-
-# LEARNING PORT
-# Above the west region, where the learning front end sits.
-constrain top [span_near [free_spans top] $x0] {lrn_*}
-
-# APB, TAP, CLOCKS AND RESETS
-# The south pocket of the keep-out column holds the APB slave and the TAP. The core clock
-# enters at the free stretch of the south edge nearest its middle, a sub-table channel.
-set south_pocket [span_near [free_spans bottom] [expr {($column_west + $column_east) / 2}]]
-constrain bottom $south_pocket {apb_* tap_* tck trst_n pclk presetn rst_n}
-lassign [span_near [free_spans bottom] $center_x] from to
-set clock_x [expr {$center_x < $from ? $from + 1.0 : ($center_x > $to ? $to - 1.0 : $center_x)}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_x 0] -force_to_die_boundary
-puts "Pins: clk at [format %.2f $clock_x] um on the south edge"
-
-# SCAN
-# Under the west region; the stitch later moves each chain's ports next to its two ends.
-constrain bottom [span_near [free_spans bottom] $x0] {scan_*}
+puts "Pins: [dict size $listed] ports fixed at their listed positions"

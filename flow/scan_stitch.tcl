@@ -96,8 +96,7 @@ if {$count < $chains} {
 # ORDER
 # Chains take equal shares of the flops from west to east. Each share is cut into an even
 # number of strips, walked up one strip and down the next, so that every chain starts and
-# ends at the south edge, where its scan ports are moved.
-lassign [core_box] x0 y0 x1 y1
+# ends at the south edge, where its scan ports are fixed by the pin list.
 set strip_width 8.0
 proc serpentine {members strip_width} {
     set xs [lsort -real [lmap flop $members {lindex $flop 1}]]
@@ -225,60 +224,6 @@ while 1 {
     puts "Scan: [[lindex $giver $best 0] getName] moves from chain $longest to chain $shortest to balance them"
 }
 set chain_members [lmap share $shares {chain_order [serpentine $share $strip_width]}]
-
-# SCAN PORTS
-# Each chain's ports go to the free stretch of the south edge nearest its first and last
-# flop, on slots clear of the other pins there.
-set slot_pitch 0.192
-set taken {}
-foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} continue
-    set box [$bterm getBBox]
-    if {[$box yMin] > [dbu [expr {$y0 + 1.0}]]} continue
-    lappend taken [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-set slots {}
-foreach span [free_spans bottom] {
-    lassign $span from to
-    for {set x [expr {$from + 0.5}]} {$x < $to - 0.5} {set x [expr {$x + $slot_pitch}]} {
-        set clear 1
-        foreach other $taken {
-            if {abs($other - $x) < 2 * $slot_pitch} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            lappend slots $x
-        }
-    }
-}
-proc take_slot {wanted} {
-    set best -1
-    set distance 1e9
-    for {set i 0} {$i < [llength $::scan_slots]} {incr i} {
-        set d [expr {abs([lindex $::scan_slots $i] - $wanted)}]
-        if {$d < $distance} {
-            set distance $d
-            set best $i
-        }
-    }
-    if {$best < 0} {
-        error "no free slot for a scan port on the south edge"
-    }
-    set x [lindex $::scan_slots $best]
-    set ::scan_slots [lreplace $::scan_slots $best $best]
-    return $x
-}
-set ::scan_slots $slots
-for {set c 0} {$c < $chains} {incr c} {
-    set members [lindex $chain_members $c]
-    foreach {port flop} [list "scan_in\[$c\]" [lindex $members 0] "scan_out\[$c\]" [lindex $members end]] {
-        set x [take_slot [lindex $flop 1]]
-        place_pin -pin_name $port -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
-    }
-}
 
 # STITCH
 # SDFH has only QN, so the data inverts at every flop. A negative-level latch on the clock of
@@ -431,7 +376,7 @@ set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 set port_loads [$enable_net getITerms]
 if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-    set enable_net [[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
 set loads {}
 foreach flop $flops {
