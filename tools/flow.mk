@@ -69,7 +69,7 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.stamp
 floorplan: $(FLOW_BUILD)/floorplan.done
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.stamp flow/config.mk flow/geometry.tcl flow/pins.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.stamp flow/config.mk flow/geometry.tcl flow/pins.tcl flow/pin_list.txt flow/scan_stitch.tcl \
 	flow/global_place_hooks.tcl flow/spares.tcl \
 	flow/place_repair.tcl flow/write_def.tcl flow/save_image.tcl flow/report_place.tcl
 
