@@ -12,6 +12,7 @@ include tools/equiv.mk
 include tests/cases/sequences/sequences.mk
 include tools/sequences.mk
 include tools/handoff.mk
+include tools/reset_apb.mk
 include scripts/pins.mk
 
 .PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
@@ -25,6 +26,7 @@ help:
 	@echo "make sequences-sim    tester sequences played on the final netlist"
 	@echo "make handoff          hand-off views of the final layout, read back and checked"
 	@echo "make check-pins       the layout's pins against the release 1.2 pin list"
+	@echo "make reset-apb        an APB write pending across a minimum core reset"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off of the 1,333 MHz part"
@@ -58,6 +60,7 @@ signoff: final
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory reset-apb || status=1; \
 	exit $$status
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
