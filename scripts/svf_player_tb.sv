@@ -99,7 +99,7 @@ module svf_player_tb;
   );
 
   string   sequence_name;
-  realtime clk_period = 0.8333ns;
+  realtime clk_period = 0.75ns;
   realtime pclk_period = 5ns;
   realtime tck_period = 20ns;
   int      errors = 0;
@@ -639,8 +639,9 @@ module svf_player_tb;
     if (compared == 0) report("the file compares no TDO bit");
 
     // BIST RUN LENGTH
-    // DONE is set at the edge BIST_CYCLES - 1 after the one that starts the run, which is the
-    // last edge before lrn_ready falls.
+    // DONE is set at the edge BIST_CYCLES - 1 after the one that starts the run. lrn_ready comes
+    // from a flop that sees the run one edge late, so the run starts at the edge before the one
+    // after which lrn_ready is low.
     if (run_started) begin
       repeat (8) @(posedge clk);
       apb_read(REG_BIST_CYCLES, bist_cycles);
@@ -649,7 +650,7 @@ module svf_player_tb;
       end else if (start_edge < 0) begin
         report("lrn_ready never fell after the last BIST_RUN update");
       end else begin
-        update_to_done = start_edge - update_edge + bist_cycles - 1;
+        update_to_done = start_edge - 1 - update_edge + bist_cycles - 1;
         summary = $sformatf("%s, BIST_CYCLES %0d, BIST_RUN update to DONE %0d core cycles", summary, bist_cycles,
                             update_to_done);
         if (ready_edge >= 0) summary = $sformatf("%s, to lrn_ready high %0d", summary, ready_edge - update_edge);

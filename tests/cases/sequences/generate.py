@@ -29,7 +29,7 @@ STATUS_LENGTH = STATUS_COUNT_BASE + COUNT_MACROS * (1 + COUNT_ADDRESS_BITS)
 # The run is allowed 15,000 core cycles. The wait adds a fifth on top, which also covers the
 # start synchronizer and the DONE synchronizer into the TAP clock.
 BIST_MAX_CORE_CYCLES = 15000
-CLK_PERIOD_NS = 0.8333
+CLK_PERIOD_NS = 0.75
 TCK_PERIOD_NS = 20.0
 BIST_WAIT_MARGIN = 1.2
 
