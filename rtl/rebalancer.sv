@@ -349,16 +349,23 @@ module rebalancer
 
   assign cam_rd_index = read_index;
 
+  // The entry is loaded from the CAM or the maintenance read alone; evaluate is never set in
+  // R_READ, so the entry registers need not wait for it.
   always_ff @(posedge clk) begin
     if (state == R_CAM_TAKE) begin
       mv_key    <= cam_rd_entry.key;
       mv_action <= cam_rd_entry.action;
-      mv_source <= {1'b1, (SOURCE_W - 1)'(read_index)};
-    end else if (evaluate) begin
-      mv_source <= {1'b0, word_sub, word_addr, field_index};
     end else if (state == R_READ && mr_done) begin
       mv_key    <= mr_entry.key;
       mv_action <= mr_entry.action;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == R_CAM_TAKE) begin
+      mv_source <= {1'b1, (SOURCE_W - 1)'(read_index)};
+    end else if (evaluate) begin
+      mv_source <= {1'b0, word_sub, word_addr, field_index};
     end
   end
 
