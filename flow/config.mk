@@ -107,7 +107,7 @@ export HOLD_SLACK_MARGIN = 10
 # The global route times and repairs all three modes again before detailed routing, and then
 # buffers the test enables of the clock gates once more.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/timing_modes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # DECAP
@@ -120,10 +120,7 @@ export DECAP_WINDOW = 5
 # TIMING ECO
 # After detailed routing, setup is repaired to the setup margin and hold to the hold margin
 # (ps) against the extracted wires, and the changed cells are routed on the routed database.
-# No hold buffer takes a path's setup slack below the setup margin. The flow times the learning
-# port's inputs about 8 ps more kindly than sign-off, because its mean clock arrival picks
-# another reference register, so the margin lies that far above the release 1.0 worst setup of
-# 18.8 ps and more.
+# No hold buffer takes a path's setup slack below the setup margin.
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 30
 

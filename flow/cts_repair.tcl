@@ -77,6 +77,9 @@ puts "Macros hung on the register tree: $index"
 global_connect
 
 # TIMING REPAIR
+# The wires are estimated before the modes are read, so that the port reference is chosen on
+# them, and again after, for the scenes that the modes add.
+estimate_parasitics -placement
 source [file join [file dirname [info script]] timing_modes.tcl]
 estimate_parasitics -placement
 

@@ -4,7 +4,6 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir geometry.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-source [file join $flow_dir timing_modes.tcl]
 
 # PARASITICS
 # The routed wires, extracted as the final report extracts them.
@@ -12,6 +11,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
+read_spef $spef
+
+# MODES
+# Read after the extraction, so that the port reference is chosen on the routed wires. The scenes
+# that the modes add then need the parasitics once more.
+source [file join $flow_dir timing_modes.tcl]
 read_spef $spef
 
 proc report_slack {when} {
@@ -180,6 +185,12 @@ if {$violations > 0} {
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
+read_spef $spef
+
+# MODES
+# Read after the extraction, so that the port reference is chosen on the routed wires. The scenes
+# that the modes add then need the parasitics once more.
+source [file join $flow_dir timing_modes.tcl]
 read_spef $spef
 report_slack "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
