@@ -124,7 +124,7 @@ cts: $(FLOW_BUILD)/cts.done
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow, judged in grt_report.txt.
-GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/config.mk flow/timing_modes.tcl flow/route_repair.tcl flow/fastroute.tcl
+GRT_INPUTS = $(FLOW_BUILD)/cts.stamp flow/config.mk flow/timing_modes.tcl flow/grt_prepare.tcl flow/route_repair.tcl flow/fastroute.tcl
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.done FORCE
 	$(call content_stamp,$(GRT_INPUTS),$(FLOW_SETTINGS))
