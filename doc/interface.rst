@@ -25,7 +25,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 1.2 GHz
+     - Core clock, 1,333 MHz (750 ps)
    * - ``rst_n``
      - in
      - async
@@ -186,7 +186,8 @@ Learning port
 
 A command is taken at an edge where ``lrn_valid`` and ``lrn_ready`` are both high. The learning
 unit may drive ``lrn_valid`` in any cycle and must hold the command until it is taken.
-``lrn_ready`` does not depend on ``lrn_valid``. Every command gets exactly one response, and
+``lrn_ready`` does not depend on ``lrn_valid``: it comes from a flop, gated only by ``rst_n``,
+and every command input goes straight into a flop. Every command gets exactly one response, and
 responses leave in command order. A response is given only after every table and count write of
 its command has landed.
 
@@ -278,8 +279,10 @@ The following cases have fixed outcomes:
 Rate
 ~~~~
 
-``lrn_ready`` falls when the command queue is full, and stays low while the table is cleared,
-during BIST and while the core is in reset.
+``lrn_ready`` falls when two commands are waiting to be decided (the queue holds two, counted
+from the edge that takes them), and stays low while the table is cleared, during BIST and while
+the core is in reset. It follows the queue, the clear and BIST one cycle late, because it comes
+from a flop.
 
 Writes to a bucket use a cycle in which the lookup of that cycle does not read the bucket's bank
 (bank = bucket bit 8). A lookup whose bucket in a sub-table equals one of the last two distinct
@@ -472,8 +475,9 @@ effect on the results, which hold until the next run starts or the core is reset
 leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set when the reset
 ends, a new run starts.
 
-From the start of a run until the table has been cleared after it (about 260 cycles after the
-run ends or is aborted), ``lrn_ready`` is low and lookups return misses. The table is empty
+From the cycle after the start of a run until the table has been cleared after it (about 260
+cycles after the run ends or is aborted), ``lrn_ready`` is low, and from the start lookups return
+misses. The table is empty
 afterwards, as after a core reset.
 
 The learning unit should stop offering commands and wait for every response before it sets
@@ -483,7 +487,8 @@ in order:
 * a command whose response is given while ``lrn_ready`` is low was carried out before the clear,
   which erases its changes; its status is not defined, because it may have been decided on the
   BIST's data;
-* a command still in the learning queue when the run starts (at most two) waits through the run
+* a command still in the learning queue when the run starts (at most two, a command taken in
+  the run's first cycle among them) waits through the run
   and the clear, is carried out on the cleared table, and is answered after ``lrn_ready`` has
   risen; its changes stand.
 
@@ -527,7 +532,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
      - Minimum low time
      - What it does alone
    * - ``rst_n``
-     - 24 ``clk`` cycles (20 ns)
+     - 24 ``clk`` cycles (18 ns)
      - Resets the core domain: lookup pipeline, CAM (all entries invalid), learning queue, engine,
        rebalancer, BIST controller and results, counters, CTRL and REBAL_IDLE. Commands in flight
        get no response. After release the table is cleared (``STATUS.INIT_BUSY``, about 260
@@ -561,6 +566,9 @@ Behaviour at the ports around a reset:
      - ``lrn_ready`` is low while ``rst_n`` is low and until the clear has ended
    * - APB access while ``rst_n`` is low
      - Completes with ``apb_pslverr`` set, no effect
+   * - APB access in progress when ``rst_n`` falls
+     - Completes. With ``apb_pslverr`` set it had no effect; without it, it was performed before
+       the reset (and a register write then cleared by it) or after the reset
    * - APB access starting within 6 ``pclk`` cycles after ``rst_n`` rises
      - Either completes with ``apb_pslverr`` set and no effect, or completes normally
    * - APB access in progress when ``presetn`` falls
