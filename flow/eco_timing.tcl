@@ -186,11 +186,5 @@ if {$violations > 0} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
-
-# MODES
-# Read after the extraction, so that the port reference is chosen on the routed wires. The scenes
-# that the modes add then need the parasitics once more.
-source [file join $flow_dir timing_modes.tcl]
-read_spef $spef
 report_slack "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
