@@ -73,25 +73,29 @@ ir-shifted: final
 ci:
 	scripts/ci_steps
 
-# The flow gate must reject metrics with router violations and negative setup slack, and pass the
-# positive hold slack beside them. A crash also exits 1, so the verdict lines are checked as well.
+# The flow gate must reject metrics with router violations, negative setup slack and a congestion
+# report with two edges over the reserve, and pass the positive hold slack beside them. A crash also exits 1, so the verdict lines are checked as well.
 FLOW_GATE_CASE = tests/cases/flow_gate
 FLOW_GATE_PROBE = build/probe/flow_gate
 FLOW_GATE_METRICS = $(FLOW_GATE_PROBE)/build/flow/orfs/logs/asap7/colne_hte/base
+FLOW_GATE_REPORTS = $(FLOW_GATE_PROBE)/build/flow/orfs/reports/asap7/colne_hte/base
 
 flow-gate-bad:
-	rm -rf $(FLOW_GATE_PROBE) && mkdir -p $(FLOW_GATE_METRICS)
+	rm -rf $(FLOW_GATE_PROBE) && mkdir -p $(FLOW_GATE_METRICS) $(FLOW_GATE_REPORTS)
 	cp $(FLOW_GATE_CASE)/5_2_route.json $(FLOW_GATE_CASE)/6_report.json $(FLOW_GATE_METRICS)/
+	cp $(FLOW_GATE_CASE)/congestion_post_recover_power.rpt $(FLOW_GATE_REPORTS)/
 	cd $(FLOW_GATE_PROBE) && { $(CURDIR)/scripts/flow_gate.py > gate.log 2>&1; echo $$? > status; }
 	@cat $(FLOW_GATE_PROBE)/gate.log
 	@test "$$(cat $(FLOW_GATE_PROBE)/status)" = 1 || { echo "flow-gate-bad: the gate did not exit 1"; exit 1; }
 	@grep -qx "flow gate: router violations 3: MISS, not listed in signoff/pending" $(FLOW_GATE_PROBE)/gate.log \
 		|| { echo "flow-gate-bad: no miss for the router violations"; exit 1; }
+	@grep -qx "flow gate: global route edges over the reserve 2: MISS, not listed in signoff/pending" $(FLOW_GATE_PROBE)/gate.log \
+		|| { echo "flow-gate-bad: no miss for the global route's edges over the reserve"; exit 1; }
 	@grep -qx "flow gate: setup worst slack (ps) -5: MISS, not listed in signoff/pending" $(FLOW_GATE_PROBE)/gate.log \
 		|| { echo "flow-gate-bad: no miss for the setup slack"; exit 1; }
 	@grep -qx "flow gate: hold worst slack (ps) 1: ok" $(FLOW_GATE_PROBE)/gate.log \
 		|| { echo "flow-gate-bad: the positive hold slack was not passed"; exit 1; }
-	@echo "flow-gate-bad: the gate rejected the bad metrics, as it must"
+	@echo "flow-gate-bad: the gate rejected the bad metrics and congestion, as it must"
 
 # DROP MAPS
 # doc/images/drop_*.png are generated from a whole sign-off run's voltages by this target.

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Hold the flow's last routed run to zero router violations and no negative slack, unless
-signoff/pending lists the miss."""
+"""Hold the flow's last routed run to zero router violations, no negative slack and a global
+route with no gcell edge over its reserve, unless signoff/pending lists the miss."""
 import json
 import pathlib
 import sys
 
 logs = pathlib.Path("build/flow/orfs/logs/asap7/colne_hte/base")
+reports = pathlib.Path("build/flow/orfs/reports/asap7/colne_hte/base")
 pending_file = pathlib.Path("signoff/pending")
 
 
@@ -33,17 +34,31 @@ def listed(prefix):
     return any(key.startswith(prefix) for key in pending)
 
 
+def congested_edges():
+    # The global route's last congestion report, after its repairs, lists every gcell edge
+    # over the reserve as one violation.
+    path = reports / "congestion_post_recover_power.rpt"
+    if not path.exists():
+        sys.exit(f"flow gate: {path} is missing, so the global route wrote no congestion report")
+    text = path.read_text()
+    count = text.count("violation type:")
+    if count != text.count("bbox ="):
+        sys.exit(f"flow gate: {path} has entries that could not be read")
+    return count
+
+
 route = metrics("5_2_route.json")
 final = metrics("6_report.json")
 figures = {
-    "router violations": (number(route, "detailedroute__route__drc_errors"), "colne_hte:routing"),
-    "setup worst slack (ps)": (number(final, "finish__timing__setup__ws"), "colne_hte:slack:setup"),
-    "hold worst slack (ps)": (number(final, "finish__timing__hold__ws"), "colne_hte:slack:hold"),
+    "router violations": (number(route, "detailedroute__route__drc_errors"), "colne_hte_1333:routing"),
+    "global route edges over the reserve": (congested_edges(), "grt/reserve"),
+    "setup worst slack (ps)": (number(final, "finish__timing__setup__ws"), "colne_hte_1333:slack:setup"),
+    "hold worst slack (ps)": (number(final, "finish__timing__hold__ws"), "colne_hte_1333:slack:hold"),
 }
 
 failed = 0
 for name, (value, key) in figures.items():
-    bad = value > 0 if name == "router violations" else value < 0
+    bad = value > 0 if name in ("router violations", "global route edges over the reserve") else value < 0
     if not bad:
         verdict = "ok"
     elif listed(key):
