@@ -255,3 +255,67 @@ specification.
      - Bench run ``bist_commands`` (case ``bist_queue``, 24 phases), which passes on both RTLs
        and fails on three mutated copies.
 
+
+Speed grade review (release 2.0)
+--------------------------------
+
+The plan's section on the 1,333 MHz speed grade was worked through with the same cases at
+750 ps: budgets across the learning port, resets across the clock domains, the flow's timing
+against sign-off's, and what the release needs from the locked bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The minimum core reset of 24 cycles is 18 ns at 750 ps, less than the 20 ns on which
+       1.x based it, so an APB write answered with an error could still be in the core's request
+       synchronizer when the core leaves reset, and be served.
+     - medium
+     - Fixed. The request synchronizer resets to the asserted level, and only a request seen
+       low after the release arms the core. The plan derives the new minimum (about 11 cycles).
+     - ``make reset-apb`` (1,901 reset offsets against a 24-cycle reset, every ``pclk`` phase);
+       ``make reset-apb-bad`` (the old synchronizer fails at 17 cycles, the fix passes).
+   * - G2
+     - Placement slack is not sign-off slack: in 1.x the tree, routing and extraction took 18 to
+       21 ps between them, and a layout placed at less would fail.
+     - medium
+     - Placement was closed at +28.7 ps before routing; the timing ECO after routing repairs
+       setup to a 30 ps margin.
+     - The record's placement and sign-off figures (``runs/2026-12-25-speed-grade-2.0.rst``).
+   * - G3
+     - The release bars count only the locked bench, so a pending row or an extra bench cannot
+       carry a failing locked run, coverage or mutant bar through a release.
+     - high
+     - Not met. At 750 ps the locked runs ``bist``, ``bist_reset`` and ``bist_commands`` fail
+       (G4), and with them the mutant check's requirement that every run passes with no mutant
+       on. No release 2.0 is made until the lock is reconsidered.
+     - The whole sign-off of the 2.0 layout (``signoff/pending`` lists the failing items).
+   * - G4
+     - The locked bench expects lookups to miss from 400 ``clk`` cycles after it starts the TAP
+       write of BIST_RUN. That write takes 16 ``tck`` cycles, 320 ns, which are 427 cycles at
+       750 ps, so a lookup in between still hits, for any design.
+     - high
+     - None in the design: BIST_ACTIVE rises 3 cycles after Update-DR. The window is the
+       bench's and stays as locked. With 450 cycles, in a copy of the bench outside the project,
+       the three runs pass.
+     - Bench runs ``bist``, ``bist_reset``, ``bist_commands`` (failing, listed pending).
+   * - G5
+     - The learning port's 417 ps leave 308 ps at 750 ps, and ``lrn_valid`` reached the key
+       register's load enable, the rebalancer and the engine through about ten cells (-101 ps
+       placed); ``lrn_ready`` was made from queue, clear and BIST state (-44 ps).
+     - high
+     - Fixed. A port stage registers every learning input, and ``lrn_ready`` comes from a
+       flop gated only by ``rst_n``. At most two commands stay in flight.
+     - All locked runs but the three of G4; sign-off slack on the learning ports.
+   * - G6
+     - The flow chose the port budgets' reference register before its wires were estimated or
+       extracted, and timed the learning port 8 ps more kindly than sign-off (release 1.1).
+     - medium
+     - Fixed. Each stage reads the modes after its parasitics are in.
+     - The record's comparison of the flow's and sign-off's learning-port slack.

@@ -144,7 +144,8 @@ Maintenance port (one per sub-table, from ``insert_engine``):
      - Pulse when a read's results are valid
    * - ``mnt_rd_match[1:0]``
      - out
-     - Per slot: valid and key equal to ``mnt_key``
+     - Per slot: valid and key equal to ``mnt_key``; both banks are compared and the bank is
+       selected after the compare
    * - ``mnt_rd_used[1:0]``
      - out
      - Per slot: valid bit
@@ -205,14 +206,20 @@ Each entry's 128 flops load through a ``clock_gate`` enabled by its write.
 Learning front end
 ------------------
 
-``learn_front`` takes ``lrn_*`` and move requests from the rebalancer, hashes the key in one
-registered stage and keeps a command queue of two. ``lrn_ready`` is high when the queue has room
-and ``hold_traffic`` and ``rst`` are low. Move requests (``mv_valid``, ``mv_key``, ``mv_action``,
-``mv_source``) are taken only when ``lrn_valid`` is low and the queue is empty. Output to the
+``learn_front`` takes ``lrn_*`` into a port stage, then into an input stage where it hashes the
+key, and keeps a command queue of two. Every ``lrn_*`` input goes straight into a port register,
+and ``lrn_ready`` is a register, gated only by ``rst_n``: it is set for the next cycle when fewer
+than two commands will be in the port stage, the input stage and the queue together and
+``hold_traffic`` is low. The port stage drains into the input stage while ``rst`` and the
+``hold_traffic`` of the cycle before are low, so it never holds a command while ``lrn_ready`` is
+high. ``lrn_offered`` is ``lrn_valid`` one cycle late, for the rebalancer and the engine. Move
+requests (``mv_valid``, ``mv_key``, ``mv_action``, ``mv_source``) are taken only when
+``lrn_offered`` is low and the port stage, the input stage and the queue are empty. Output to the
 engine: ``cmd_valid``, ``cmd_ready``, ``cmd_op`` (insert, delete, bad, move), ``cmd_key``,
 ``cmd_action``, ``cmd_bucket[4][8:0]``, ``cmd_source`` (for moves), plus ``lrn_pending`` (a
-learning command is waiting in the queue or on the port), which abandons a move that has not
-written yet.
+learning command is waiting in the queue, in the port or input stage, or was offered in the cycle
+before), which abandons a move that has not written yet, and ``lrn_in_front`` (one in the port or
+input stage), which stops the rebalancer.
 
 Insert engine and count stage
 -----------------------------
@@ -241,7 +248,8 @@ engine tells the rebalancer ``mv_done`` with ``mv_moved`` (0 when abandoned or n
 Rebalancer
 ----------
 
-Enabled by ``rebal_en``. It counts cycles without ``lrn_valid`` and without pending commands or
+Enabled by ``rebal_en`` while no learning command is in the front end's port or input stage and
+BIST is not active. It counts cycles without ``lrn_offered`` and without pending commands or
 responses; its own moves do not restart the count. At ``rebal_idle`` it looks for a source: the
 next valid CAM entry in round-robin order, skipping entries that found no target since the table
 last changed, else the next full bucket (the full fields of the count word just read are kept, so
@@ -249,7 +257,9 @@ the next bucket of that word needs no second read), found by reading count words
 (``scan_req``, ``scan_sub``, ``scan_addr[5:0]``, ``scan_word[63:0]`` one cycle later, served only
 when the count stage is idle). For a bucket source it reads the slot-1 entry through the
 engine's maintenance read. It then sends the move to ``learn_front`` and waits for ``mv_done``.
-It drops a source whenever ``lrn_valid`` rises before the move is sent. After a learning command
+The round-robin choice over the CAM entries is registered and used one cycle later; an entry
+deleted in that cycle is caught when it is read. It drops a source whenever ``lrn_offered`` rises
+before the move is sent. After a learning command
 or a finished move, the search visits every CAM entry and every count word once, and then waits
 for the next change.
 

@@ -1,7 +1,7 @@
 Colne-HTE plan
 ==============
 
-Colne-HTE is one slice of a switch's exact-match flow table in ASAP7 at 1.2 GHz. A 104-bit key
+Colne-HTE is one slice of a switch's exact-match flow table in ASAP7 at 1,333 MHz. A 104-bit key
 is looked up in four d-left sub-tables and a flop-based overflow CAM, one lookup every cycle, and
 a learning unit inserts and deletes entries while a background rebalancer moves them. The
 sub-tables hold their entries in sixteen ``fakeram_256x128`` macros and their bucket occupancy
@@ -25,14 +25,14 @@ Targets
      - Value
      - Judged by
    * - Core clock ``clk``
-     - 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 25 ps setup,
+     - 1,333 MHz (750 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; uncertainty 25 ps setup,
        10 ps hold
      - sign-off timing, every mode
    * - ``pclk``, ``tck``
      - 200 MHz and 50 MHz, asynchronous to ``clk`` and to each other
      - sign-off timing and crossings
    * - Modes
-     - ``func``; ``scan_shift`` and ``scan_capture`` at 100 MHz on all clocks; ``bist`` at 1.2 GHz
+     - ``func``; ``scan_shift`` and ``scan_capture`` at 100 MHz on all clocks; ``bist`` at 1,333 MHz
      - sign-off timing, one SDC a mode
    * - Port budgets
      - lookup and results 333 ps, learning 417 ps, APB 2.5 ns, TAP and scan 45% of the period
@@ -60,7 +60,8 @@ Targets
      - sign-off routing
    * - Static IR drop
      - under 3% per rail at 1.25 times the workload power, so 2.4% at the workload power; bumps
-       at 50 um pitch; 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeregfile_64x64``
+       at 50 um pitch; 4.45 mW per ``fakeram_256x128``, 1.67 mW per ``fakeregfile_64x64`` (the
+       requirements' 4 and 1.5 mW at 1.2 GHz, scaled with the clock)
      - sign-off power and ir
    * - Lookup latency
      - at most 8 cycles; we build 6
@@ -324,7 +325,7 @@ Clocks, crossings and resets
      - Frequency
      - Contents
    * - ``clk``
-     - 1.2 GHz
+     - 1,333 MHz
      - Everything but the APB slave's ``pclk`` side and the TAP
    * - ``pclk``
      - 200 MHz
@@ -376,7 +377,7 @@ the registers; this offset is deliberate and is confirmed at the first clock tre
      - Asynchronous reset of the TAP flops, released while ``tck`` is stopped or TMS is high
 
 In ``func`` and ``bist`` every crossing path has a ``set_max_delay -ignore_clock_latency`` of
-833 ps (one period of the faster clock of the pair) and ``set_false_path -hold``. The scan modes
+750 ps (one period of the faster clock of the pair) and ``set_false_path -hold``. The scan modes
 have no crossing exceptions, and hold on crossing paths is repaired within the hold-buffer
 budget. No chain ends on the first stage of a synchronizer.
 
@@ -388,18 +389,20 @@ reset.
 The minimum low time of each reset (stated in the interface specification) is derived from the
 clocks and handshakes it must clear:
 
-* ``rst_n``, 24 ``clk`` cycles (20 ns). The core itself needs one edge for its synchronous
-  resets and two for the release. The binding need is the APB side: the ``pclk`` domain sees the
-  core reset through a two-flop synchronizer, which takes up to three ``pclk`` edges at an
-  unknown phase, and needs one more edge to end a pending access with an error and drop its
-  request before the core leaves reset. That is 4 ``pclk`` periods, 20 ns, or 24 ``clk`` cycles.
+* ``rst_n``, 24 ``clk`` cycles (18 ns at 750 ps). The core itself needs one edge for its
+  synchronous resets and two for the release. The binding need is the APB side: the core must
+  stay in reset, its release included, until the ``pclk`` domain has seen it through a two-flop
+  synchronizer, two ``pclk`` periods (10 ns), or about 11 cycles. At 1.2 GHz the 24 cycles
+  rested on 20 ns, four ``pclk`` periods for the slave to end a pending access with an error and
+  drop its request before the core left reset; the request synchronizer now resets to the
+  asserted level, so the core no longer depends on that (section Speed grade of 1,333 MHz).
 * ``presetn``, 4 ``pclk`` cycles (20 ns). The slave's flops need one ``pclk`` edge in reset. The
-  dropped request reaches the core and its acknowledge falls within 4 ``clk`` cycles (3.3 ns),
+  dropped request reaches the core and its acknowledge falls within 4 ``clk`` cycles (3.0 ns),
   well before the slave's acknowledge synchronizer leaves reset two ``pclk`` edges after release.
-  One period would do; we take 4 for margin and so that one 20 ns pulse serves both resets.
+  One period would do; we take 4 for margin.
 * ``trst_n``, 2 ``tck`` cycles (40 ns). The TAP flops reset asynchronously, so the pulse needs
   only their minimum reset width. The BIST run level falls with it and reaches the core within
-  3 ``clk`` cycles (2.5 ns). Two periods cover both with a wide margin.
+  3 ``clk`` cycles (2.25 ns). Two periods cover both with a wide margin.
 
 Test
 ----
@@ -576,7 +579,7 @@ drop with the array moved by half a pitch in x and y (25 bumps).
 
 The limit is 3% of the supply at 1.25 times the workload power, so 2.4% (16.8 mV of 0.7 V) at
 the workload power. Sign-off counts each macro's Liberty energy at the workload's activity plus
-the specification's 4 mW for an entry macro and 1.5 mW for a count macro, which is the stricter
+the specification's 4.45 mW for an entry macro and 1.67 mW for a count macro, which is the stricter
 case, and we keep it.
 
 .. list-table:: Loads at the workload power (sign-off power run of the previous RTL's layout)
@@ -742,8 +745,8 @@ Each island holds enough for two such fixes of about four gates and one flop:
 
 The gates are LVT, because a late fix tends to sit in a path that is already timed tight, and the
 flops are the RVT kind that the design uses. The islands lie on a 30 um grid over the core, so
-the block has 63 islands of 19 cells: 1,197 cells and 146 um2, 1.5% of the placed cells and 0.26
-points of utilization. Every register and every macro pin group must have an island centre within
+the block has 62 or 63 islands of 19 cells (2.0: 62, 1,178 cells; 1.1: 63, 1,197 cells), about
+145 um2, 1.5% of the placed cells and 0.26 points of utilization. Every register and every macro pin group must have an island centre within
 25 um, so that a reconnection stays within a few global-route cells of the logic that it fixes.
 
 The flow's hook after global placement (``flow/spares.tcl``) finds the islands by query. It takes
@@ -846,6 +849,174 @@ The gates are LVT, each fix's island lies 5 to 17 um from the logic that it chan
 new path starts at a register. The record of
 release 1.2 gives the slack of every path through the ECO's nets in each mode and corner.
 
+Speed grade of 1,333 MHz (release 2.0)
+---------------------------------------
+
+Release 2.0 is the same slice with the core and BIST clock at 750 ps, a drop-in for the 1.2 GHz
+part of release 1.2. The outline, the keep-out, the pin edges, every pin's position, layer and
+order, the port budgets in ps, the test clocks and the cycle behaviour at the ports are those of
+1.2. The layout is new: new base layers from the RTL, with the 1.2 fixes folded into it. The
+pins come from a list generated from the 1.2 layout (``flow/pin_list.txt``), which the IO
+placement hook applies and ``make check-pins`` compares with the layout.
+
+Budgets
+~~~~~~~
+
+A register-to-register path has 750 ps less the 25 ps setup uncertainty, the flop's clock to
+output (about 60 ps at SS) and its setup (15 to 28 ps), so about 640 ps of logic and wire. The
+ports keep their outside share in ps, so the inside share shrinks by the whole 83 ps.
+
+.. list-table:: Worst placed setup slack by class at SS (placement parasitics, ideal clocks; run ``flow4``)
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Class
+     - Worst path
+     - Slack
+   * - Rebalancer (state into the move entry)
+     - ``u_rebal.state`` to ``u_rebal.mv_key``
+     - +28.7 ps
+   * - Lookup bucket into the macro address
+     - ``u_lookup.l1_bucket`` to ``u_sub2.u_ram_b1s1`` ``addr_in``
+     - +29.4 ps
+   * - Lookup front end (bucket hash)
+     - ``u_lookup.l0_key`` to ``u_lookup.l1_bucket``
+     - +32.6 ps
+   * - Count stage
+     - ``u_engine.u_count2`` read data to ``u_engine.dec_wr_bucket``
+     - +34.9 ps
+   * - APB registers (counters)
+     - ``u_apb.counter_q`` carry
+     - +35.6 ps
+   * - CAM search
+     - ``u_cam.search_step`` to ``u_cam.cs_match``
+     - +39.5 ps
+   * - Learning queue
+     - ``u_learn.in_key`` to ``u_learn.queue``
+     - +42.5 ps
+   * - BIST controller
+     - ``u_mbist.cycles_q`` carry
+     - +44.8 ps
+   * - Maintenance read compare
+     - macro read data to ``u_sub2.mnt_rd_match``
+     - +49.3 ps
+   * - Learning port out
+     - ``u_engine.lrn_rsp_valid`` to ``lrn_rsp_valid``
+     - +56.9 ps
+   * - Engine CAM allocation
+     - ``u_engine.dec_cam_index`` to itself
+     - +57.0 ps
+   * - Learning port in
+     - ``lrn_valid`` to ``u_learn.ready_q``
+     - +59.7 ps
+   * - BIST compare of macro read data
+     - macro read data to the collar's ``fail_q``
+     - +61.7 ps
+   * - Entry compare
+     - ``u_sub3.l3_key`` to ``u_sub3.l4_action``
+     - +71.6 ps
+   * - Result merge
+     - to ``u_merge.res_action``
+     - +99.3 ps
+   * - Lookup request in
+     - ``lkp_tag`` to ``u_lookup.l0_tag``
+     - +106.7 ps
+   * - Result out
+     - ``u_merge.res_tag`` to ``res_tag``
+     - +164.0 ps
+
+In releases 1.x the clock tree, routing and extraction took 18 to 21 ps between placement and
+sign-off, and the timing ECO after routing gave back about 4 ps. We aimed for at least 25 ps at
+placement and took the classes under it apart first.
+
+RTL changes
+~~~~~~~~~~~
+
+The cycle behaviour at the ports is that of 1.2, which the locked bench checks. At 750 ps the
+first placement of the folded 1.2 RTL had a worst slack of -101 ps, in five classes. Each was
+cut in the RTL:
+
+* **Learning port.** ``lrn_valid`` reached the key register's load enable, the rebalancer's state
+  and the engine's move decision through about ten cells, with 308 ps of budget (-101 ps), and
+  ``lrn_ready`` was made from the queue count, the clear and the BIST state (-44 ps). Every
+  learning input now goes into a port register, and ``lrn_ready`` comes from a register that
+  counts the commands in the port stage, the input stage and the queue for the next cycle (at
+  most two in flight, as before). It is gated only by ``rst_n``, because the core reset's buffer
+  tree put it 7 ps late. The rebalancer and the engine see an offered command one cycle later.
+  A command takes one more cycle to its response; the insert interval at full lookup load stays
+  near 2.6 cycles.
+* **Rebalancer.** The round-robin choice over the 40 CAM entries fed its own pointer in the same
+  cycle (-49 ps). The choice is now registered and used one cycle later; an entry deleted in that
+  cycle is caught when it is read. The move entry's load enable no longer waits for the bucket
+  evaluation, which is never set in that state.
+* **Maintenance read.** The macro read data passed the bank select before the 104-bit key
+  compare (-44 ps). Each sub-table now compares both banks and selects after the compare.
+* **APB request.** The core's request synchronizer leaves reset at the asserted level (see
+  Resets below).
+
+The count stage stays one cycle, as the requirements fix it: count read, two levels of merge,
+four-way minimum and choice, about 715 ps of its 750 at sign-off.
+
+Resets
+~~~~~~
+
+The minimum core reset stays 24 ``clk`` cycles, as the locked bench applies it; at 750 ps that is
+18 ns. In 1.x the 24 cycles rested on 20 ns for the APB side: four ``pclk`` periods for the
+slave to see the core reset through its synchronizer, end a pending access with an error and
+drop its request before the core leaves reset. The design no longer needs that. The core's
+request synchronizer resets to the asserted level, so a request still in it from before the
+reset cannot arm the core, and only a request seen low after the release does. What is left is
+the slave's view of the reset: the core must stay in reset, its two-cycle release included,
+until the slave's two-flop synchronizer has seen it, or a request that the slave raises just
+before it sees the reset is served by a core that has already left it, and then answered with an
+error. That is two ``pclk`` periods (10 ns), about 11 ``clk`` cycles at 750 ps. ``make reset-apb``
+sweeps a write against a 24-cycle reset at every ``pclk`` phase in 50 ps steps; the design passes
+it, and passes down to 11 cycles (it fails at 10). The old synchronizer passes at 24 cycles too,
+because the slave drops its request within 15 ns and the core samples it no earlier than
+19.5 ns after the fall, and fails from 17 cycles down, which ``make reset-apb-bad`` shows.
+
+Flow
+~~~~
+
+* **Port reference.** The constraints choose the register nearest the mean clock arrival when
+  they are read. The clock tree repair, the global route and the timing ECO now read them only
+  after their parasitics are in (the ECO after the extraction), so the flow times the ports
+  against the register that sign-off would choose. On the first 2.0 layout the flow's worst
+  learning-input path was +30.1 ps and sign-off's +29.9 ps; in 1.1 the flow was 8 ps kinder.
+* **Clock tree.** The tree builder spends skew up to its limit (``-max_skew 30``): its own skew
+  comes out at 28 to 32 ps whenever balancing costs timing, and routing adds 12 to 23 ps. In 1.0
+  the tree happened to land at 18.5 ps. The spread is in the gated branches of the CAM: each of
+  the 40 entry gates drives 127 flops spread over the CAM region, and the gates sit at depth 3 or
+  4 of the tree, so the entries' mean arrivals differ by up to 23 ps. A limit of 20 ps gives a
+  tree of 21.7 ps and 37.0 ps at sign-off's corner after routing, but 12 ps less setup slack and
+  760 more hold buffers at the tree (run ``flow6``), so 2.0 keeps 30 ps; the skew is
+  43.6 ps at sign-off against the 60 ps target.
+* **Global route.** Detailed routing should start with no gcell edge over the reserve. The first
+  global route ends at 15 edges one track over it, but the repairs after it add some 3,200 hold
+  buffers and 9,000 resizes, whose nets are routed incrementally, and it ends at 53 edges, each
+  one track over, all with free tracks left. Four attempts did not clear it (see the record).
+  The hold buffers cause it: with them placed before the stage's own route, that route itself
+  ends at 62 edges. Detailed routing finishes with no violation.
+
+Power and decap
+~~~~~~~~~~~~~~~
+
+The macros' Liberty energy with the specification's 4.45 and 1.67 mW per macro gives 204.3 mW at
+the workload (sign-off power run of the first 2.0 layout), of which the macros take 168.3 mW and
+the logic and clock tree 36.0 mW (clock tree 6.8, flops 15.4, combinational logic 13.8). The
+static drop is 1.60% on VDD and 2.19% on VSS against 2.4%, with the grid and bumps of 1.x; the
+1.1 drop of 2.05% on VSS at 182.8 mW scaled to about 2.28%, and the macros' share of the power
+grew a little less than the clock.
+
+The decap is derived again from the charge per cycle, as in the section Decoupling capacitance.
+The logic and clock tree switch 36.0 mW / 0.7 V / 1,333 MHz = 38.6 pC a cycle. The clock tree and
+the flops are 62% of it, so the first quarter of the cycle draws 0.62 x 38.6 + 0.38 x 38.6 / 4 =
+27.5 pC, and the bumps deliver the average, 9.7 pC, in that quarter; the local capacitance must
+deliver 17.9 pC, which takes 340 pF at the 52.5 mV allowance. Of the circuit's own 162 pF of wire
+and about 147 pF of pin capacitance, 55 pF switches each cycle, and we count half of the rest,
+127 pF. The decap cells must give 213 pF; the flow places 215 pF (1.x: 200 pF). These are
+estimates, and no dynamic drop analysis is run.
+
 Port timing budgets
 -------------------
 
@@ -863,19 +1034,19 @@ at these registers, so the clock insertion delay cancels.
      - Inside
      - Inside covers
    * - ``lkp_*`` in
-     - 833 ps
+     - 750 ps
      - 333 ps
-     - 475 ps
+     - 392 ps
      - input buffer, wire to the west-edge register, setup
    * - ``res_*`` out
-     - 833 ps
+     - 750 ps
      - 333 ps
-     - 475 ps
+     - 392 ps
      - clock to output, buffer, wire to the east-edge pin
    * - ``lrn_*`` in and out
-     - 833 ps
+     - 750 ps
      - 417 ps
-     - 391 ps
+     - 308 ps
      - as above, north edge
    * - ``apb_*``
      - 5 ns
@@ -899,5 +1070,6 @@ at these registers, so the clock insertion delay cancels.
      - as above, south edge
 
 "Inside" is the period less the outside share and the 25 ps setup uncertainty. The learning
-port's neighbour is farther away, so it gets half the period. ``lrn_ready`` is an output and
-therefore a register, so the command queue's room is computed a cycle ahead.
+port's neighbour is farther away, so it gets 417 ps, more than half the period at 750 ps. Every
+learning input therefore goes straight into a register, and ``lrn_ready`` is a register too (gated
+only by the reset port), so the command queue's room is computed a cycle ahead.
