@@ -6,6 +6,7 @@
     "rtl/mode_buffer.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/pin_buffer.sv",
     "rtl/entry_ram_wrap.sv",
     "rtl/count_ram_wrap.sv",
     "rtl/lookup_front.sv",

@@ -19,3 +19,19 @@ if {$mode_buffer eq "NULL"} {
     error "no scan-mode buffer u_tap.u_scan_mode_buffer.u_buf in the netlist"
 }
 $mode_buffer setDoNotTouch true
+
+# WRITE-ENABLE BUFFERS
+# Each entry macro's write enable comes through a kit buffer whose output net the observation
+# flops read. Neither the buffer nor that net may change, or a repair could put a cell between
+# the observed net and the pin again.
+set pin_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *.u_we_buffer.u_buf [$inst getName]]} continue
+    $inst setDoNotTouch true
+    [[$inst findITerm Y] getNet] setDoNotTouch true
+    incr pin_buffers
+}
+if {$pin_buffers != 16} {
+    error "found $pin_buffers write-enable buffers of the entry macros, expected 16"
+}
+puts "Write-enable buffers held: $pin_buffers"

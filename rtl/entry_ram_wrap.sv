@@ -38,6 +38,7 @@ module entry_ram_wrap (
   logic         fail_q;
 
   logic         macro_ce;
+  logic         macro_we_select;
   logic         macro_we;
   logic [7:0]   macro_addr;
   logic [127:0] macro_wdata;
@@ -68,9 +69,17 @@ module entry_ram_wrap (
 
   // INPUT MUXES
   assign macro_ce    = bist_active ? (command_we_q | command_re_q) : ce;
-  assign macro_we    = bist_active ? command_we_q : we;
+  assign macro_we_select = bist_active ? command_we_q : we;
   assign macro_addr  = bist_active ? command_addr_q : addr;
   assign macro_wdata = bist_active ? {128{command_data_q}} : wdata;
+
+  // The write enable reaches the macro through a kit buffer whose output net the observation
+  // flops read, so that a fault between the mux and the pin is seen by scan. Without it,
+  // synthesis may drive the pin from an inverter that only the macro reads.
+  pin_buffer u_we_buffer (
+    .pin_in  (macro_we_select),
+    .pin_out (macro_we)
+  );
 
   // MACRO
   fakeram_256x128 u_macro (
