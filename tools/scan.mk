@@ -64,7 +64,8 @@ SCAN_CAPTURE_SKEW_PS ?= 300
 # load of that net. Each fault must change the wrapper's observation flops. The kinds listed in
 # SCAN_CAPTURE_UNOBSERVED are known misses of the layout instead, and must change no flop while
 # the RTL reference sees them.
-SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in
+SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in \
+	entry_pin=u_sub0.u_ram_b0s1:macro_we@we_in
 SCAN_CAPTURE_UNOBSERVED ?=
 
 # Chain flops that hold an RTL register under another instance name, as INSTANCE=REGISTER (the
