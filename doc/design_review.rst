@@ -285,8 +285,8 @@ against sign-off's, and what the release needs from the locked bench.
      - Placement slack is not sign-off slack: in 1.x the tree, routing and extraction took 18 to
        21 ps between them, and a layout placed at less would fail.
      - medium
-     - Placement was closed at +28.7 ps before routing; the timing ECO after routing repairs
-       setup to a 30 ps margin.
+     - Placement was closed at +28.7 ps (final layout +40.2 ps) before routing; the timing ECO
+       after routing repairs setup to a 30 ps margin. Sign-off: +28.9 and +32.6 ps.
      - The record's placement and sign-off figures (``runs/2026-12-25-speed-grade-2.0.rst``).
    * - G3
      - The release bars count only the locked bench, so a pending row or an extra bench cannot
@@ -319,3 +319,12 @@ against sign-off's, and what the release needs from the locked bench.
      - medium
      - Fixed. Each stage reads the modes after its parasitics are in.
      - The record's comparison of the flow's and sign-off's learning-port slack.
+   * - G7
+     - Release 1.2 observed the entry macros' write-enable gate with spare cells on the 1.1
+       netlist; on new base layers 11 of the 16 ``we_in`` nets were driven by a gate that only
+       the macro read, so a stuck-at there escaped scan again.
+     - medium
+     - Fixed in the RTL. ``we_in`` is driven through a kit buffer whose output net the
+       observation flops read; the flow holds the buffer and the net.
+     - ``make scan-capture`` with a stuck-at on the ``we_in`` net of ``u_sub0.u_ram_b0s1``, one of
+       the 11.

@@ -18,7 +18,7 @@ Clocks and resets
      - Functional
      - Notes
    * - ``clk``
-     - 1.2 GHz
+     - 1,333 MHz (750 ps)
      - Core clock. Pin near the middle of the south edge. The block is timed with 25 ps setup
        and 10 ps hold uncertainty and 5% OCV; the chip's own jitter and skew to the neighbours
        must fit in that.
@@ -77,10 +77,10 @@ neighbour must meet the outside share of each port's period (plan, section Port 
      - Period
      - Outside share
    * - ``lkp_*`` in, ``res_*`` out
-     - 833 ps
+     - 750 ps
      - 333 ps
    * - ``lrn_*`` in and out
-     - 833 ps
+     - 750 ps
      - 417 ps
    * - ``apb_*``
      - 5 ns
@@ -203,12 +203,12 @@ it gives. Each was played against the final netlist by ``make sequences-sim``.
      - Each scan reads the previous value
      - 71
    * - ``bist.svf``
-     - BIST_RUN set, 750 TCK in Run-Test/Idle (15 us), BIST_STATUS read, BIST_RUN cleared,
+     - BIST_RUN set, 676 TCK in Run-Test/Idle (13.5 us), BIST_STATUS read, BIST_RUN cleared,
        BIST_STATUS read again
      - DONE set, every FAIL clear, every first failing address zero
      - 1167
 
-A BIST run takes 2,949 ``clk`` cycles (2.46 us at 1.2 GHz), counted by the player on the final
+A BIST run takes 2,949 ``clk`` cycles (2.21 us at 1,333 MHz), counted by the player on the final
 netlist from the BIST_RUN update to DONE. The file waits for the specification's bound of 15,000
 cycles with a margin of 1.2, and gives the time as well as the TCK count, so the wait also holds
 where the tester runs TCK faster. SVF has no loop, so the file does not poll DONE. The IDCODE
@@ -362,7 +362,7 @@ The block's state after scan is arbitrary, so assert ``rst_n`` and ``presetn`` f
 lengths before functional use. A TAP reset also clears scan mode.
 
 **BIST run.** The block is in functional operation: scan mode clear, ``scan_en`` low, ``clk`` at
-1.2 GHz, ``rst_n`` released and ``STATUS.INIT_BUSY`` clear. The learning unit must have stopped
+1,333 MHz, ``rst_n`` released and ``STATUS.INIT_BUSY`` clear. The learning unit must have stopped
 and received every response, since the run overwrites the table.
 
 1. Load BIST_RUN. Scan the data register with n = 1 and d0 = 1. The run starts within 3 ``clk``
@@ -467,16 +467,15 @@ its own net, which the 6 um pattern allows anywhere over the core.
 
 The drop is signed off with the array centred on the core (6 columns by 4 rows, VDD at the
 south-west site) and each bump feeding every strap of its net under its pad. At the workload
-power of 182.8 mW, most of it in the macros, the drop is 1.53% on VDD and 2.05% on VSS,
-against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
-because the macros' power is only their typical Liberty energy plus the specification's 4 mW for
-an entry macro and 1.5 mW for a count macro. The worst nodes are at the count macros north of
-the keep-out, which draw 46 mA from a 41 x 56 um pocket. With the array moved by half a pitch in x and y
-it is 1.57% and 1.41% (release 1.1 record); another placement against the chip's bumps must
-be run again with ``make ir-shifted`` or a bump list of its own. The drop in the bumps and the
-package is the chip's.
+power of 203.6 mW at 1,333 MHz, most of it in the macros, the drop is 1.86% on VDD and 2.19% on
+VSS, against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
+because the macros' power is only their typical Liberty energy plus the specification's 4.45 mW
+for an entry macro and 1.67 mW for a count macro. The worst nodes are at the count macros north
+of the keep-out, which draw their current from a 41 x 56 um pocket. Another placement against
+the chip's bumps must be run again with ``make ir-shifted`` or a bump list of its own. The drop
+in the bumps and the package is the chip's.
 
-The block holds 200 pF of decap cells (estimate), placed before routing where its logic and clock
+The block holds 215 pF of decap cells (estimate), placed before routing where its logic and clock
 tree switch most. Only static drop is analysed: no dynamic drop analysis was run on the block,
 and the decap is judged by its amount and placement against the plan's section Decoupling
 capacitance. The chip's own decap and its package are the chip's.
@@ -484,13 +483,7 @@ capacitance. The chip's own decap and its package are the chip's.
 Spare cells
 -----------
 
-Release 1.2 is such a fix: it uses 21 spares, and its hand-off views, the spare list among them,
-come from the ECO layout in ``build/eco`` (``make final-eco`` and ``make handoff FLOW_BUILD=build/eco``,
-as ``make signoff`` calls them). The spare list marks each used spare with the fix that it serves,
-and the chain file of the ECO layout has the spare flop that holds ``u_rebal.mv_abandon`` in
-chain 12.
-
-For a fix in the metal layers only, the base layers hold 63 islands of 19 spare cells on a 30 um
+For a fix in the metal layers only, the base layers hold 61 islands of 19 spare cells on a 30 um
 grid: two each of INVx2, BUFx2, NAND2x1, NOR2x1, AO22x1 (a mux with a spare inverter on the
 select) and SDFHx1, one each of AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and TIEHIx1, and two TIELOx1 that
 hold every spare input low. Every register and macro pin group has an island centre within 25
@@ -501,12 +494,15 @@ um. ``spare_cells.txt`` lists them. To use a spare:
   changes.
 * A spare flop's clock is tied low too. Connect it to the nearest leaf net of its domain's clock
   tree and time it there. Spare flops are in no scan chain, so a flop used for a fix is not
-  scanned unless the chain is edited as well, as release 1.2 does.
+  scanned unless the chain is edited as well, as release 1.2 did.
 * An unused tie-high cell has no connection, so a netlist written from the layout leaves it out,
   and a fix that connects it adds a cell to that netlist.
 * The gates are LVT and the flops RVT, as placed; a metal-only fix cannot change their flavour.
 * The rows are nearly full of decap, so a fix that also needs new base-layer cells (a hold
   buffer, say) takes decap out beside them first, as the flow's timing ECO does.
+
+Release 1.2 was a fix of this kind, on the base layers of release 1.1; it builds from its own
+commit (``d1b58b3``). Release 2.0 has new base layers, and none of its spares is used yet.
 
 Keep-out
 --------
@@ -518,10 +514,31 @@ in it and routes nothing below M5 over it. Its own signals cross it on M5 to M7,
 M8 and M9. The LEF leaves M1 to M4 free over the keep-out. How the chip's wiring reaches the
 sensor is not settled yet: the block has no free path to its edge below M5.
 
+Changes from release 1.2
+------------------------
+
+Release 2.0 is built to be a drop-in for the 1.2 GHz part. What a chip team sees change:
+
+* Nothing at the pins: the die, the core, the keep-out and every pin's position, layer, size and
+  order are those of 1.2 (``make check-pins`` compares the layout with the list made from the
+  1.2 layout). The port budgets in ps, the test clocks and the hand-off views' names are the same.
+* The core and BIST clock is 750 ps. The port registers' mean clock arrival, which the neighbours
+  balance to, is in the Liberty view as before.
+* A learning command is answered one cycle later than in 1.2, and ``lrn_ready`` follows the
+  queue, the clear and a BIST start one cycle late, because every learning input now goes into
+  a register and ``lrn_ready`` comes from one. The interface specification fixes no response
+  latency, and at most two commands are in flight, as before. The lookup path and its 6 cycles
+  are unchanged.
+* Power at the workload is 203.6 mW against 182.8 mW, and the static drop 1.86% and 2.19% against
+  1.53% and 2.05%, with the same grid and bump pattern.
+* 2.0 is not released: three runs of the locked bench fail at 750 ps on a window that the TAP
+  write exceeds (record ``runs/2026-12-25-speed-grade-2.0.rst``). Until it is, the 1.2 hand-off
+  views (commit ``d1b58b3``) are the released ones.
+
 Open items
 ----------
 
-The block is signed off (release record in ``runs/``). What the chip team should know:
+What the chip team should know:
 
 * The macros' timing, power and IR figures rest on typical-only views and are estimates.
 * The timing model leaves out the exceptions given with ``-through`` or ``-to`` (the crossing
@@ -529,7 +546,5 @@ The block is signed off (release record in ``runs/``). What the chip team should
   compared with flat timing. A top that times paths across the block's clock crossings, or its
   hold against the block, should use the netlist and SPEF.
 * The SS, TT and FF parasitics are extracted with the kit's one set of rules and are equal.
-* The inverter that drives each entry macro's write enable is not observed by scan; a stuck-at
-  there is caught only by BIST, which writes through the same pin.
 * The thermal sensor in the keep-out has no route below M5 out of the block; its wiring must come
   from above.

@@ -745,7 +745,7 @@ Each island holds enough for two such fixes of about four gates and one flop:
 
 The gates are LVT, because a late fix tends to sit in a path that is already timed tight, and the
 flops are the RVT kind that the design uses. The islands lie on a 30 um grid over the core, so
-the block has 62 or 63 islands of 19 cells (2.0: 62, 1,178 cells; 1.1: 63, 1,197 cells), about
+the block has 61 to 63 islands of 19 cells (2.0: 61, 1,159 cells; 1.1: 63, 1,197 cells), about
 145 um2, 1.5% of the placed cells and 0.26 points of utilization. Every register and every macro pin group must have an island centre within
 25 um, so that a reconnection stays within a few global-route cells of the logic that it fixes.
 
@@ -927,7 +927,8 @@ ports keep their outside share in ps, so the inside share shrinks by the whole 8
 
 In releases 1.x the clock tree, routing and extraction took 18 to 21 ps between placement and
 sign-off, and the timing ECO after routing gave back about 4 ps. We aimed for at least 25 ps at
-placement and took the classes under it apart first.
+placement and took the classes under it apart first. The final layout places at +40.2 ps and
+signs off at +32.6 ps, so routing took 7.6 ps with the ECO's repair.
 
 RTL changes
 ~~~~~~~~~~~
@@ -953,9 +954,14 @@ cut in the RTL:
   compare (-44 ps). Each sub-table now compares both banks and selects after the compare.
 * **APB request.** The core's request synchronizer leaves reset at the asserted level (see
   Resets below).
+* **Write-enable observation.** Release 1.2 made the inverter in front of eight entry macros'
+  ``we_in`` observable with spare cells, a fix in the netlist, not in the RTL. On the new base
+  layers synthesis drove the pin of 11 of the 16 entry macros from a gate that only the macro
+  read. Each wrapper now drives ``we_in`` through a kit buffer (``pin_buffer``) whose output net
+  the observation flops read, and the flow holds that buffer and its net against repair.
 
 The count stage stays one cycle, as the requirements fix it: count read, two levels of merge,
-four-way minimum and choice, about 715 ps of its 750 at sign-off.
+four-way minimum and choice; it was the worst path of the first 2.0 layout at sign-off (+28.9 ps).
 
 Resets
 ~~~~~~
@@ -988,13 +994,14 @@ Flow
   the tree happened to land at 18.5 ps. The spread is in the gated branches of the CAM: each of
   the 40 entry gates drives 127 flops spread over the CAM region, and the gates sit at depth 3 or
   4 of the tree, so the entries' mean arrivals differ by up to 23 ps. A limit of 20 ps gives a
-  tree of 21.7 ps and 37.0 ps at sign-off's corner after routing, but 12 ps less setup slack and
-  760 more hold buffers at the tree (run ``flow6``), so 2.0 keeps 30 ps; the skew is
-  43.6 ps at sign-off against the 60 ps target.
+  tree of 21.7 ps and 37.0 ps in the own check at SS after routing, but 12 ps less setup slack and
+  760 more hold buffers at the tree (run ``flow6``), so 2.0 keeps 30 ps. On the final layout the
+  tree is 30.5 ps and sign-off measures 37.3 ps against the 60 ps target.
 * **Global route.** Detailed routing should start with no gcell edge over the reserve. The first
   global route ends at 15 edges one track over it, but the repairs after it add some 3,200 hold
   buffers and 9,000 resizes, whose nets are routed incrementally, and it ends at 53 edges, each
-  one track over, all with free tracks left. Four attempts did not clear it (see the record).
+  one track over, all with free tracks left (31 on the final layout). Four attempts did not clear
+  it (see the record).
   The hold buffers cause it: with them placed before the stage's own route, that route itself
   ends at 62 edges. Detailed routing finishes with no violation.
 
@@ -1004,9 +1011,10 @@ Power and decap
 The macros' Liberty energy with the specification's 4.45 and 1.67 mW per macro gives 204.3 mW at
 the workload (sign-off power run of the first 2.0 layout), of which the macros take 168.3 mW and
 the logic and clock tree 36.0 mW (clock tree 6.8, flops 15.4, combinational logic 13.8). The
-static drop is 1.60% on VDD and 2.19% on VSS against 2.4%, with the grid and bumps of 1.x; the
-1.1 drop of 2.05% on VSS at 182.8 mW scaled to about 2.28%, and the macros' share of the power
-grew a little less than the clock.
+static drop is 1.60% on VDD and 2.19% on VSS against 2.4% (final layout: 203.6 mW, 1.86% and
+2.19%), with the grid and bumps of 1.x; the
+1.1 drop of 2.05% on VSS at 182.8 mW, scaled with the power, would have been about 2.28%. The
+macros' power grew with the clock (151.6 to 168.3 mW), the logic's a little more.
 
 The decap is derived again from the charge per cycle, as in the section Decoupling capacitance.
 The logic and clock tree switch 36.0 mW / 0.7 V / 1,333 MHz = 38.6 pC a cycle. The clock tree and

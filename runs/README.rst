@@ -249,3 +249,123 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,155 (63.1% utilization)
      - `2026-12-25-release-1.2.rst`
+   * - 2.0 first measure: folded 1.2 RTL at 750 ps (``place1``)
+     - ``47ae89d``
+     - placement
+     - -101.3
+     - -15,923
+     - not timed
+     - n/a
+     - n/a
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 learning port stage (``place2``)
+     - ``a6f72df``
+     - placement
+     - -7.0
+     - -7.0
+     - not timed
+     - n/a
+     - n/a
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 rebalancer and compare fixes, pins by region (``place3``)
+     - ``b7ba0af``
+     - placement
+     - +36.1
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 whole flow, modes read twice in the timing ECO (``flow1``)
+     - ``b7ba0af`` with the flow edit
+     - final
+     - -280.2 (flow)
+     - not kept
+     - +10.1 (flow)
+     - 53 edges
+     - 0 router
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 port reference fixed, full second global route (``flow2``)
+     - ``db4858b`` with the second route
+     - final, sign-off slack and clocks
+     - +25.6 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 86 edges
+     - 0 router
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 keep-out capacity released to the global route (``flow3``)
+     - ``db4858b`` with the setting
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 118 edges
+     - n/a
+     - n/a
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 global route passes, hold before the route (``flow5``)
+     - ``db4858b`` with each setting
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 53 and 55 edges
+     - n/a
+     - n/a
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 clock tree with ``-max_skew 20`` (``flow6``)
+     - ``db4858b`` with the setting
+     - final
+     - +11.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 41 edges
+     - 0 router
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 candidate, first recorded whole sign-off, 200 pF decap, working build
+     - ``3e59989``
+     - sign-off (FAIL: the rows for the checks that need the BIST runs not yet written)
+     - +28.9 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 53 edges
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 candidate, recorded whole sign-off (``--record``), 215 pF decap, working build
+     - ``b8c4b48``
+     - sign-off (OPEN: the three BIST runs and the checks that need them, listed)
+     - +28.9 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 53 edges
+     - 0 router, 0 deck
+     - 12,457 (63.6% utilization)
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 entry macros' write enable through a kit buffer (``flow8``)
+     - ``4864394``
+     - final
+     - +30.5 (flow)
+     - 0
+     - +9.9 (flow)
+     - 31 edges
+     - 0 router
+     - not kept
+     - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 final layout, recorded whole sign-off (``--record``), clean clone
+     - ``4864394``
+     - sign-off (OPEN: the three BIST runs and the checks that need them, listed) and every project script
+     - +32.6 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 31 edges
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-speed-grade-2.0.rst`
