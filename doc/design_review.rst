@@ -295,7 +295,8 @@ against sign-off's, and what the release needs from the locked bench.
      - Not met. At 750 ps the locked runs ``bist``, ``bist_reset`` and ``bist_commands`` fail
        (G4), and with them the mutant check's requirement that every run passes with no mutant
        on. No release 2.0 is made until the lock is reconsidered.
-     - The whole sign-off of the 2.0 layout (``signoff/pending`` lists the failing items).
+     - The release-bar run on a clean clone of ``4864394``: SIGNOFF FAIL on bench, coverage,
+       mutants, gatesim and goals alone, all from the three BIST runs.
    * - G4
      - The locked bench expects lookups to miss from 400 ``clk`` cycles after it starts the TAP
        write of BIST_RUN. That write takes 16 ``tck`` cycles, 320 ns, which are 427 cycles at

@@ -25,7 +25,8 @@ every project script passes on it. Three runs of the locked testbench (`bist`, `
 the TAP write of BIST_RUN, and that write alone takes 16 `tck` cycles, 427 `clk` cycles at
 750 ps. No design can meet that, the release bars need every locked run, and coverage, the
 mutant draw and gate simulation need those runs too, so they stand in `signoff/pending` and
-2.0 waits for the lock to be reconsidered. The 1.2 GHz part, release 1.2, stays signed off.
+2.0 waits for the lock to be reconsidered. A sign-off run with the release bars on the same clone
+fails on those five checks alone, with the other 24 passed. The 1.2 GHz part, release 1.2, stays signed off.
 The macros have typical-only timing and power views, so every figure that involves them (their
 paths, power and IR drop) is an estimate. Dynamic drop is not analysed: the decap is judged by
 its amount and placement against the plan.
