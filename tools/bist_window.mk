@@ -1,0 +1,49 @@
+# BIST WINDOW PROBE
+# The bench's run test=bist on copies of the RTL whose BIST start comes extra clk cycles late
+# (scripts/late_bist_start.py), built as in sim.mk. One extra cycle is what a late-resolving
+# synchronizer stage gives and must pass; two put the first miss past the window and must fail.
+BIST_WINDOW_BUILD ?= build/bist_window
+BIST_WINDOW_CPUS ?= $(FLOW_CPUS)
+BIST_WINDOW_THREADS ?= 3
+BIST_WINDOW_WALL_S ?= 600
+BIST_WINDOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BIST_WINDOW_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: bist-window-bad
+
+# $(1) extra stages; builds and runs the copy, the exit status going to run.log.status
+define bist_window_late
+	rm -rf $(BIST_WINDOW_BUILD)/late_$(1) && mkdir -p $(BIST_WINDOW_BUILD)/late_$(1)/src
+	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/late_$(1)/src/
+	scripts/late_bist_start.py rtl/colne_hte.sv $(BIST_WINDOW_BUILD)/late_$(1)/src/rtl/colne_hte.sv $(1)
+	@printf '%s\n' $(addprefix $(BIST_WINDOW_BUILD)/late_$(1)/src/,$(BIST_WINDOW_RTL)) $(BIST_WINDOW_BENCH) \
+		> $(BIST_WINDOW_BUILD)/late_$(1)/bench.f
+	@printf -- '-v %s\n' $(SIM_CELLS) >> $(BIST_WINDOW_BUILD)/late_$(1)/bench.f
+	taskset -c $(BIST_WINDOW_CPUS) poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+		--timescale 1ns/1ps --top-module colne_hte_tb -j $(BIST_WINDOW_THREADS) \
+		--Mdir $(BIST_WINDOW_BUILD)/late_$(1)/obj -o colne_hte_tb -f $(BIST_WINDOW_BUILD)/late_$(1)/bench.f \
+		> $(BIST_WINDOW_BUILD)/late_$(1)/build.log 2>&1 || { tail -40 $(BIST_WINDOW_BUILD)/late_$(1)/build.log; exit 1; }
+	timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/late_$(1)/obj/colne_hte_tb \
+		+test=bist +period_ns=$(SIM_PERIOD_NS) +verilator+quiet > $(BIST_WINDOW_BUILD)/late_$(1)/run.log 2>&1; \
+		echo $$? > $(BIST_WINDOW_BUILD)/late_$(1)/run.log.status
+endef
+
+bist-window-bad:
+	$(call bist_window_late,1)
+	$(call bist_window_late,2)
+	@log=$(BIST_WINDOW_BUILD)/late_1/run.log; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && [ "$$(cat $$log.status)" = 0 ] \
+			&& ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+		echo "bist-window-bad: a start one cycle late passed, as a late synchronizer stage must"; \
+	else \
+		grep -m 3 -e 'BENCH FAIL' -e '%Error' $$log; \
+		echo "bist-window-bad: a start one cycle late failed, so the window is tighter than the design allows ($$log)"; exit 1; \
+	fi
+	@log=$(BIST_WINDOW_BUILD)/late_2/run.log; \
+	grep -m 1 'BENCH FAIL' $$log; \
+	if grep -q -e 'BENCH FAIL: hit while the table is held' -e 'BENCH FAIL: key .* got hit 1' $$log \
+			&& ! grep -q 'BENCH PASS' $$log; then \
+		echo "bist-window-bad: a start two cycles late failed on a hit inside the window, as it must"; \
+	else \
+		echo "bist-window-bad: a start two cycles late did not fail on a hit inside the window ($$log)"; exit 1; \
+	fi
