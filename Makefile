@@ -13,6 +13,7 @@ include tests/cases/sequences/sequences.mk
 include tools/sequences.mk
 include tools/handoff.mk
 include tools/reset_apb.mk
+include tools/bist_window.mk
 include scripts/pins.mk
 
 .PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals

@@ -43,6 +43,7 @@ module colne_hte_tb #(
 
   // BIST run length of the interface specification, and the bench_bist_cycles limit
   localparam int BIST_RUN_CYCLES   = 2949;
+  localparam int BIST_HOLD_CYCLES  = 3;
   localparam int BIST_LIMIT_CYCLES = 15000;
 
   // PORTS
@@ -872,6 +873,8 @@ module colne_hte_tb #(
   endtask
 
   // TAP MASTER
+  longint tap_update_edge = -1;    // clk edges up to the tck rise that leaves Update-DR
+
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge tck);
     tap_tms = tms;
@@ -925,6 +928,7 @@ module colne_hte_tb #(
     end
     else begin
       tap_step(0, 0, unused);
+      tap_update_edge = edge_count;
     end
   endtask
 
@@ -1026,15 +1030,39 @@ module colne_hte_tb #(
     end
   endtask
 
-  // The table is cleared by a BIST run; lookups from 400 cycles after the request must miss
+  // The table is cleared by a BIST run. Lookups must miss from BIST_HOLD_CYCLES clk edges after
+  // the tck edge at which the TAP updates BIST_RUN, however long the TAP write takes in clk cycles.
+  // Through the write and the start, every lookup is of a key in the table, so that a run that
+  // starts early or a single cycle late gives a wrong hit or miss.
   task automatic bist_start();
-    bit previous;
+    bit            previous;
+    longint        write_edge;
+    int            present [$];
+    int            saved_mode;
+    lookup_entry_t saved_list [$];
+    int            saved_index;
     learn_drain(4000);
-    hold_from_edge = edge_count + 400;
-    model.clear_with_window(edge_count, edge_count + 400);
+    saved_mode  = lookup_mode;
+    saved_list  = lookup_list;
+    saved_index = lookup_list_index;
+    foreach (model.pool[id]) begin
+      if (model.copies(id) > 0) begin
+        present.push_back(id);
+      end
+    end
+    if (lookup_mode != LOOKUP_OFF && present.size() > 0) begin
+      lookup_keys(present);
+    end
+    write_edge = edge_count;
+    hold_from_edge = longint'(64'h7fff_ffff_ffff_ffff);
     hold_expected = 1;
     tap_write_bit(IR_BIST_RUN, 1, previous);
+    hold_from_edge = tap_update_edge + BIST_HOLD_CYCLES;
+    model.clear_with_window(write_edge, hold_from_edge);
     wait_cycles(60);
+    lookup_mode       = saved_mode;
+    lookup_list       = saved_list;
+    lookup_list_index = saved_index;
     if (lrn_ready !== 1'b0) begin
       fail("lrn_ready high during BIST");
     end
