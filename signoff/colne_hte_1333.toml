@@ -123,3 +123,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/bist_start_late.patch"
+fails = "bench:run/test=bist"
