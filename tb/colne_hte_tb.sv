@@ -43,7 +43,7 @@ module colne_hte_tb #(
 
   // BIST run length of the interface specification, and the bench_bist_cycles limit
   localparam int BIST_RUN_CYCLES   = 2949;
-  localparam int BIST_HOLD_CYCLES  = 3;
+  localparam int BIST_HOLD_CYCLES  = 4;
   localparam int BIST_LIMIT_CYCLES = 15000;
 
   // PORTS
@@ -1033,7 +1033,8 @@ module colne_hte_tb #(
   // The table is cleared by a BIST run. Lookups must miss from BIST_HOLD_CYCLES clk edges after
   // the tck edge at which the TAP updates BIST_RUN, however long the TAP write takes in clk cycles.
   // Through the write and the start, every lookup is of a key in the table, so that a run that
-  // starts early or a single cycle late gives a wrong hit or miss.
+  // starts early or late gives a wrong hit or miss. Keys in the CAM come first, because the CAM
+  // is held one cycle after the sub-tables.
   task automatic bist_start();
     bit            previous;
     longint        write_edge;
@@ -1045,9 +1046,16 @@ module colne_hte_tb #(
     saved_mode  = lookup_mode;
     saved_list  = lookup_list;
     saved_index = lookup_list_index;
-    foreach (model.pool[id]) begin
-      if (model.copies(id) > 0) begin
-        present.push_back(id);
+    for (int i = 0; i < CAM_DEPTH; i++) begin
+      if (model.cam_id[i] != NO_KEY) begin
+        present.push_back(model.cam_id[i]);
+      end
+    end
+    if (present.size() == 0) begin
+      foreach (model.pool[id]) begin
+        if (model.copies(id) > 0) begin
+          present.push_back(id);
+        end
       end
     end
     if (lookup_mode != LOOKUP_OFF && present.size() > 0) begin
@@ -1328,6 +1336,12 @@ module colne_hte_tb #(
     insert_and_check(20);
     lookup_mode = LOOKUP_RANDOM;
 
+    // keys in the CAM at the start of the clean run
+    insert_shared(12);
+    if (model.cam_used() == 0) begin
+      fail("no key in the CAM before the BIST run");
+    end
+
     // clean run
     requested = edge_count;
     bist_start();
@@ -1452,6 +1466,52 @@ module colne_hte_tb #(
     return moves.size();
   endfunction
 
+  // Each CAM key is replaced by its complement, in the same entry, so that every bit of every
+  // entry's compare has matched both values. Fillers first fill the complement's buckets, or it
+  // would not spill.
+  task automatic complement_cam();
+    int ids [$];
+    for (int i = 0; i < CAM_DEPTH; i++) begin
+      int old_id;
+      int new_id;
+      old_id = model.cam_id[i];
+      if (old_id == NO_KEY) begin
+        fail($sformatf("CAM entry %0d empty in a full CAM", i));
+        continue;
+      end
+      new_id = model.add_key(~model.pool[old_id].key);
+      for (int s = 0; s < SUBTABLES; s++) begin
+        while (model.occupancy(s, model.pool[new_id].bucket[s]) < SLOTS) begin
+          int filler;
+          filler = NO_KEY;
+          for (int attempt = 0; attempt < 8 && filler == NO_KEY; attempt++) begin
+            filler = find_key_placed(s, model.pool[new_id].bucket[s], 400);
+          end
+          if (filler == NO_KEY) begin
+            fail($sformatf("no filler key found for sub-table %0d bucket %0d", s, model.pool[new_id].bucket[s]));
+            return;
+          end
+          learn_queue.push_back(make_insert(filler, random_action()));
+          learn_drain(1000);
+        end
+      end
+      learn_queue.push_back(make_delete(old_id));
+      learn_queue.push_back(make_insert(new_id, random_action()));
+      ids.push_back(old_id);
+      ids.push_back(new_id);
+    end
+    learn_drain(4000);
+    for (int i = 0; i < ids.size() / 2; i++) begin
+      if (model.cam_id[i] != ids[2 * i + 1]) begin
+        fail($sformatf("complement of the key of CAM entry %0d not placed there", i));
+      end
+    end
+    lookup_keys(ids);
+    wait_cycles(ids.size() + 10);
+    lookup_mode = LOOKUP_OFF;
+    lookups_drain();
+  endtask
+
   task automatic test_full();
     int          full_id;
     int          late_id;
@@ -1502,6 +1562,7 @@ module colne_hte_tb #(
     check_status_quiet("with the CAM full");
     check_counters("with the table full");
     apb_expect(REG_MOVE_COUNT, 32'h0, "MOVE_COUNT with the rebalancer off");
+    complement_cam();
 
     // FULL behind an insert that waits for its bank
     late_id = find_key_with_status(STATUS_INSERTED, 200000);
@@ -2651,6 +2712,85 @@ module colne_hte_tb #(
     lookups_drain();
   endtask
 
+  // KEYS SHARING THEIR BUCKETS
+  // The bucket hashes are linear in the key, so a key plus any combination of the keys whose
+  // images are zero in all four sub-tables lands in the same four buckets.
+  key_t shared_fix [$];
+
+  function automatic logic [SUBTABLES*9-1:0] bucket_image(input key_t key);
+    logic [SUBTABLES*9-1:0] image;
+    for (int s = 0; s < SUBTABLES; s++) begin
+      image[9 * s +: 9] = subtable_bucket(s, key) ^ subtable_bucket(s, '0);
+    end
+    return image;
+  endfunction
+
+  task automatic shared_prepare();
+    key_t                   rows [KEY_BITS];
+    logic [SUBTABLES*9-1:0] images [KEY_BITS];
+    int                     rank;
+    for (int i = 0; i < KEY_BITS; i++) begin
+      rows[i]   = key_t'(1) << i;
+      images[i] = bucket_image(rows[i]);
+    end
+    // elimination over the images of the single-bit keys
+    rank = 0;
+    for (int b = 0; b < SUBTABLES * 9; b++) begin
+      int                     pivot;
+      key_t                   row;
+      logic [SUBTABLES*9-1:0] image;
+      pivot = -1;
+      for (int r = rank; r < KEY_BITS && pivot < 0; r++) begin
+        if (images[r][b]) begin
+          pivot = r;
+        end
+      end
+      if (pivot >= 0) begin
+        row = rows[pivot];
+        image = images[pivot];
+        rows[pivot] = rows[rank];
+        images[pivot] = images[rank];
+        rows[rank] = row;
+        images[rank] = image;
+        for (int r = 0; r < KEY_BITS; r++) begin
+          if (r != rank && images[r][b]) begin
+            rows[r]   = rows[r] ^ rows[rank];
+            images[r] = images[r] ^ images[rank];
+          end
+        end
+        rank++;
+      end
+    end
+    shared_fix.delete();
+    for (int r = rank; r < KEY_BITS; r++) begin
+      shared_fix.push_back(rows[r]);
+    end
+  endtask
+
+  function automatic key_t shared_key(input key_t base);
+    key_t key;
+    key = base;
+    foreach (shared_fix[i]) begin
+      if ($urandom_range(1)) begin
+        key = key ^ shared_fix[i];
+      end
+    end
+    return key;
+  endfunction
+
+  // Keys past the eight slots of their four buckets go to the CAM
+  task automatic insert_shared(input int count);
+    key_t base;
+    if (shared_fix.size() == 0) begin
+      shared_prepare();
+    end
+    base = random_key();
+    for (int i = 0; i < count; i++) begin
+      learn_queue.push_back(make_insert(model.add_key(shared_key(base)), random_action()));
+    end
+    learn_drain(4000);
+  endtask
+
   // QUIET TABLES
   task automatic fill_random(input int count);
     for (int i = 0; i < count; i++) begin
@@ -2722,6 +2862,156 @@ module colne_hte_tb #(
     if (error) begin
       fail($sformatf("read of %h gave pslverr", address));
     end
+  endtask
+
+  // Moves left after the victims' deletes and the given move, without changing the model
+  function automatic int moves_left(input int ids [$], input move_t move);
+    int      saved_slots [SUBTABLES][BUCKETS][SLOTS];
+    action_t saved_actions [SUBTABLES][BUCKETS][SLOTS];
+    int      saved_cam [];
+    longint  saved_count;
+    move_t   moves [$];
+    saved_slots   = model.slot_id;
+    saved_actions = model.slot_action;
+    saved_cam     = model.cam_id;
+    saved_count   = model.move_count;
+    foreach (ids[i]) begin
+      void'(model.remove_all(ids[i]));
+    end
+    model.apply_move(move);
+    model.eligible_moves(moves);
+    model.slot_id     = saved_slots;
+    model.slot_action = saved_actions;
+    model.cam_id      = saved_cam;
+    model.move_count  = saved_count;
+    return moves.size();
+  endfunction
+
+  // A full bucket of the given sub-table and bank whose slot-1 key gets the only move once the
+  // victims, every entry of another of its buckets, are deleted, with no move after it. With
+  // to_sub0 the move must go to the other bank of sub-table 0.
+  function automatic bit find_bucket_move(input int sub, input bit bank, input bit to_sub0,
+                                          output int victims [$], output move_t move);
+    int start;
+    start = $urandom_range(BUCKETS / 2 - 1);
+    for (int step = 0; step < BUCKETS / 2; step++) begin
+      int bucket;
+      int id;
+      bucket = int'(bank) * (BUCKETS / 2) + (start + step) % (BUCKETS / 2);
+      if (model.occupancy(sub, bucket) != SLOTS) begin
+        continue;
+      end
+      id = model.slot_id[sub][bucket][1];
+      if (model.copies(id) != 1) begin
+        continue;
+      end
+      for (int t = 0; t < SUBTABLES; t++) begin
+        bucket_t target;
+        move_t   moves [$];
+        bit      usable;
+        target = model.pool[id].bucket[t];
+        if (t == sub || (to_sub0 && (t != 0 || target[8] == bank))) begin
+          continue;
+        end
+        usable = 1;
+        victims.delete();
+        for (int k = 0; k < SLOTS; k++) begin
+          int other;
+          other = model.slot_id[t][target][k];
+          if (other != NO_KEY) begin
+            usable &= model.copies(other) == 1;
+            victims.push_back(other);
+          end
+        end
+        if (!usable || victims.size() == 0) begin
+          continue;
+        end
+        moves_without(victims, moves);
+        if (moves.size() == 1 && moves[0].kind == 1 && moves[0].id == id && moves[0].target_sub == t &&
+            moves_left(victims, moves[0]) == 0) begin
+          move = moves[0];
+          return 1;
+        end
+      end
+    end
+    victims.delete();
+    return 0;
+  endfunction
+
+  // Makes the one bucket move out of the given sub-table and bank and waits for MOVE_COUNT.
+  // With hold set the move goes to sub-table 0, and lookups read a new bucket of the source's
+  // bank there in every cycle, a bank that no access of the move uses.
+  task automatic bucket_move_case(input int sub, input bit bank, input bit hold, inout int total_moves);
+    int          victims [$];
+    int          ids [$];
+    int          other_row;
+    move_t       move;
+    move_t       moves [$];
+    bit          moved;
+    logic [31:0] count;
+    set_rebalancer(0);
+    lookup_mode = LOOKUP_RANDOM;
+    if (!find_bucket_move(sub, bank, hold, victims, move)) begin
+      fail($sformatf("no single bucket move out of sub-table %0d bank %0d was found", sub, bank));
+      return;
+    end
+    foreach (victims[i]) begin
+      learn_queue.push_back(make_delete(victims[i]));
+    end
+    learn_drain(2000);
+    model.eligible_moves(moves);
+    if (moves.size() != 1) begin
+      fail($sformatf("%0d moves possible for the bucket move out of sub-table %0d bank %0d", moves.size(), sub, bank));
+      return;
+    end
+    note($sformatf("bucket move of key %h from sub-table %0d bucket %0d to sub-table %0d bucket %0d%s",
+                   model.pool[move.id].key, sub, move.source_bucket, move.target_sub, move.target_bucket,
+                   hold ? $sformatf(", lookups holding bank %0d of sub-table 0", bank) : ""));
+    read_register(REG_MOVE_COUNT, count);
+    if (hold) begin
+      // Each other sub-table must see both of its banks read, or the lookups would hold one of
+      // its banks too.
+      for (int round = 0; round < 100; round++) begin
+        bit spread;
+        void'(pick_hammer_keys(0, bank, 8));
+        spread = 1;
+        for (int s = 1; s < SUBTABLES; s++) begin
+          int high;
+          high = 0;
+          foreach (lookup_list[i]) begin
+            high += subtable_bucket(s, lookup_list[i].key) >= BUCKETS / 2;
+          end
+          spread &= high > 0 && high < lookup_list.size();
+        end
+        if (spread) begin
+          break;
+        end
+      end
+      lookup_mode = LOOKUP_LIST;
+      wait_cycles(4);
+    end
+    set_rebalancer(1);
+    wait_moves(int'(count) + 1, 400, moved);
+    set_rebalancer(0);
+    if (!moved) begin
+      return;
+    end
+    model.apply_move(move);
+    total_moves++;
+
+    // the moved key, its old bucket and that bucket's row in the other bank
+    other_row = move.source_bucket ^ (BUCKETS / 2);
+    ids.push_back(move.id);
+    for (int k = 0; k < SLOTS; k++) begin
+      if (model.slot_id[sub][move.source_bucket][k] != NO_KEY) begin
+        ids.push_back(model.slot_id[sub][move.source_bucket][k]);
+      end
+      if (model.slot_id[sub][other_row][k] != NO_KEY) begin
+        ids.push_back(model.slot_id[sub][other_row][k]);
+      end
+    end
+    lookup_keys(ids);
+    wait_cycles(4 * ids.size() + 10);
   endtask
 
   // TEST: DELETE OF A KEY THAT THE REBALANCER CAN MOVE
@@ -2869,6 +3159,13 @@ module colne_hte_tb #(
       end
     end
 
+    // a bucket move out of each sub-table and bank
+    for (int sub = 0; sub < SUBTABLES; sub++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bucket_move_case(sub, bank[0], 0, total_moves);
+      end
+    end
+
     // no deleted key comes back while the rebalancer runs on
     set_rebalancer(1);
     lookup_keys(deleted);
@@ -2879,6 +3176,46 @@ module colne_hte_tb #(
     apb_expect(REG_MOVE_COUNT, 32'(total_moves), "MOVE_COUNT after the deletes");
     check_status_quiet("after the deletes");
     check_counters("after the deletes");
+  endtask
+
+  // TEST: BUCKET MOVES WHILE LOOKUPS HOLD A BANK THAT THE MOVES DO NOT USE
+  // Every key of the table has its sub-table 0 bucket in bank 0, so that nothing is ever read
+  // from or written to bank 1 of sub-table 0, and lookups can hold that bank for as long as the
+  // rebalancer needs without delaying any of its reads.
+  task automatic test_held_move();
+    int          total_moves;
+    int          keys;
+    start_clean();
+    set_rebalancer(0);
+    auto_relax = 0;
+    apb_set(REG_REBAL_IDLE, 32'h0);
+    lookup_mode = LOOKUP_RANDOM;
+    keys = 0;
+    while (keys < 2600) begin
+      key_t key;
+      key = random_key();
+      if (subtable_bucket(0, key) < BUCKETS / 2) begin
+        learn_queue.push_back(make_insert(model.add_key(key), random_action()));
+        keys++;
+      end
+    end
+    learn_drain(8 * keys + 2000);
+    remove_moves();
+    for (int b = BUCKETS / 2; b < BUCKETS; b++) begin
+      if (model.occupancy(0, b) != 0) begin
+        fail($sformatf("sub-table 0 bucket %0d holds an entry", b));
+      end
+    end
+    note($sformatf("table of %0d entries, %0d in the CAM, bank 1 of sub-table 0 empty", model.entries_used(), model.cam_used()));
+    total_moves = 0;
+    for (int sub = 1; sub < SUBTABLES; sub++) begin
+      bucket_move_case(sub, 1'b1, 1, total_moves);
+    end
+    lookup_mode = LOOKUP_OFF;
+    lookups_drain();
+    apb_expect(REG_MOVE_COUNT, 32'(total_moves), "MOVE_COUNT after the held moves");
+    check_status_quiet("after the held moves");
+    check_counters("after the held moves");
   endtask
 
   // TEST: BIST RUNS STARTED UNDER THE REBALANCER
@@ -3535,6 +3872,8 @@ module colne_hte_tb #(
         test_delete_rebal();
         model = new(CAM_DEPTH);
         test_bist_move();
+        model = new(CAM_DEPTH);
+        test_held_move();
       end
       "bist_commands": begin
         test_bist_reset_after();
@@ -3543,6 +3882,7 @@ module colne_hte_tb #(
       end
       "delete_rebal":   test_delete_rebal();
       "bist_move":      test_bist_move();
+      "held_move":      test_held_move();
       "bist_reset_after": test_bist_reset_after();
       "bist_queue":     test_bist_queue();
       "xcheck":         test_xcheck();

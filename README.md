@@ -106,7 +106,7 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: function sign-off (lock, bench, coverage, mutants), the APB reset test and its probe, the flow to a routed layout, the flow gate and its probe, early sign-off, the floorplan check and its probe, the pin check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
+| `make ci` | What CI runs: function sign-off (lock, bench, coverage, mutants), the BIST window probe, the APB reset test and its probe, the flow to a routed layout, the flow gate and its probe, early sign-off, the floorplan check and its probe, the pin check and its probe, the tester sequences on the RTL and the final netlist, the scan capture simulation, equivalence |
 | `make bench` | Every testbench run on the RTL |
 | `make synth place cts grt route final` | The flow stages, each redone only when its inputs' content changes |
 | `make signoff` | The whole sign-off (`signoff/colne_hte_1333.toml`) of the rebuilt layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck`, `check-pins` and `reset-apb`; a release adds `SIGNOFF_FLAGS=--release` |
@@ -115,6 +115,7 @@ sign-off.
 | `make sequences-sim` | The SVF tester sequences played against the final netlist |
 | `make handoff` | The hand-off views, read back and checked (`make handoff-bad` shows each read-back failing) |
 | `make check-pins` | Every signal pin of the final layout against the 1.2 pin list (`make check-pins-bad` moves a pin and the check rejects it) |
+| `make bist-window-bad` | The bench's run `test=bist` on copies of the RTL whose BIST start is one cycle late (must pass) and two cycles late (must fail) |
 | `make reset-apb` | An APB write pending across a minimum core reset, swept over the `pclk` phase (`make reset-apb-bad` shows the old synchronizer failing) |
 | `make ir-shifted` | IR drop with the bump array moved by half a pitch |
 | `make clock-arrivals` | Clock arrival of `clk` by unit on the final layout (an analysis for the records, not a check) |
