@@ -292,20 +292,25 @@ against sign-off's, and what the release needs from the locked bench.
      - The release bars count only the locked bench, so a pending row or an extra bench cannot
        carry a failing locked run, coverage or mutant bar through a release.
      - high
-     - Not met. At 750 ps the locked runs ``bist``, ``bist_reset`` and ``bist_commands`` fail
-       (G4), and with them the mutant check's requirement that every run passes with no mutant
-       on. No release 2.0 is made until the lock is reconsidered.
-     - The release-bar run on a clean clone of ``4864394``: SIGNOFF FAIL on bench, coverage,
-       mutants, gatesim and goals alone, all from the three BIST runs.
+     - The three BIST runs failed at 750 ps for every design (G4), and with them the mutant
+       check's requirement that every run passes with no mutant on. With the window counted
+       from the TAP update, all twelve runs pass and the coverage and mutant bars are met by
+       them alone. No release is made until the bench is locked again as changed.
+     - The whole sign-off with the record and the release-bar run on a clean clone (record of
+       the BIST window).
    * - G4
-     - The locked bench expects lookups to miss from 400 ``clk`` cycles after it starts the TAP
+     - The bench expected lookups to miss from 400 ``clk`` cycles after it started the TAP
        write of BIST_RUN. That write takes 16 ``tck`` cycles, 320 ns, which are 427 cycles at
-       750 ps, so a lookup in between still hits, for any design.
+       750 ps, so a lookup in between still hit, for any design. The window was counted across
+       a clock ratio.
      - high
-     - None in the design: BIST_ACTIVE rises 3 cycles after Update-DR. The window is the
-       bench's and stays as locked. With 450 cycles, in a copy of the bench outside the project,
-       the three runs pass.
-     - Bench runs ``bist``, ``bist_reset``, ``bist_commands`` (failing, listed pending).
+     - Fixed in the bench. The interface specification states the bound from the ``tck`` edge
+       that updates BIST_RUN (lookups miss from the fourth ``clk`` edge after it), and the bench
+       counts the window from its own update. Through the write it looks up keys in the table,
+       the CAM's first.
+     - Bench runs ``bist``, ``bist_reset`` and ``bist_commands`` at 750 ps on the 2.0 RTL and at
+       833 ps on the 1.2 RTL; ``make bist-window-bad`` (a start one cycle late passes, two
+       cycles late fails).
    * - G5
      - The learning port's 417 ps leave 308 ps at 750 ps, and ``lrn_valid`` reached the key
        register's load enable, the rebalancer and the engine through about ten cells (-101 ps
@@ -313,7 +318,7 @@ against sign-off's, and what the release needs from the locked bench.
      - high
      - Fixed. A port stage registers every learning input, and ``lrn_ready`` comes from a
        flop gated only by ``rst_n``. At most two commands stay in flight.
-     - All locked runs but the three of G4; sign-off slack on the learning ports.
+     - All twelve bench runs; sign-off slack on the learning ports.
    * - G6
      - The flow chose the port budgets' reference register before its wires were estimated or
        extracted, and timed the learning port 8 ps more kindly than sign-off (release 1.1).
@@ -329,3 +334,21 @@ against sign-off's, and what the release needs from the locked bench.
        observation flops read; the flow holds the buffer and the net.
      - ``make scan-capture`` with a stuck-at on the ``we_in`` net of ``u_sub0.u_ram_b0s1``, one of
        the 11.
+   * - G8
+     - Other waits of the bench count ``clk`` cycles across a TAP or APB action, so each holds
+       only over a range of periods. The ``trst_n`` and ``rst_n`` offsets of ``reset_transfer``
+       count from the falling ``tck`` edge in Update-DR, 10 ns before the update, so at 750 ps
+       14 of its 36 ``trst_n`` points come before any run.
+     - low
+     - None: none fails at 750 or 833 ps. The plan lists each with the period at which it
+       stops holding; the nearest is ``rebal_moves``, above 0.91 ns.
+     - The plan's section on the speed grade (bench timing across the clock ratio).
+   * - G9
+     - The TAP updates its instruction and the SCAN_MODE and BIST_RUN registers at the ``tck``
+       edge that leaves Update-IR or Update-DR, half a ``tck`` period after the falling edge at
+       which IEEE 1149.1 updates them.
+     - low
+     - None in 2.0, whose layout is built. A tester that steps the controller through its
+       states sees the same results; the interface specification states the edge and counts
+       the BIST start from it.
+     - Bench runs ``regs``, ``bist`` and ``reset_transfer``; ``make sequences-sim``.

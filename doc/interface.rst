@@ -418,7 +418,10 @@ TAP
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Test-Logic-Reset, by
 ``trst_n`` low or five ``tap_tms`` ones, loads IDCODE and clears the SCAN_MODE and BIST_RUN
 registers. The instruction register captures 0b0101. Data registers shift least significant bit
-first, and ``tap_tdo`` is driven from the falling edge of ``tck``.
+first, and ``tap_tdo`` is driven from the falling edge of ``tck``. The instruction and the
+SCAN_MODE and BIST_RUN registers are updated at the ``tck`` edge that leaves Update-IR or
+Update-DR, half a ``tck`` period after the falling edge in that state at which IEEE 1149.1 updates
+them. A tester that steps the controller through its states sees the same results.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -475,10 +478,18 @@ effect on the results, which hold until the next run starts or the core is reset
 leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set when the reset
 ends, a new run starts.
 
+The TAP updates BIST_RUN at the ``tck`` edge that leaves Update-DR. The level enters the core
+domain through two synchronizer stages, so a run starts at the third ``clk`` edge after that
+``tck`` edge, or at the fourth where the first stage resolves late, and ``STATUS.BIST_ACTIVE`` is
+set from the start. Every lookup sampled at the start edge or later returns a miss, so every lookup
+sampled at the fourth ``clk`` edge after the update or later does. A lookup sampled earlier may
+hit or miss. One sampled at the edge before the start misses if its key is in a sub-table, because
+its read meets the macros taken by BIST, and hits if its key is in the CAM. These counts are in
+``clk`` cycles and hold at any ratio of ``clk`` to ``tck``.
+
 From the cycle after the start of a run until the table has been cleared after it (about 260
-cycles after the run ends or is aborted), ``lrn_ready`` is low, and from the start lookups return
-misses. The table is empty
-afterwards, as after a core reset.
+cycles after the run ends or is aborted), ``lrn_ready`` is low. The table is empty afterwards, as
+after a core reset.
 
 The learning unit should stop offering commands and wait for every response before it sets
 BIST_RUN. Commands taken before the start are still defined, and each gets exactly one response,

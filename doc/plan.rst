@@ -981,6 +981,70 @@ it, and passes down to 11 cycles (it fails at 10). The old synchronizer passes a
 because the slave drops its request within 15 ns and the core samples it no earlier than
 19.5 ns after the fall, and fails from 17 cycles down, which ``make reset-apb-bad`` shows.
 
+Bench timing across the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench counts in ``clk`` edges, while a TAP action takes a fixed time in ``tck`` periods
+(20 ns) and an APB access about six ``pclk`` periods (30 ns). The BIST runs held the table from
+400 ``clk`` cycles after the start of the TAP write of BIST_RUN, 300 ns at 750 ps, but the write
+takes 16 ``tck`` periods, 320 ns, so at 750 ps every design failed them. The window now counts
+from the ``tck`` edge at which the TAP updates BIST_RUN: lookups sampled from the fourth ``clk``
+edge after it must miss, the bound that the interface specification gives, at any ratio. Through
+the write the bench looks up keys in the table, the CAM's first, because the CAM is the last to
+be held. A start one cycle late, as a late synchronizer stage gives it, passes, and two cycles late
+fails (``make bist-window-bad``).
+
+Every other wait of the bench that counts ``clk`` cycles across a TAP or APB action was read
+from its tasks, with the period at which it stops holding. None fails at 750 ps or 833 ps, so
+none was changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Task (run)
+     - What is counted
+     - Stops holding
+   * - ``test_bist_move``, odd starts (``rebal_moves``)
+     - The last filler command is stopped up to 113 cycles after the ``tck`` edge that starts the
+       update sequence, and must be answered before the run starts 110 ns later
+     - Above 0.91 ns (fails; seen at 0.95 ns)
+   * - ``test_full``, three moves (``full``)
+     - MOVE_COUNT must reach 3 within 700 APB reads, 21 us, while a scan can take about 17,000
+       cycles
+     - Above 1.24 ns (fails; seen at 1.6 ns)
+   * - ``bist_wait_end`` (``bist``, ``bist_reset``, ``bist_commands``, ``reset_transfer``)
+     - The run and its clear, about 3,200 cycles, within 200 STATUS reads
+     - Between 1.9 and 2.5 ns (fails; seen at 2.6 ns)
+   * - ``test_bist_queue`` (``bist_commands``)
+     - The command stream starts 67 to 90 cycles after the ``tck`` edge that starts the update
+       sequence, so that it straddles the start 110 ns later
+     - Outside about 0.5 to 1.27 ns (passes without testing the start)
+   * - ``test_reset_transfer``, ``trst_n`` and ``rst_n`` offsets (``reset_transfer``)
+     - Offsets of 0 to 35 cycles count from the falling ``tck`` edge in Update-DR, 10 ns before
+       the update, so at 750 ps the first 14 (13 at 833 ps) come before it and the ``trst_n``
+       points among them find no run
+     - Below 0.31 ns (no offset after the update)
+   * - ``test_bist_reset_after`` (``bist_commands``)
+     - A 4,000-cycle watch on ``lrn_ready`` beside two reads and a BIST_STATUS read of 3.8 us
+     - Ends before the TAP read below 0.96 ns, both periods included; no false result
+   * - Aborts in ``test_bist_reset``, ``test_bist_move`` and ``test_bist_queue``
+     - A TAP write or reset after a wait of 150 to 1,060 cycles must land inside the run
+     - Below 0.16 ns (the run ends first)
+   * - ``test_reset_transfer``, ``rst_n`` across a write
+     - 96 offsets must cover the 27.6 ns write
+     - Below 0.29 ns
+   * - ``test_regs``
+     - STATUS is read 60 cycles after ``rst_n`` rises and must show INIT_BUSY
+     - Below 0.46 ns
+   * - ``wait_ready`` before APB accesses, ``test_reset_mid``, the queue's 5,000-cycle timeout
+     - Clears of at least 250 cycles or resets of 240 cycles against one APB access
+     - Below 0.12 ns
+
+The break points are computed from the tasks and the RTL; those marked as seen were run on the
+bench before the window changed. The three BIST runs pass on the RTL from 0.6 to 1.5 ns with
+seeds 1 to 3 (record of the BIST window).
+
 Flow
 ~~~~
 

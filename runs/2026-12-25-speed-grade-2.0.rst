@@ -2,8 +2,9 @@ Speed grade of 1,333 MHz: the 2.0 layout, not released
 =======================================================
 
 Release 2.0 was to be the slice at 750 ps, a drop-in for release 1.2 (``d1b58b3``): the same
-outline, pins, port budgets in ps and cycle behaviour, on new base layers with the 1.2 fixes in
-the RTL. The layout is built and every check that does not need the bench's BIST runs passes:
+outline, pins and port budgets in ps, on new base layers with the 1.2 fixes in the RTL. The
+lookup path and its 6 cycles are unchanged; a learning command is answered one cycle later, and
+``lrn_ready`` follows one cycle late, because the learning port now registers its inputs. The layout is built and every check that does not need the bench's BIST runs passes:
 the recorded whole sign-off of a clean clone of ``4864394`` gives setup +32.6 ps and hold +8.3 ps
 over four modes and three corners, IR drop 1.86% on VDD and 2.19% on VSS, and clean DRC and LVS,
 and every project script passes on that layout. It is not
@@ -114,7 +115,9 @@ each drives 127 flops over the CAM region, so the entries' mean arrivals range f
 295.8 ps and the spread within one entry is up to 27 ps (SS, routed, run ``flow2``, by gate).
 With ``-max_skew 20`` (run ``flow6``) the tree is 21.7 ps and the own check after routing 37.0 ps,
 but the tree's repair inserts 5,255 hold buffers instead of 4,495 (and the global route's 3,611
-instead of 3,230), and the ECO ends at +11.6 ps instead of +23.3 ps of setup. 2.0 keeps 30 ps; the skew is explained, and not designed out.
+instead of 3,230), and the ECO ends at +11.6 ps instead of +23.3 ps of setup. 2.0 keeps 30 ps.
+The target of 60 ps is met (37.3 ps at sign-off, the tree 30.5 ps), and the rise from the tree to
+sign-off comes from the CAM's gated branches.
 
 **Global route.** The global route should hand detailed routing no edge over its reserve. It
 does not:
@@ -276,8 +279,7 @@ What was not run or not met
 * The three BIST runs of the locked bench fail at 750 ps (above), and with them gate simulation
   of those runs, coverage, the mutant draw and the goal on ``bench_bist_cycles``; no coverage or
   mutant figure exists for 2.0, and no release was made.
-* The global route leaves 53 edges over the reserve (above).
-* The clock tree's skew is explained, not designed out (above).
+* The global route leaves 31 edges over the reserve on the final layout (above).
 * CI (``.ci/run`` with an empty HOME) ran on a clean clone of ``06720ba``, before the
   write-enable buffer: 15 steps passed, 0 failed, 26.7 minutes. On a clean clone of ``4864394``, the final
   code: 15 passed, 0 failed, 33.6 minutes (the scan capture step, 17 minutes, shared the machine
