@@ -369,3 +369,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,459 (63.6% utilization)
      - `2026-12-25-speed-grade-2.0.rst`
+   * - 2.0 layout with the BIST window counted from the TAP update, recorded whole sign-off (``--record``), clean clone
+     - ``6de5c8a``
+     - sign-off (PASS, 29 checks) and every project script
+     - +32.6 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 31 edges
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-bist-window.rst`

@@ -18,6 +18,7 @@ colne_hte,setup_slack_ns,0.021903
 colne_hte,synth_cells,62006
 colne_hte,timed_endpoints,132890
 colne_hte,wire_length_um,950757
+colne_hte_1333,bench_bist_cycles,2949
 colne_hte_1333,bench_insert_interval_alternating_cycles,2.23
 colne_hte_1333,bench_insert_interval_cycles,2.57
 colne_hte_1333,bench_insert_interval_hot_cycles,2.19
