@@ -854,8 +854,8 @@ Speed grade of 1,333 MHz (release 2.0)
 
 Release 2.0 is the same slice with the core and BIST clock at 750 ps, a drop-in for the 1.2 GHz
 part of release 1.2. The outline, the keep-out, the pin edges, every pin's position, layer and
-order, the port budgets in ps, the test clocks and the cycle behaviour at the ports are those of
-1.2. The layout is new: new base layers from the RTL, with the 1.2 fixes folded into it. The
+order, the port budgets in ps and the test clocks are those of 1.2. The lookup path and its 6
+cycles are unchanged; a learning command is answered one cycle later. The layout is new: new base layers from the RTL, with the 1.2 fixes folded into it. The
 pins come from a list generated from the 1.2 layout (``flow/pin_list.txt``), which the IO
 placement hook applies and ``make check-pins`` compares with the layout.
 
@@ -933,7 +933,7 @@ signs off at +32.6 ps, so routing took 7.6 ps with the ECO's repair.
 RTL changes
 ~~~~~~~~~~~
 
-The cycle behaviour at the ports is that of 1.2, which the locked bench checks. At 750 ps the
+The lookup path keeps its 1.2 cycles, which the bench checks. At 750 ps the
 first placement of the folded 1.2 RTL had a worst slack of -101 ps, in five classes. Each was
 cut in the RTL:
 

@@ -10,6 +10,8 @@ over four modes and three corners, IR drop 1.86% on VDD and 2.19% on VSS, and cl
 and every project script passes on that layout. It is not
 released, because three runs of the locked bench fail at 750 ps for a reason that no design can
 remove, and the release bars need every locked run to pass.
+The bench's window was later counted from the TAP update, and the same layout then signed off
+(record ``runs/2026-12-25-bist-window.rst``).
 
 The locked bench at 750 ps
 --------------------------

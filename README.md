@@ -24,8 +24,9 @@ LVS, equivalence, crossings, slew and the clock figures, all twelve testbench ru
 in gate simulation of both netlists, coverage and the mutant bars, and every project script
 passes on the layout. The testbench's BIST window now counts from the TAP update of BIST_RUN, a
 bound in `clk` cycles that the interface specification states; before, it counted from the start
-of the TAP write and no design could pass it at 750 ps. 2.0 waits for the testbench to be
-locked again as changed, and then for its release run. The 1.2 GHz part, release 1.2, stays
+of the TAP write and no design could pass it at 750 ps. A dry run with the release bars on a clean
+clone gives SIGNOFF PASS too. 2.0 waits for the testbench to be locked again as changed, and then
+for its release run. The 1.2 GHz part, release 1.2, stays
 signed off.
 The macros have typical-only timing and power views, so every figure that involves them (their
 paths, power and IR drop) is an estimate. Dynamic drop is not analysed: the decap is judged by
@@ -56,8 +57,8 @@ An earlier release builds from its own commit in a clean clone, as on the day it
 and the ECO on it into `build/eco` (tried from a fresh clone on this machine: the same 74 ECO nets
 as the release run), and `make signoff` for its whole sign-off. 1.1 (`9ceaa80`) and 1.0
 (`87ad8c7`) build the same way with `make signoff`; those two were not tried again. A sign-off
-run of any of these commits now reports the locked bench files as changed, because it runs the
-earlier bench; their recorded sign-offs stand.
+run of any of these commits compares it with the lock of the day of the run, so it can report
+locked files as changed; their recorded sign-offs stand.
 
 ## Targets and results
 
