@@ -1715,7 +1715,8 @@ module colne_hte_tb #(
                    model.pool[moves[0].id].key, moves[0].source_sub, moves[0].source_bucket,
                    moves[0].target_sub, moves[0].target_bucket));
     // One scan pass over about 1,400 full buckets at about 12 cycles each can take 17,000
-    // cycles, and an APB read takes about 42, so 600 reads leave room for a whole pass.
+    // cycles. An APB read takes 30 ns, 40 cycles at 750 ps, so 700 reads leave room for a whole
+    // pass at periods up to about 1.24 ns.
     wait_moves(3, 700, moved);
     if (moved) begin
       model.apply_move(moves[0]);
