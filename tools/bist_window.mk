@@ -47,3 +47,55 @@ bist-window-bad:
 	else \
 		echo "bist-window-bad: a start two cycles late did not fail on a hit inside the window ($$log)"; exit 1; \
 	fi
+
+# EARLY START PROBE
+# The BIST runs on copies of the RTL whose BIST_RUN takes its value before the update
+# (scripts/early_bist_start.py): as it is shifted, at Exit1-DR, and at the falling tck edge in
+# Update-DR followed by 0 to 13 extra clk stages, which sweeps the start across the half tck
+# period before the update. It reports whether the bench tells each from the design, and fails
+# only where a run ends without a verdict. It stays out of CI: the locked bench takes either
+# answer for a lookup whose result comes after the write returns, so some early starts are a
+# listed weakness.
+BIST_EARLY_TESTS = bist bist_reset bist_commands
+BIST_EARLY_FALL_STAGES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
+BIST_EARLY_COPIES = shift exit1 $(addprefix fall_,$(BIST_EARLY_FALL_STAGES))
+
+.PHONY: bist-early-probe
+
+# $(1) copy name, $(2) TAP variant, $(3) extra clk stages after it (0 for none)
+define bist_early
+	rm -rf $(BIST_WINDOW_BUILD)/early_$(1) && mkdir -p $(BIST_WINDOW_BUILD)/early_$(1)/src
+	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/early_$(1)/src/
+	scripts/early_bist_start.py rtl/tap.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/tap.sv $(2)
+	$(if $(filter-out 0,$(3)),scripts/late_bist_start.py rtl/colne_hte.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/colne_hte.sv $(3))
+	@printf '%s\n' $(addprefix $(BIST_WINDOW_BUILD)/early_$(1)/src/,$(BIST_WINDOW_RTL)) $(BIST_WINDOW_BENCH) \
+		> $(BIST_WINDOW_BUILD)/early_$(1)/bench.f
+	@printf -- '-v %s\n' $(SIM_CELLS) >> $(BIST_WINDOW_BUILD)/early_$(1)/bench.f
+	taskset -c $(BIST_WINDOW_CPUS) poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+		--timescale 1ns/1ps --top-module colne_hte_tb -j $(BIST_WINDOW_THREADS) \
+		--Mdir $(BIST_WINDOW_BUILD)/early_$(1)/obj -o colne_hte_tb -f $(BIST_WINDOW_BUILD)/early_$(1)/bench.f \
+		> $(BIST_WINDOW_BUILD)/early_$(1)/build.log 2>&1 || { tail -40 $(BIST_WINDOW_BUILD)/early_$(1)/build.log; exit 1; }
+	for test in $(BIST_EARLY_TESTS); do \
+		timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/early_$(1)/obj/colne_hte_tb \
+			+test=$$test +period_ns=$(SIM_PERIOD_NS) +verilator+quiet > $(BIST_WINDOW_BUILD)/early_$(1)/$$test.log 2>&1; \
+		echo $$? > $(BIST_WINDOW_BUILD)/early_$(1)/$$test.log.status; \
+	done
+
+endef
+
+bist-early-probe:
+	$(call bist_early,shift,shift,0)
+	$(call bist_early,exit1,exit1,0)
+	$(foreach stages,$(BIST_EARLY_FALL_STAGES),$(call bist_early,fall_$(stages),fall,$(stages)))
+	@status=0; \
+	for copy in $(BIST_EARLY_COPIES); do for test in $(BIST_EARLY_TESTS); do \
+		log=$(BIST_WINDOW_BUILD)/early_$$copy/$$test.log; \
+		if grep -q 'BENCH FAIL' $$log; then \
+			echo "bist-early-probe: $$copy, test=$$test: caught, $$(grep -m 1 'BENCH FAIL' $$log)"; \
+		elif [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && [ "$$(cat $$log.status)" = 0 ] \
+				&& ! grep -q '%Error' $$log; then \
+			echo "bist-early-probe: $$copy, test=$$test: not caught, BENCH PASS"; \
+		else \
+			echo "bist-early-probe: $$copy, test=$$test: no verdict, exit $$(cat $$log.status) ($$log)"; status=1; \
+		fi; \
+	done; done; exit $$status
