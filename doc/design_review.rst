@@ -352,3 +352,17 @@ against sign-off's, and what the release needs from the locked bench.
        states sees the same results; the interface specification states the edge and counts
        the BIST start from it.
      - Bench runs ``regs``, ``bist`` and ``reset_transfer``; ``make sequences-sim``.
+   * - G10
+     - Between the start of the TAP write of BIST_RUN and the window, the bench's model takes
+       either answer to a lookup, so a design whose run starts before the update could pass
+       the BIST runs.
+     - low
+     - None in the locked bench. Results are checked as they arrive and the model takes either
+       answer only after the write returns at the update edge, so an early miss fails when its
+       result comes before that edge. ``make bist-early-probe``: starts from the bit as it is
+       shifted, at Exit1-DR and at the falling ``tck`` edge in Update-DR fail all three BIST
+       runs (for example ``BENCH FAIL: key ... sampled at edge 1075: got hit 0 action 000000,
+       expected hit 1`` for the falling edge, ``test=bist``); with that start moved 6 to 13
+       ``clk`` stages later, 7.3 cycles early or less at 750 ps, every run passes. The gap is
+       listed in the bench notes and waits for a job that opens the lock.
+     - ``make bist-early-probe`` (outside CI), at 750 and 833 ps.
