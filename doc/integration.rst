@@ -278,12 +278,12 @@ and ends.
    * - 9
      - 1
      - x
-     - Update-IR (new instruction)
+     - Update-IR
      -
    * - 10
      - 0
      - x
-     - Run-Test/Idle
+     - Run-Test/Idle (new instruction)
      -
 
 TDI for each code, in shift order: IDCODE 1 0 0 0, SCAN_MODE 0 1 0 0, BIST_RUN 1 1 0 0,
@@ -327,12 +327,12 @@ BIST_STATUS 0 0 1 0, BYPASS 1 1 1 1.
    * - n+4
      - 1
      - x
-     - Update-DR (register updated)
+     - Update-DR
      -
    * - n+5
      - 0
      - x
-     - Run-Test/Idle
+     - Run-Test/Idle (register updated)
      -
 
 For n = 1 the row "4 to n+2" is empty, and the single bit is shifted at edge 4.
@@ -365,8 +365,9 @@ lengths before functional use. A TAP reset also clears scan mode.
 1,333 MHz, ``rst_n`` released and ``STATUS.INIT_BUSY`` clear. The learning unit must have stopped
 and received every response, since the run overwrites the table.
 
-1. Load BIST_RUN. Scan the data register with n = 1 and d0 = 1. The run starts within 3 ``clk``
-   cycles of Update-DR; ``lrn_ready`` is low and lookups miss from then on.
+1. Load BIST_RUN. Scan the data register with n = 1 and d0 = 1. The TAP updates BIST_RUN at the
+   ``tck`` edge that leaves Update-DR (edge n+5 above). The run starts at the third or fourth
+   ``clk`` edge after it, and lookups sampled from the fourth edge on miss.
 2. Wait in Run-Test/Idle with TMS low for at least 750 ``tck`` cycles (15 us), as ``bist.svf``
    does. A run takes 2,949 ``clk`` cycles; the wait covers the specification's bound of 15,000.
 3. Load BIST_STATUS and scan the data register with n = 173 and TDI 0. Bit 0 is DONE; if it reads
