@@ -1,9 +1,11 @@
 # EQUIVALENCE
-# The last netlist of the flow (placed, scan stitched) is proved against the RTL in functional
-# mode: scan_en is held at 0 and the scan outputs, which the RTL ties low, are taken off both.
+# The final routed netlist (scan stitched, repaired and with its ECO) is proved against the RTL
+# in functional mode: scan_en is held at 0 and the scan outputs, which the RTL ties low, are
+# taken off both. Sign-off's own check of the layout leaves some learning queue bits to random
+# simulation, so this proof covers them.
 EQUIV_BUILD = build/equiv
 EQUIV_INPUTS = $(EQUIV_BUILD)/in
-EQUIV_ODB ?= $(ORFS_RESULTS)/3_place.odb
+EQUIV_ODB ?= $(FLOW_BUILD)/final.odb
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 EQUIV_WALL_S ?= 3000
