@@ -346,11 +346,12 @@ TDI 0. TDO reads 0x1C0E_5001 from bit 0:
 1. Load SCAN_MODE. Scan the data register with n = 1 and d0 = 1; TDO reads the old value, 0.
 2. Keep TMS low and ``trst_n`` high from here on. ``tck`` may stop low.
 3. Load and unload: set ``scan_en`` high and pulse ``clk`` and ``pclk`` together at up to
-   100 MHz, once for every flop of the longest chain (945), with ``scan_in`` applied before and
+   100 MHz, once for every flop of the longest chain (954), with ``scan_in`` applied before and
    ``scan_out`` read after each pulse. Hold ``rst_n`` and ``presetn`` high unless the pattern
-   tests them. The 16 chains hold 944 to 945 flops. Chain 10 passes from the ``clk`` flops to the
-   ``pclk`` flops through one lockup latch (``scan_lockup_10_881``); the other chains hold one
-   domain each. No chain flop is clocked by ``tck``.
+   tests them. The 16 chains hold 953 to 954 flops. Chains 10 and 11 pass from their ``pclk``
+   flops to their ``clk`` flops through one lockup latch each (``scan_lockup_10_47`` and
+   ``scan_lockup_11_17``); the other chains hold one domain each. No chain flop is clocked by
+   ``tck``. The chain definitions of the release (``scan_chains.txt``) are the reference.
 4. Capture: set ``scan_en`` low, wait at least one 10 ns period, give exactly one pulse on one
    clock (``clk``, ``pclk`` or ``tck``) with the other two held low, then set ``scan_en`` high
    again. Each pattern names its capture clock. Because only one domain is clocked in a capture,
