@@ -295,9 +295,9 @@ against sign-off's, and what the release needs from the locked bench.
      - The three BIST runs failed at 750 ps for every design (G4), and with them the mutant
        check's requirement that every run passes with no mutant on. With the window counted
        from the TAP update, all twelve runs pass and the coverage and mutant bars are met by
-       them alone. No release is made until the bench is locked again as changed.
-     - The whole sign-off with the record and the release-bar run on a clean clone (record of
-       the BIST window).
+       them alone. The bench was locked again as changed before the release.
+     - The release run of 2.0 with the release bars on a clean clone of ``f9ec96e`` (record of
+       release 2.0), with the locked bench.
    * - G4
      - The bench expected lookups to miss from 400 ``clk`` cycles after it started the TAP
        write of BIST_RUN. That write takes 16 ``tck`` cycles, 320 ns, which are 427 cycles at

@@ -533,12 +533,17 @@ Release 2.0 is built to be a drop-in for the 1.2 GHz part. What a chip team sees
   are unchanged.
 * Power at the workload is 203.6 mW against 182.8 mW, and the static drop 1.86% and 2.19% against
   1.53% and 2.05%, with the same grid and bump pattern.
-* 2.0 signs off (record ``runs/2026-12-25-bist-window.rst``) and is not released: the testbench
-  changed for its BIST window and is to be locked again before the release run. Until then, the
-  1.2 hand-off views (commit ``d1b58b3``) are the released ones.
 * A BIST run starts 3 or 4 ``clk`` cycles after the ``tck`` edge that updates BIST_RUN, and
   lookups miss from the fourth cycle (interface specification, section BIST), at any ratio of
-  ``clk`` to ``tck``.
+  ``clk`` to ``tck``. The specification of 1.2 stated no such bound.
+* The TAP updates its instruction and the SCAN_MODE and BIST_RUN registers at the ``tck`` edge
+  that leaves Update-IR or Update-DR, half a period after the falling edge at which IEEE 1149.1
+  updates them (review G9), as 1.2 does. A tester that steps the controller through its states,
+  as the sequences above do, sees the same results. A chip-level TAP controller that counts on
+  the falling-edge update, for example to start something in the same half period, must allow
+  for it.
+* Release 2.0 is made at commit ``f9ec96e`` (record ``runs/2026-12-25-release-2.0.rst``), and its
+  hand-off views are those of that release run. The 1.2 views stay at ``d1b58b3``.
 
 Open items
 ----------

@@ -379,3 +379,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,459 (63.6% utilization)
      - `2026-12-25-bist-window.rst`
+   * - Release 2.0, ``make signoff`` with the release bars (``--release``), clean clone, bench locked
+     - ``f9ec96e``
+     - sign-off (PASS, 30 checks with lock and record) and every project script
+     - +32.6 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 31 edges
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-release-2.0.rst`

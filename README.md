@@ -16,18 +16,16 @@ south, each sub-table's two slot columns facing across its channel, the keep-out
 sub-tables 1 and 2 with the count macros north of the keep-out, and the lookup front end and CAM
 in the west region. Every pin is where release 1.2 has it.
 
-**Status: the 1,333 MHz layout (2.0) signs off and is not released.** Its recorded whole
-sign-off on a clean clone gives SIGNOFF PASS with 29 checks passed (record
-`runs/2026-12-25-bist-window.rst`): setup +32.6 ps and hold +8.3 ps over four modes and three
-corners, static IR drop 1.86% on VDD and 2.19% on VSS against 2.4%, router and deck DRC clean,
-LVS, equivalence, crossings, slew and the clock figures, all twelve testbench runs on the RTL and
-in gate simulation of both netlists, coverage and the mutant bars, and every project script
-passes on the layout. The testbench's BIST window now counts from the TAP update of BIST_RUN, a
-bound in `clk` cycles that the interface specification states; before, it counted from the start
-of the TAP write and no design could pass it at 750 ps. A dry run with the release bars on a clean
-clone gives SIGNOFF PASS too. 2.0 waits for the testbench to be locked again as changed, and then
-for its release run. The 1.2 GHz part, release 1.2, stays
-signed off.
+**Status: release 2.0, the 1,333 MHz part, is released at `f9ec96e`** (record
+`runs/2026-12-25-release-2.0.rst`). Its release run on a clean clone, `make signoff` with the
+release bars, gives SIGNOFF PASS with 30 checks passed, the lock (testbench, reference model and
+both limits files) and the record among them: setup +32.6 ps and hold +8.3 ps over four modes and
+three corners, static IR drop 1.86% on VDD and 2.19% on VSS against 2.4%, router and deck DRC
+clean, LVS, equivalence, crossings, slew and the clock figures, all twelve locked testbench runs
+on the RTL and in gate simulation of both netlists, coverage and the mutant bars. Every project
+script passed on the same layout. Release 1.2, the 1.2 GHz part, stays signed off and buildable
+from its commit. The open items are listed at the end of this page.
+
 The macros have typical-only timing and power views, so every figure that involves them (their
 paths, power and IR drop) is an estimate. Dynamic drop is not analysed: the decap is judged by
 its amount and placement against the plan.
@@ -50,9 +48,11 @@ and the keep-out black.
 | 1.0 | `87ad8c7` | [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst) | First signed-off release: routed layout at 1.2 GHz with the 40-entry CAM, balanced scan chains, hand-off views and SVF tester sequences |
 | 1.1 | `9ceaa80` | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | Spare-cell islands and their list in the hand-off, 200 pF of planned decap before routing, a timing ECO after routing (setup, then hold), test inputs in `tests/cases`, release run with the release bars |
 | 1.2 | `d1b58b3` | [runs/2026-12-25-release-1.2.rst](runs/2026-12-25-release-1.2.rst) | Metal-only ECO on the 1.1 base layers: rebalancer held off during a learning command's hash stage and during BIST, moves handed over before a BIST start abandoned, BIST arm state kept through a core reset, write-enable inverters observed by scan; the interface specification on commands and moves around a BIST start |
-| 2.0, not released | `4864394` (layout), `6de5c8a` (sign-off) | [runs/2026-12-25-speed-grade-2.0.rst](runs/2026-12-25-speed-grade-2.0.rst), [runs/2026-12-25-bist-window.rst](runs/2026-12-25-bist-window.rst) | 1,333 MHz on new base layers, a drop-in for 1.2 (same outline, pins and port budgets in ps; the lookup path and its 6 cycles unchanged, a learning command answered one cycle later): the 1.2 fixes folded into the RTL, a learning port stage, the rebalancer's CAM choice registered, the maintenance compare ahead of the bank select, the APB request synchronizer reset to the asserted level, pins from the 1.2 pin list, the entry macros' write enable through a buffer that scan observes; the testbench's BIST window counted from the TAP update. Signs off; waits for the testbench to be locked again and the release run |
+| 2.0 | `f9ec96e` | [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst) (with [runs/2026-12-25-speed-grade-2.0.rst](runs/2026-12-25-speed-grade-2.0.rst) and [runs/2026-12-25-bist-window.rst](runs/2026-12-25-bist-window.rst)) | 1,333 MHz on new base layers, a drop-in for 1.2 (same outline, pins and port budgets in ps; the lookup path and its 6 cycles unchanged, a learning command answered one cycle later): the 1.2 fixes folded into the RTL, a learning port stage, the rebalancer's CAM choice registered, the maintenance compare ahead of the bank select, the APB request synchronizer reset to the asserted level, pins from the 1.2 pin list, the entry macros' write enable through a buffer that scan observes; the testbench's BIST window counted from the TAP update, and the testbench locked as changed |
 
-An earlier release builds from its own commit in a clean clone, as on the day it was made. For
+Release 2.0 repeats its release run from `f9ec96e` in a clean clone with `make signoff
+SIGNOFF_FLAGS=--release`. An earlier release builds from its own commit in a clean clone, as on
+the day it was made. For
 1.2, `git checkout d1b58b3`, link `build/` and run `make final-eco`, which builds the 1.1 layout
 and the ECO on it into `build/eco` (tried from a fresh clone on this machine: the same 74 ECO nets
 as the release run), and `make signoff` for its whole sign-off. 1.1 (`9ceaa80`) and 1.0
@@ -62,9 +62,10 @@ locked files as changed; their recorded sign-offs stand.
 
 ## Targets and results
 
-"Sign-off" is the recorded whole sign-off of a clean clone of `6de5c8a`, and the project's scripts
-ran on the same layout in that clone (record `runs/2026-12-25-bist-window.rst`). The layout is that
-of `4864394` (record `runs/2026-12-25-speed-grade-2.0.rst`), rebuilt with the same figures.
+"Sign-off" is the release run of a clean clone of `f9ec96e` with the release bars, and the
+project's scripts ran on the same layout in that clone (record
+`runs/2026-12-25-release-2.0.rst`). The layout is that of `4864394` (record
+`runs/2026-12-25-speed-grade-2.0.rst`), rebuilt with the same figures.
 
 | Target | Specification | Measured (2.0) | Source |
 |---|---|---|---|
@@ -92,7 +93,7 @@ of `4864394` (record `runs/2026-12-25-speed-grade-2.0.rst`), rebuilt with the sa
 | Tester sequences | IDCODE, BYPASS, scan mode, BIST | all four SVF files pass on the final netlist | `make sequences-sim` |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC, chains, spare list, sequences | 23 views built and read back; SS model within 0.79 ps of flat timing on 373 ports | `make handoff` |
 | Core reset against an APB write | an access answered with an error has no effect | 1,901 reset offsets against a 24-cycle reset, no failing trial | `make reset-apb` |
-| Equivalence, layout against RTL | proved | proved | sign-off (`equiv`, `rtl`) |
+| Equivalence, layout against RTL | proved | synthesized netlist proved (`equiv`); final layout checked by `rtl` with 108 of 49,316 compare points on 20,000 random cycles, and proved in full from reset with `scan_en` at 0 by `make equiv` (35 s) | sign-off, `make equiv` |
 
 ![Static drop on VSS](doc/images/drop_vss.png)
 
@@ -118,10 +119,11 @@ sign-off.
 | `make handoff` | The hand-off views, read back and checked (`make handoff-bad` shows each read-back failing) |
 | `make check-pins` | Every signal pin of the final layout against the 1.2 pin list (`make check-pins-bad` moves a pin and the check rejects it) |
 | `make bist-window-bad` | The bench's run `test=bist` on copies of the RTL whose BIST start is one cycle late (must pass) and two cycles late (must fail) |
+| `make bist-early-probe` | The three BIST runs on copies of the TAP whose BIST start comes before the update; reports which the bench catches (outside CI, a probe of a listed weakness) |
 | `make reset-apb` | An APB write pending across a minimum core reset, swept over the `pclk` phase (`make reset-apb-bad` shows the old synchronizer failing) |
 | `make ir-shifted` | IR drop with the bump array moved by half a pitch |
 | `make clock-arrivals` | Clock arrival of `clk` by unit on the final layout (an analysis for the records, not a check) |
-| `make equiv` | Equivalence of the last netlist with the RTL |
+| `make equiv` | Equivalence of the final routed netlist with the RTL |
 | `make model` | The ordering model (needs the Debian package rumur; outside CI) |
 
 The test command is `make ci`. `build/` may be a link to a folder elsewhere; every result is
@@ -141,9 +143,6 @@ parasitics byte for byte.
 
 ## Open items and known weaknesses
 
-- 2.0 is not released. The testbench changed for its BIST window (record
-  `runs/2026-12-25-bist-window.rst`) and must be locked again as it stands before the release
-  run.
 - Global route hands detailed routing 31 gcell edges one track over the reserve; the hold
   buffers that its repair adds cause it, and four attempts on the previous layout (53 edges) did
   not clear it (record). Detailed routing ends with no violation.
@@ -153,10 +152,17 @@ parasitics byte for byte.
 - The TAP updates its instruction and mode registers at the `tck` edge that leaves Update-IR or
   Update-DR, half a period after IEEE 1149.1's falling edge; a tester that steps the controller
   through its states sees the same results, and the BIST start is counted from that edge.
+- A BIST start up to about seven `clk` cycles before the TAP update passes the locked
+  testbench, because its model takes the clear only when the TAP write returns
+  (`make bist-early-probe`, review G10). Earlier starts, from the bit as it is shifted, at
+  Exit1-DR or at the falling `tck` edge, fail it. A check waits for a job that opens the lock.
 - Several testbench waits count `clk` cycles across TAP or APB actions and hold only over a range
   of periods (the plan lists each; `rebal_moves` is the nearest, failing above 0.91 ns). Only
   the first BIST run of `bist` starts with keys in the CAM, so only it tells a start two cycles
-  late from one cycle late.
+  late from one cycle late. The `reset_transfer` offsets count from 10 ns before the TAP update,
+  so 14 of its 36 `trst_n` points come before it at 750 ps.
+- No power model is handed off: the Liberty views carry timing only, and the block's power is
+  the sign-off figure.
 - A learning command takes one cycle more to its response than in 1.2, and `lrn_ready` follows
   the queue, the clear and a BIST start one cycle late; both are within the interface
   specification, which fixes no response latency.
