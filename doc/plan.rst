@@ -992,7 +992,9 @@ from the ``tck`` edge at which the TAP updates BIST_RUN: lookups sampled from th
 edge after it must miss, the bound that the interface specification gives, at any ratio. Through
 the write the bench looks up keys in the table, the CAM's first, because the CAM is the last to
 be held. A start one cycle late, as a late synchronizer stage gives it, passes, and two cycles late
-fails (``make bist-window-bad``).
+fails (``make bist-window-bad``). A start before the update fails only from about eight cycles
+early, because the model takes the clear when the write returns (``make bist-early-probe``,
+review G10).
 
 Every other wait of the bench that counts ``clk`` cycles across a TAP or APB action was read
 from its tasks, with the period at which it stops holding. None fails at 750 ps or 833 ps, so
