@@ -11,18 +11,23 @@ BIST_WINDOW_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 .PHONY: bist-window-bad
 
+# $(1) copy folder; builds the bench with the copy's RTL, as in sim.mk
+define bist_window_build
+	@printf '%s\n' $(addprefix $(BIST_WINDOW_BUILD)/$(1)/src/,$(BIST_WINDOW_RTL)) $(BIST_WINDOW_BENCH) \
+		> $(BIST_WINDOW_BUILD)/$(1)/bench.f
+	@printf -- '-v %s\n' $(SIM_CELLS) >> $(BIST_WINDOW_BUILD)/$(1)/bench.f
+	taskset -c $(BIST_WINDOW_CPUS) poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+		--timescale 1ns/1ps --top-module colne_hte_tb -j $(BIST_WINDOW_THREADS) \
+		--Mdir $(BIST_WINDOW_BUILD)/$(1)/obj -o colne_hte_tb -f $(BIST_WINDOW_BUILD)/$(1)/bench.f \
+		> $(BIST_WINDOW_BUILD)/$(1)/build.log 2>&1 || { tail -40 $(BIST_WINDOW_BUILD)/$(1)/build.log; exit 1; }
+endef
+
 # $(1) extra stages; builds and runs the copy, the exit status going to run.log.status
 define bist_window_late
 	rm -rf $(BIST_WINDOW_BUILD)/late_$(1) && mkdir -p $(BIST_WINDOW_BUILD)/late_$(1)/src
 	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/late_$(1)/src/
 	scripts/late_bist_start.py rtl/colne_hte.sv $(BIST_WINDOW_BUILD)/late_$(1)/src/rtl/colne_hte.sv $(1)
-	@printf '%s\n' $(addprefix $(BIST_WINDOW_BUILD)/late_$(1)/src/,$(BIST_WINDOW_RTL)) $(BIST_WINDOW_BENCH) \
-		> $(BIST_WINDOW_BUILD)/late_$(1)/bench.f
-	@printf -- '-v %s\n' $(SIM_CELLS) >> $(BIST_WINDOW_BUILD)/late_$(1)/bench.f
-	taskset -c $(BIST_WINDOW_CPUS) poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-		--timescale 1ns/1ps --top-module colne_hte_tb -j $(BIST_WINDOW_THREADS) \
-		--Mdir $(BIST_WINDOW_BUILD)/late_$(1)/obj -o colne_hte_tb -f $(BIST_WINDOW_BUILD)/late_$(1)/bench.f \
-		> $(BIST_WINDOW_BUILD)/late_$(1)/build.log 2>&1 || { tail -40 $(BIST_WINDOW_BUILD)/late_$(1)/build.log; exit 1; }
+	$(call bist_window_build,late_$(1))
 	timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/late_$(1)/obj/colne_hte_tb \
 		+test=bist +period_ns=$(SIM_PERIOD_NS) +verilator+quiet > $(BIST_WINDOW_BUILD)/late_$(1)/run.log 2>&1; \
 		echo $$? > $(BIST_WINDOW_BUILD)/late_$(1)/run.log.status
@@ -68,13 +73,7 @@ define bist_early
 	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/early_$(1)/src/
 	scripts/early_bist_start.py rtl/tap.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/tap.sv $(2)
 	$(if $(filter-out 0,$(3)),scripts/late_bist_start.py rtl/colne_hte.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/colne_hte.sv $(3))
-	@printf '%s\n' $(addprefix $(BIST_WINDOW_BUILD)/early_$(1)/src/,$(BIST_WINDOW_RTL)) $(BIST_WINDOW_BENCH) \
-		> $(BIST_WINDOW_BUILD)/early_$(1)/bench.f
-	@printf -- '-v %s\n' $(SIM_CELLS) >> $(BIST_WINDOW_BUILD)/early_$(1)/bench.f
-	taskset -c $(BIST_WINDOW_CPUS) poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-		--timescale 1ns/1ps --top-module colne_hte_tb -j $(BIST_WINDOW_THREADS) \
-		--Mdir $(BIST_WINDOW_BUILD)/early_$(1)/obj -o colne_hte_tb -f $(BIST_WINDOW_BUILD)/early_$(1)/bench.f \
-		> $(BIST_WINDOW_BUILD)/early_$(1)/build.log 2>&1 || { tail -40 $(BIST_WINDOW_BUILD)/early_$(1)/build.log; exit 1; }
+	$(call bist_window_build,early_$(1))
 	for test in $(BIST_EARLY_TESTS); do \
 		timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/early_$(1)/obj/colne_hte_tb \
 			+test=$$test +period_ns=$(SIM_PERIOD_NS) +verilator+quiet > $(BIST_WINDOW_BUILD)/early_$(1)/$$test.log 2>&1; \
