@@ -249,6 +249,14 @@ proved the placed netlist only. Run on the final database of this release
 from reset with ``scan_en`` at 0 and the scan outputs left out. ``make equiv`` now takes the final
 database by default, so CI proves the routed netlist.
 
+CI
+--
+
+A clean clone of ``7887361`` (the release commit with the probe, the final-netlist proof and the
+documents) with the specification's limits beside it ran ``.ci/run`` with an empty HOME:
+``ci: 16 passed, 0 failed`` in 30.6 minutes. Its ``equiv`` step proved the final routed netlist
+in 36 s. The commits after ``7887361`` change only documents.
+
 What stays open
 ---------------
 
