@@ -10,13 +10,18 @@ SEQ_WALL_S ?= 1800
 SEQ_BIST_LIMIT ?= 15000
 seq_comma := ,
 
+# TAP update edge of the design under test: rising for release 2.0, falling for 2.1
+SEQ_UPDATE_EDGE ?= rising
+SEQ_OTHER_EDGE = $(if $(filter falling,$(SEQ_UPDATE_EDGE)),rising,falling)
+
 # Entry macro 5 (sub-table 1, bank 0, slot 1), address 90, bit 77 stuck at 1
 SEQ_FAULT ?= +fault_ram=6 +fault_addr=90 +fault_bit=77 +fault_value=1
 SEQ_FAULT_FIELD ?= entry macro 5 FAIL
 
-# $(1) design and options, $(2) SVF file, $(3) name, $(4) log, $(5) more plusargs
+# $(1) design and options, $(2) SVF file, $(3) name, $(4) log, $(5) more plusargs, $(6) update edge if not SEQ_UPDATE_EDGE
 sequence_play = timeout $(SEQ_WALL_S) taskset -c $(SEQ_CPUS) poppy sim $(SEQ_MODELS) scripts/svf_player_tb.sv $(1) \
-	-v $(SCAN_CELLS) --top svf_player_tb -nospecify --timescale 1ns/1ps --threads 1 +svf=$(2) +name=$(3) $(5) > $(4) 2>&1
+	-v $(SCAN_CELLS) --top svf_player_tb -nospecify --timescale 1ns/1ps --threads 1 +svf=$(2) +name=$(3) \
+	+update_edge=$(or $(6),$(SEQ_UPDATE_EDGE)) $(5) > $(4) 2>&1
 
 # Every sequence is checked against a fresh run of the generator, then played in a run of its own.
 # $(1) design and options, $(2) folder of logs and report
@@ -36,7 +41,7 @@ define sequence_suite
 		else \
 			result=$$(grep -m 1 "^SEQUENCE FAILED $$name" $$log); \
 			echo "$${result:-SEQUENCE FAILED $$name: the run gave no result, see $$log}" | tee -a $$report; \
-			grep -m 10 -e '^  line' -e 'rror' $$log; \
+			grep -m 10 -e '^  [^ ]' -e 'rror' $$log; \
 			status=1; \
 		fi; \
 	done; \
@@ -44,10 +49,11 @@ define sequence_suite
 	exit $$status
 endef
 
-# $(1) design and options, $(2) SVF file, $(3) name, $(4) more plusargs, $(5) text that the log must hold
+# $(1) design and options, $(2) SVF file, $(3) name, $(4) more plusargs, $(5) text that the log must hold,
+# $(6) update edge if not SEQ_UPDATE_EDGE
 define sequence_must_fail
 	@mkdir -p $(SEQ_BUILD)/bad
-	@! $(call sequence_play,$(1),$(2),$(3),$(SEQ_BUILD)/bad/$(3).log,$(4) +bist_limit=$(SEQ_BIST_LIMIT))
+	@! $(call sequence_play,$(1),$(2),$(3),$(SEQ_BUILD)/bad/$(3).log,$(4) +bist_limit=$(SEQ_BIST_LIMIT),$(6))
 	@grep -q "^SEQUENCE FAILED $(3):" $(SEQ_BUILD)/bad/$(3).log
 	@! grep -q "^SEQUENCE PASSED" $(SEQ_BUILD)/bad/$(3).log
 	@grep -m 3 -E -e "$(5)" $(SEQ_BUILD)/bad/$(3).log
@@ -74,7 +80,13 @@ sequences-sim-bad: $(SCAN_CELLS)
 	@grep -q "^SEQUENCE FAILED idcode_wrong_bit: .*, 1 mismatches$$" $(SEQ_BUILD)/bad/idcode_wrong_bit.log
 	@echo "sequences-sim-bad: the player rejected the macro fault and the wrong IDCODE bit, as it must"
 
-# The run-length checks on the RTL: an aborted run, a restart during the table clear, a low limit
+# The run-length checks on the RTL: an aborted run, a restart during the table clear, a low limit,
+# and bist.svf played with the other release's update edge. Taken at the falling edge on the 2.0
+# RTL, the update comes half a tck period early and the run starts too late after it. Taken at the
+# rising edge on the 2.1 RTL, the run has already started at the update.
+seq_other_edge_falling = the BIST run starts [0-9]+ core cycles after the BIST_RUN update, not 3 or 4
+seq_other_edge_rising = already low at the last BIST_RUN update
+
 sequences-rtl-bad: $(SCAN_CELLS)
 	@rm -rf $(SEQ_BUILD)/bad && mkdir -p $(SEQ_BUILD)/bad/probes
 	@python3 $(SEQUENCE_DIR)/generate.py --probes --output $(SEQ_BUILD)/bad/probes > /dev/null
@@ -82,4 +94,6 @@ sequences-rtl-bad: $(SCAN_CELLS)
 	@grep -q "bist_done never rose" $(SEQ_BUILD)/bad/bist_aborted.log
 	$(call sequence_must_fail,-D SVF_PLAYER_RTL $(SEQ_RTL),$(SEQ_BUILD)/bad/probes/bist_restart.svf,bist_restart,,already low at the last BIST_RUN update)
 	$(call sequence_must_fail,-D SVF_PLAYER_RTL $(SEQ_RTL),$(SEQUENCE_DIR)/bist.svf,bist_limit,+bist_limit=2000,above 2000)
-	@echo "sequences-rtl-bad: the player rejected the aborted run, the restart and the low limit, as it must"
+	$(call sequence_must_fail,-D SVF_PLAYER_RTL $(SEQ_RTL),$(SEQUENCE_DIR)/bist.svf,bist_other_edge,,$(seq_other_edge_$(SEQ_OTHER_EDGE)),$(SEQ_OTHER_EDGE))
+	@grep -q "^SEQUENCE FAILED bist_other_edge: .*, 1 mismatches$$" $(SEQ_BUILD)/bad/bist_other_edge.log
+	@echo "sequences-rtl-bad: the player rejected the aborted run, the restart, the low limit and the $(SEQ_OTHER_EDGE) update edge, as it must"
