@@ -16,7 +16,8 @@ include tools/reset_apb.mk
 include tools/bist_window.mk
 include scripts/pins.mk
 
-.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
+.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals eco-sources
+
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -34,6 +35,41 @@ help:
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
 
+# PATCHED SOURCES OF RELEASE 2.1
+# Release 2.1 changes the RTL and the testbench only through eco/rtl.patch and eco/bench.patch,
+# which are applied to a copy in build/eco/src, so that rtl/ and tb/ still build release 2.0.
+ECO_BUILD ?= build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_DESIGN = $(ECO_BUILD)/design.json
+ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_CONFIG = signoff/colne_hte_1333_eco.toml
+
+$(ECO_BUILD)/src.stamp: FORCE
+	$(call content_stamp,eco/rtl.patch eco/bench.patch eco/design_json.py design.json $(wildcard rtl/*.sv tb/* models/*),)
+
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb models design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/bench.patch
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
+	cp $< $@
+
+eco-sources: $(ECO_BUILD)/src.done
+
+include tools/eco.mk
+
+# ECO LAYOUT
+# The rules of the flow's finished layout serve the ECO layout as well, called with its folder
+# and the list of the spares that it used; its final.done comes from the ECO stage.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(ECO_BUILD)/spares_used.txt \
+	-o $(ECO_BUILD)/final.done
+
+final-eco: $(ECO_BUILD)/layout.done
+	$(ECO_MAKE) $(ECO_BUILD)/power_sources.toml $(ECO_BUILD)/spare_cells.txt
+
+.PHONY: final-eco signoff-base eco-slack
+
 # ORDERING MODELS
 model:
 	MODEL_BUILD=$(abspath build/model) model/run
@@ -48,12 +84,30 @@ early: place $(FLOW_BUILD)/power_sources_place.toml
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
 		--out build/signoff/early
 
-# The whole sign-off: the layout is rebuilt, and the command and the project's own scripts judge
-# it. A release runs it with SIGNOFF_FLAGS=--release, the release bars.
+# The whole sign-off of release 2.1: the 2.0 layout is rebuilt, the ECO applied, and the command
+# and the project's own scripts judge the ECO layout with the patched RTL and testbench. A release
+# runs it with SIGNOFF_FLAGS=--release, the release bars. signoff-base is the whole sign-off of
+# release 2.0 on the rebuilt 2.0 layout.
 SIGNOFF_FLAGS ?=
-signoff: final
+ECO_SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+signoff: final final-eco eco-synth
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(ECO_MAKE) targets || status=1; \
+	$(ECO_MAKE) scan-sim || status=1; \
+	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) || status=1; \
+	$(ECO_MAKE) sequences-sim || status=1; \
+	$(ECO_MAKE) handoff || status=1; \
+	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_BUILD)/sim SIM_SOURCES="$(ECO_SIM_SOURCES)" || status=1; \
+	$(MAKE) --no-print-directory check-pins PIN_DEF=$(ECO_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory reset-apb RESET_APB_BUILD=$(ECO_BUILD)/reset_apb RESET_APB_RTL="$(ECO_SOURCES)" || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-slack || status=1; \
+	exit $$status
+
+signoff-base: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/base || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
@@ -63,6 +117,16 @@ signoff: final
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory reset-apb || status=1; \
 	exit $$status
+
+# ECO SLACK
+# No endpoint outside the reach of the ECO's nets may lose slack against release 2.0, in any mode,
+# corner or check, and the paths through them are listed. The 2.0 layout's timing comes from a
+# sign-off timing run of its own, the ECO layout's from the whole run in build/signoff/full.
+eco-slack: final final-eco
+	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/base_timing > $(ECO_BUILD)/base_timing.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/base_timing.log; exit 1; }
+	python3 scripts/eco_slack.py --base build/signoff/base_timing --eco build/signoff/full --netlist $(ECO_BUILD)/final.v \
+		--nets $(ECO_BUILD)/eco_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.

@@ -6,6 +6,8 @@ module svf_player_tb;
   localparam int RESET_CYCLES = 40;
   localparam int INIT_TIMEOUT_CYCLES = 4000;
   localparam int APB_TIMEOUT_CYCLES = 64;
+  localparam int START_FIRST_EDGE = 3;
+  localparam int START_LAST_EDGE = 4;
 
   // TAP CODES AND BIST_STATUS LAYOUT
   localparam logic [3:0] IR_IDCODE      = 4'b0001;
@@ -106,6 +108,7 @@ module svf_player_tb;
   int      scans = 0;
   int      compared = 0;
   longint  tck_cycles = 0;
+  bit      update_at_fall = 0;
 
   // CLOCKS
   initial begin
@@ -281,6 +284,30 @@ module svf_player_tb;
   logic [3:0] ir_shifted;
   logic       dr_first_bit;
 
+  // UPDATE EDGE
+  // Release 2.0 updates at the rising edge that leaves the state, 2.1 at the falling edge in it.
+  task automatic update(tap_state_t current);
+    case (current)
+      TEST_LOGIC_RESET: instruction = IR_IDCODE;
+      UPDATE_IR:        instruction = ir_shifted;
+
+      // Only the last run that the file starts is measured
+      UPDATE_DR: begin
+        if (instruction == IR_BIST_RUN && dr_first_bit === 1'b1) begin
+          update_edge = clk_edges;
+          start_edge = -1;
+          ready_edge = -1;
+          done_edge = -1;
+          done_read = 0;
+          run_started = 1;
+          run_measurable = lrn_ready === 1'b1;
+        end
+      end
+
+      default: ;
+    endcase
+  endtask
+
   function automatic tap_state_t next_state(tap_state_t current, logic tms);
     case (current)
       TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
@@ -308,22 +335,12 @@ module svf_player_tb;
     tap_tdi = tdi;
     #(tck_period / 2);
     tdo = tap_tdo;
-    if (state == UPDATE_IR) instruction = ir_shifted;
-    // Only the last run that the file starts is measured
-    if (state == UPDATE_DR && instruction == IR_BIST_RUN && dr_first_bit === 1'b1) begin
-      update_edge = clk_edges;
-      start_edge = -1;
-      ready_edge = -1;
-      done_edge = -1;
-      done_read = 0;
-      run_started = 1;
-      run_measurable = lrn_ready === 1'b1;
-    end
+    if (!update_at_fall) update(state);
     tck = 1'b1;
     tck_cycles++;
     state = next_state(state, tms);
-    if (state == TEST_LOGIC_RESET) instruction = IR_IDCODE;
     #(tck_period / 2);
+    if (update_at_fall) update(state);
     tck = 1'b0;
   endtask
 
@@ -599,7 +616,9 @@ module svf_player_tb;
     int          bist_limit;
     int          waited;
     logic [31:0] bist_cycles;
+    longint      update_to_start;
     longint      update_to_done;
+    string       edge_name;
     string       summary;
     if (!$value$plusargs("svf=%s", path)) begin
       sequence_name = "?";
@@ -608,6 +627,13 @@ module svf_player_tb;
     if (!$value$plusargs("name=%s", sequence_name)) sequence_name = path;
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 100.0;
     if (!$value$plusargs("bist_limit=%d", bist_limit)) bist_limit = 15000;
+    if (!$value$plusargs("update_edge=%s", edge_name)) edge_name = "rising";
+    case (edge_name)
+      "rising":  update_at_fall = 0;
+      "falling": update_at_fall = 1;
+      default:   fail($sformatf("+update_edge=%s is neither rising nor falling", edge_name));
+    endcase
+    $display("Updates at the %s tck edge of Update-IR, Update-DR and Test-Logic-Reset", edge_name);
     read_svf(path);
 
     fork
@@ -650,13 +676,21 @@ module svf_player_tb;
       end else if (start_edge < 0) begin
         report("lrn_ready never fell after the last BIST_RUN update");
       end else begin
-        update_to_done = start_edge - 1 - update_edge + bist_cycles - 1;
+        update_to_start = start_edge - 1 - update_edge;
+        update_to_done = update_to_start + bist_cycles - 1;
         summary = $sformatf("%s, BIST_CYCLES %0d, BIST_RUN update to DONE %0d core cycles", summary, bist_cycles,
                             update_to_done);
         if (ready_edge >= 0) summary = $sformatf("%s, to lrn_ready high %0d", summary, ready_edge - update_edge);
         if (!done_read) report("no BIST_STATUS scan read DONE after the last BIST_RUN update");
         if (update_to_done > bist_limit) report($sformatf("BIST_RUN update to DONE %0d core cycles, above %0d",
                                                           update_to_done, bist_limit));
+
+        // The synchronizer bound of the interface specification (section BIST) holds only from
+        // the edge that really updates BIST_RUN, so this also tells the two update edges apart.
+        if (update_to_start < START_FIRST_EDGE || update_to_start > START_LAST_EDGE) begin
+          report($sformatf("the BIST run starts %0d core cycles after the BIST_RUN update, not %0d or %0d",
+                           update_to_start, START_FIRST_EDGE, START_LAST_EDGE));
+        end
 `ifdef SVF_PLAYER_RTL
         if (done_edge < 0) begin
           report("the RTL's bist_done never rose after the last BIST_RUN update");
