@@ -9,7 +9,7 @@ ECO_CLOCK_LAYERS = M3-M4
 ECO_INPUTS = $(FLOW_BUILD)/final.stamp $(FLOW_BUILD)/spare_cells.txt eco/metal_eco.tcl eco/trim_def.py eco/route_eco.tcl \
 	eco/splice_def.py eco/finish_eco.tcl flow/save_routed_image.tcl
 
-.PHONY: eco-layout eco-synth eco-equiv eco-equiv-frozen
+.PHONY: eco-layout eco-synth eco-equiv eco-equiv-layout
 
 # SYNTHESIS OF THE PATCHED RTL
 # The reference of sign-off's equivalence check and its gate simulation, from the same script as
@@ -56,15 +56,21 @@ $(ECO_BUILD)/layout.done: $(ECO_BUILD)/layout.stamp
 
 eco-layout: $(ECO_BUILD)/layout.done
 
-# EQUIVALENCE OF THE ECO LAYOUT
-# The routed ECO netlist against the patched RTL, as "make equiv" proves the flow's netlist, and
-# once against the frozen RTL, where exactly the six moved registers must differ. The ECO netlist
-# is the 2.0 netlist with one branch more, so the hints come from the 2.0 synthesis; with those of
-# the patched synthesis the proof had not ended after half an hour.
-ECO_EQUIV = $(MAKE) --no-print-directory EQUIV_ODB=$(ECO_BUILD)/final.odb SYNTH_DIR=$(FLOW_BUILD)/synth
+# EQUIVALENCE OF THE ECO
+# eco-equiv proves the patched RTL against the netlist that make eco-synth writes from it, which is
+# the reference of sign-off's equiv check of the ECO layout, so that the two proofs join.
+# eco-equiv-layout proves the routed ECO netlist against the patched RTL directly, led by the 2.0
+# synthesis stages with the six moved registers on the falling edge (tools/eco_stages.py), since
+# the ECO netlist is the 2.0 netlist with one branch more. That proof did not end within its
+# budget (record of release 2.1), so it stays outside CI and the sign-off rule.
+ECO_EQUIV = $(MAKE) --no-print-directory SYNTH_SOURCES="$(ECO_SOURCES)"
 
-eco-equiv: $(ECO_BUILD)/layout.done $(ECO_BUILD)/src.done
-	$(ECO_EQUIV) EQUIV_BUILD=$(ECO_BUILD)/equiv SYNTH_SOURCES="$(ECO_SOURCES)" equiv
+eco-equiv: $(ECO_BUILD)/src.done eco-synth
+	$(ECO_EQUIV) EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_NETLIST=$(ECO_BUILD)/synth/$(SYNTH_TOP).v \
+		SYNTH_DIR=$(ECO_BUILD)/synth equiv
 
-eco-equiv-frozen: $(ECO_BUILD)/layout.done
-	-$(ECO_EQUIV) EQUIV_BUILD=$(ECO_BUILD)/equiv_frozen equiv
+$(ECO_BUILD)/stages/hints.lec: $(NETLIST) tools/eco_stages.py
+	python3 tools/eco_stages.py $(SYNTH_DIR)/stages $(ECO_BUILD)/stages
+
+eco-equiv-layout: $(ECO_BUILD)/layout.done $(ECO_BUILD)/src.done $(ECO_BUILD)/stages/hints.lec
+	$(ECO_EQUIV) EQUIV_BUILD=$(ECO_BUILD)/equiv_layout EQUIV_ODB=$(ECO_BUILD)/final.odb SYNTH_DIR=$(ECO_BUILD) equiv

@@ -21,10 +21,13 @@ $(EQUIV_INPUTS)/ref.v: $(SYNTH_SOURCES)
 		--findings $(EQUIV_INPUTS)/ref.findings -o $@ $(SYNTH_SOURCES) > $(EQUIV_BUILD)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_BUILD)/ref.log; exit 1; }
 
-$(EQUIV_INPUTS)/net.v: $(EQUIV_ODB)
+# EQUIV_NETLIST proves a netlist file in place of the layout's.
+EQUIV_NETLIST ?=
+$(EQUIV_INPUTS)/net.v: $(or $(EQUIV_NETLIST),$(EQUIV_ODB))
 	@mkdir -p $(EQUIV_INPUTS)
-	LAYOUT_ODB=$(EQUIV_ODB) LAYOUT_NETLIST=$(abspath $(EQUIV_BUILD))/layout.v \
-		taskset -c $(FLOW_CPUS) laypnr -exit -no_splash flow/write_netlist.tcl > $(EQUIV_BUILD)/write_netlist.log 2>&1
+	$(if $(EQUIV_NETLIST),cp $(EQUIV_NETLIST) $(EQUIV_BUILD)/layout.v,LAYOUT_ODB=$(EQUIV_ODB) \
+		LAYOUT_NETLIST=$(abspath $(EQUIV_BUILD))/layout.v \
+		taskset -c $(FLOW_CPUS) laypnr -exit -no_splash flow/write_netlist.tcl > $(EQUIV_BUILD)/write_netlist.log 2>&1)
 	scripts/drop_ports.py $(EQUIV_BUILD)/layout.v $@ $(SYNTH_TOP) scan_out
 	rm -rf $(EQUIV_INPUTS)/stages
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_INPUTS)/stages
