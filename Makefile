@@ -16,8 +16,7 @@ include tools/reset_apb.mk
 include tools/bist_window.mk
 include scripts/pins.mk
 
-.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals eco-sources
-
+.PHONY: help model early signoff-function signoff-function-base signoff ir-shifted ci clock-arrivals eco-sources
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -31,7 +30,10 @@ help:
 	@echo "make reset-apb        an APB write pending across a minimum core reset"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
-	@echo "make signoff          the whole sign-off of the 1,333 MHz part"
+	@echo "make final-eco        the release 2.1 ECO on the 2.0 layout, into build/eco"
+	@echo "make eco-equiv        the patched RTL against its synthesized netlist (release 2.1)"
+	@echo "make signoff          the whole sign-off of release 2.1 (the ECO layout)"
+	@echo "make signoff-base     the whole sign-off of release 2.0"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
 
@@ -68,17 +70,27 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(EC
 final-eco: $(ECO_BUILD)/layout.done
 	$(ECO_MAKE) $(ECO_BUILD)/power_sources.toml $(ECO_BUILD)/spare_cells.txt
 
-.PHONY: final-eco signoff-base eco-slack
+.PHONY: final-eco signoff-base eco-slack eco-rtl-frozen picture-eco
 
 # ORDERING MODELS
 model:
 	MODEL_BUILD=$(abspath build/model) model/run
 
 # SIGN-OFF
-# The function sign-off of CI: the lock, the bench, coverage and mutants on the RTL.
-signoff-function:
+# The function sign-off of CI: the lock and the frozen 2.0 RTL with the locked bench, and the
+# patched RTL of release 2.1 with its bench, coverage and mutants. signoff-function-base adds
+# coverage and mutants of 2.0.
+signoff-function: $(ECO_BUILD)/src.done
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench \
+		--out build/signoff/function || status=1; \
+	signoff run $(ECO_CONFIG) -D power_sources=signoff/no_layout.toml --only design,bench,coverage,mutants \
+		--out build/signoff/function_eco || status=1; \
+	exit $$status
+
+signoff-function-base:
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
-		--out build/signoff/function
+		--out build/signoff/function_base
 
 early: place $(FLOW_BUILD)/power_sources_place.toml
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
@@ -96,7 +108,7 @@ signoff: final final-eco eco-synth
 	$(ECO_MAKE) targets || status=1; \
 	$(ECO_MAKE) scan-sim || status=1; \
 	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) || status=1; \
-	$(ECO_MAKE) sequences-sim || status=1; \
+	$(ECO_MAKE) sequences-sim SEQ_UPDATE_EDGE=falling || status=1; \
 	$(ECO_MAKE) handoff || status=1; \
 	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_BUILD)/sim SIM_SOURCES="$(ECO_SIM_SOURCES)" || status=1; \
 	$(MAKE) --no-print-directory check-pins PIN_DEF=$(ECO_BUILD)/final.def || status=1; \
@@ -118,6 +130,11 @@ signoff-base: final
 	$(MAKE) --no-print-directory reset-apb || status=1; \
 	exit $$status
 
+# The ECO layout against the frozen 2.0 RTL, with sign-off's rtl check: it must fail on the clocks
+# of the six registers that the ECO moves, and on nothing else. An analysis for the record.
+eco-rtl-frozen: final-eco
+	-signoff run $(ECO_CONFIG) -D eco_design=design.json --only rtl --out build/signoff/eco_rtl_frozen
+
 # ECO SLACK
 # No endpoint outside the reach of the ECO's nets may lose slack against release 2.0, in any mode,
 # corner or check, and the paths through them are listed. The 2.0 layout's timing comes from a
@@ -125,8 +142,10 @@ signoff-base: final
 eco-slack: final final-eco
 	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/base_timing > $(ECO_BUILD)/base_timing.log 2>&1 \
 		|| { tail -5 $(ECO_BUILD)/base_timing.log; exit 1; }
+	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
 	python3 scripts/eco_slack.py --base build/signoff/base_timing --eco build/signoff/full --netlist $(ECO_BUILD)/final.v \
-		--nets $(ECO_BUILD)/eco_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt
+		--nets $(ECO_BUILD)/eco_changed_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt \
+		--registers 'u_tap\.(instruction_q|scan_mode_q|bist_run_q)'
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.
@@ -182,6 +201,17 @@ clock-arrivals: final
 # PICTURES
 # doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
 # target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
+# picture-eco draws doc/images/eco.png, a 40 um window of the ECO layout around the used spare
+# with the ECO's nets in yellow and the spare in red, and the README's picture of release 2.1.
+ECO_PICTURE_AREA = 165 30 205 70
+picture-eco: $(ECO_BUILD)/layout.done
+	LAYOUT_DEF=$(ECO_BUILD)/final.def IMAGE=$(ECO_BUILD)/eco_window.png AREA="$(ECO_PICTURE_AREA)" \
+		$(OPENROAD) scripts/eco_image.tcl > $(ECO_BUILD)/eco_image.log 2>&1 || { tail -5 $(ECO_BUILD)/eco_image.log; exit 1; }
+	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
+	python3 scripts/layout_marks.py eco $(ECO_BUILD)/final.def doc/images/eco.png --picture $(ECO_BUILD)/eco_window.png \
+		--area $(ECO_PICTURE_AREA) --nets $(ECO_BUILD)/eco_changed_nets.txt --used $(ECO_BUILD)/spares_used.txt --mark-um 1.0
+	convert $(ECO_BUILD)/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
+
 picture: build/flow/final.png
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
 	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png

@@ -348,10 +348,11 @@ against sign-off's, and what the release needs from the locked bench.
        edge that leaves Update-IR or Update-DR, half a ``tck`` period after the falling edge at
        which IEEE 1149.1 updates them.
      - low
-     - None in 2.0, whose layout is built. A tester that steps the controller through its
-       states sees the same results; the interface specification states the edge and counts
-       the BIST start from it.
-     - Bench runs ``regs``, ``bist`` and ``reset_transfer``; ``make sequences-sim``.
+     - None in 2.0, whose layout is built. Fixed in release 2.1 by the metal-only ECO: the six
+       registers are clocked from the falling edge through a spare inverter. The interface
+       specification gives both edges.
+     - 2.1 bench, run ``regs`` (TAP cases ``tap_edges``), which fails on the 2.0 RTL;
+       ``make sequences-sim`` with the falling edge on the ECO netlist (record of release 2.1).
    * - G10
      - Between the start of the TAP write of BIST_RUN and the window, the bench's model takes
        either answer to a lookup, so a design whose run starts before the update could pass
@@ -364,5 +365,83 @@ against sign-off's, and what the release needs from the locked bench.
        runs (for example ``BENCH FAIL: key ... sampled at edge 1075: got hit 0 action 000000,
        expected hit 1`` for the falling edge, ``test=bist``); with that start moved 6 to 13
        ``clk`` stages later, 7.3 cycles early or less at 750 ps, every run passes. The gap is
-       listed in the bench notes and waits for a job that opens the lock.
-     - ``make bist-early-probe`` (outside CI), at 750 and 833 ps.
+       listed in the bench notes and waits for a job that opens the lock. Closed in the 2.1
+       bench, whose model clears from the update and whose start watch fails a run that starts
+       at any ``clk`` cycle before it.
+     - ``make bist-early-probe`` (2.0 bench, outside CI); ``make bist-early-probe-eco`` (2.1
+       bench, every early copy caught, in CI) and the sign-off fault
+       ``tests/faults/bist_start_early.patch`` of the 2.1 configuration.
+
+
+Release 2.1 reading
+-------------------
+
+The TAP (``rtl/tap.sv``) was read against IEEE 1149.1: the state diagram, TMS and TDI sampled
+on the rising edge, TDO changed on the falling edge, the instruction and data registers updated
+at the falling edge in Update-IR and Update-DR, IDCODE (or BYPASS) selected in
+Test-Logic-Reset, and ``trst_n`` asynchronous. The state diagram, the sampling edges, TDO's
+edge, the instruction register's capture value (0b0101, with 01 in the two low bits), BYPASS for
+all ones and unused codes, IDCODE's low bit of one and the asynchronous ``trst_n`` agree with
+the standard. The deviations are G9 and the rows below. The release also raised three points
+about how a metal-only ECO is built and checked (T1 to T3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The SVF player keeps its own model of the TAP and counts the BIST run from its own
+       update. With one edge for both releases, it counts 2.1's run from the wrong edge, and a
+       run that started 16 cycles after the update passed with a wrong count.
+     - medium
+     - Fixed. The player takes the update at the rising edge for 2.0 and at the falling edge for
+       2.1 (``SEQ_UPDATE_EDGE``), and fails a run that does not start at the third or fourth
+       ``clk`` edge after its update.
+     - ``make sequences-sim`` on both netlists; ``make sequences-rtl-bad`` (the other release's
+       edge fails).
+   * - T2
+     - One bench cannot sign off both TAPs: a bench that counts the window from the falling edge
+       fails 2.0's late start, and one that counts from the rising edge lets 2.1 start half a
+       ``tck`` early.
+     - medium
+     - The locked bench stays 2.0's, and the 2.1 bench is ``eco/bench.patch`` on a copy; each
+       release is signed off with its own.
+     - 2.0: sign-off of ``signoff/colne_hte_1333.toml``; 2.1: sign-off of
+       ``signoff/colne_hte_1333_eco.toml``; the 2.1 bench fails six runs on the 2.0 RTL.
+   * - T3
+     - A metal-only ECO keeps the 2.0 netlist, but the sign-off's reference and gate simulation
+       need a netlist of the patched RTL, and one made by another script could hide a
+       difference.
+     - medium
+     - ``make eco-synth`` synthesizes the patched RTL with the project's synthesis script; that
+       netlist is the reference of sign-off's ``equiv`` check and its gate simulation.
+       ``make eco-equiv`` proves the routed ECO netlist against the patched RTL.
+     - Sign-off checks ``equiv``, ``rtl`` and ``gatesim`` of the 2.1 configuration;
+       ``make eco-equiv``.
+   * - T4
+     - IEEE 1149.1 drives TDO only in Shift-IR and Shift-DR and leaves it inactive (high
+       impedance) otherwise. This TAP drives ``tap_tdo`` low outside those states and has no
+       output enable.
+     - low
+     - None: an output enable needs a new port, and 2.1 is a drop-in with 2.0's pins. The
+       integration notes tell the chip to gate TDO with its TAP's own shift state.
+     - Interface specification, "TAP"; integration notes.
+   * - T5
+     - The standard's mandatory instructions include SAMPLE/PRELOAD and EXTEST on a boundary-scan
+       register. This block has none.
+     - low
+     - None: the block sits inside a chip, whose own TAP holds the boundary-scan register at the
+       pads. A boundary register here would need new cells.
+     - Interface specification, "TAP" (instruction table).
+   * - T6
+     - The standard asks for TMS and TDI that read as one when undriven. The block has no pads
+       and no pull-ups.
+     - low
+     - None in the block: the chip's pads give the pull-ups.
+     - Integration notes.
+

@@ -220,9 +220,13 @@ changes on the falling edge and is read by the tester at the next rising edge. E
 one rising edge, and "State" is the controller state after it. Data registers and the
 instruction register shift least significant bit first. An x is a don't-care.
 
+The block drives ``tap_tdo`` low outside Shift-IR and Shift-DR and has no output enable, so a
+chip that joins it to other TAPs must select its TDO only while this TAP shifts (review T4). The
+block has no pads, so the pull-ups that IEEE 1149.1 asks for on TMS and TDI are the chip's.
+
 **Reset.** Hold ``trst_n`` low for its minimum with TMS high, or give five edges with TMS high.
 The controller is then in Test-Logic-Reset with IDCODE selected and scan mode and the BIST run
-level cleared. One edge with TMS low moves it to Run-Test/Idle, where every sequence below starts
+level cleared, from the falling edge in that state in 2.1 and from the next rising edge in 2.0. One edge with TMS low moves it to Run-Test/Idle, where every sequence below starts
 and ends.
 
 **Instruction load** of code b3 b2 b1 b0:
@@ -278,12 +282,12 @@ and ends.
    * - 9
      - 1
      - x
-     - Update-IR
+     - Update-IR (new instruction from the falling edge in 2.1)
      -
    * - 10
      - 0
      - x
-     - Run-Test/Idle (new instruction)
+     - Run-Test/Idle (new instruction from this edge in 2.0)
      -
 
 TDI for each code, in shift order: IDCODE 1 0 0 0, SCAN_MODE 0 1 0 0, BIST_RUN 1 1 0 0,
@@ -327,12 +331,12 @@ BIST_STATUS 0 0 1 0, BYPASS 1 1 1 1.
    * - n+4
      - 1
      - x
-     - Update-DR
+     - Update-DR (register updated at the falling edge in 2.1)
      -
    * - n+5
      - 0
      - x
-     - Run-Test/Idle (register updated)
+     - Run-Test/Idle (register updated at this edge in 2.0)
      -
 
 For n = 1 the row "4 to n+2" is empty, and the single bit is shifted at edge 4.
@@ -515,6 +519,39 @@ die's). The block places no cells, rows or rails
 in it and routes nothing below M5 over it. Its own signals cross it on M5 to M7, and its grid on
 M8 and M9. The LEF leaves M1 to M4 free over the keep-out. How the chip's wiring reaches the
 sensor is not settled yet: the block has no free path to its edge below M5.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 is the 2.0 layout with a metal-only ECO, so it is a drop-in for 2.0: the same die,
+pins, base layers, placement, port budgets, timing figures and hand-off view names. What a chip
+team sees change is the TAP's update edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Release
+     - Instruction, SCAN_MODE, BIST_RUN
+     - IDCODE and the clear in Test-Logic-Reset (by TMS)
+   * - 2.1 (1,333 MHz)
+     - Falling ``tck`` edge in Update-IR or Update-DR (IEEE 1149.1)
+     - Falling edge in Test-Logic-Reset
+   * - 2.0 (1,333 MHz), 1.2 (1.2 GHz)
+     - Rising edge that leaves Update-IR or Update-DR
+     - Rising edge that leaves Test-Logic-Reset, or stays in it
+
+A test program that keeps ``tck`` running reads the same TDO data from every release. In 2.1 a
+BIST run starts, and scan mode is set or cleared, half a ``tck`` period (10 ns at 50 MHz) earlier
+than in 2.0 and 1.2, counted from the same TMS and TDI; the run's length from its update to DONE
+is the same 2,951 ``clk`` cycles, so DONE comes half a period earlier too. A program that stops
+``tck`` low in Update-DR sees the new state at once in 2.1 and only after the next rising edge in
+2.0. The SVF files are the same for every release. The 1.2 GHz part keeps the old edge, as does
+2.0; only 2.1 has the standard's.
+
+Release 2.1 is made at the commit named in the README's release table (record
+``runs/2026-12-25-release-2.1.rst``), and its hand-off views come from the ECO layout. The spare
+list marks the inverter that the ECO used.
 
 Changes from release 1.2
 ------------------------

@@ -418,10 +418,29 @@ TAP
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Test-Logic-Reset, by
 ``trst_n`` low or five ``tap_tms`` ones, loads IDCODE and clears the SCAN_MODE and BIST_RUN
 registers. The instruction register captures 0b0101. Data registers shift least significant bit
-first, and ``tap_tdo`` is driven from the falling edge of ``tck``. The instruction and the
-SCAN_MODE and BIST_RUN registers are updated at the ``tck`` edge that leaves Update-IR or
-Update-DR, half a ``tck`` period after the falling edge in that state at which IEEE 1149.1 updates
-them. A tester that steps the controller through its states sees the same results.
+first, and ``tap_tdo`` is driven from the falling edge of ``tck``; it is low outside Shift-IR
+and Shift-DR, since the block has no output enable for it. The block has no boundary-scan
+register, which is the chip's. The release decides the edge at
+which the instruction and the SCAN_MODE and BIST_RUN registers are updated, and at which
+Test-Logic-Reset entered by ``tap_tms`` loads IDCODE and clears the two registers:
+
+.. list-table:: Update edge
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Release
+     - Edge
+   * - 2.1
+     - The falling ``tck`` edge in Update-IR, Update-DR or Test-Logic-Reset, as IEEE 1149.1 has it.
+   * - 2.0, 1.2 and earlier
+     - The rising ``tck`` edge that leaves Update-IR, Update-DR or Test-Logic-Reset, half a
+       ``tck`` period after the falling edge.
+
+A tester that keeps ``tck`` running sees the same data on ``tap_tdo`` from both, since an
+instruction first acts at Capture-DR, but a BIST run starts, and scan mode is set or cleared,
+half a ``tck`` period earlier in 2.1. A tester that stops ``tck`` low in Update-DR or
+Test-Logic-Reset sees the new state of 2.1 at once, and that of 2.0 only after the next rising
+edge. ``trst_n`` resets the TAP's registers at once in every release.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -478,10 +497,11 @@ effect on the results, which hold until the next run starts or the core is reset
 leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set when the reset
 ends, a new run starts.
 
-The TAP updates BIST_RUN at the ``tck`` edge that leaves Update-DR. The level enters the core
+The TAP updates BIST_RUN at the ``tck`` edge that the table above gives: the falling edge in
+Update-DR in release 2.1, the rising edge that leaves Update-DR in 2.0. The level enters the core
 domain through two synchronizer stages, so a run starts at the third ``clk`` edge after that
-``tck`` edge, or at the fourth where the first stage resolves late, and ``STATUS.BIST_ACTIVE`` is
-set from the start. Every lookup sampled at the start edge or later returns a miss, so every lookup
+``tck`` edge, or at the fourth where the first stage resolves late, and never before the update.
+``STATUS.BIST_ACTIVE`` is set from the start, and ``lrn_ready`` falls in the cycle after it. Every lookup sampled at the start edge or later returns a miss, so every lookup
 sampled at the fourth ``clk`` edge after the update or later does. A lookup sampled earlier may
 hit or miss. One sampled at the edge before the start misses if its key is in a sub-table, because
 its read meets the macros taken by BIST, and hits if its key is in the CAM. These counts are in

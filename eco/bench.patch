@@ -50,10 +50,13 @@
          if (held_command.op == OP_INSERT) begin
            if (insert_takes == 0) begin
              first_insert_edge = edge_count + 1;
-@@ -651,6 +668,61 @@
+@@ -651,6 +668,64 @@
      ready_seen = (lrn_ready === 1'b1);
    end
  
++  longint tap_update_edge = -1;    // clk edges up to the falling tck edge in Update-DR
++  int     tap_update_count = 0;
++
 +  // BIST START AT THE PORTS
 +  // With the learning port idle, lrn_ready falls only for a run, in the cycle after its start
 +  // edge, and a run starts at the third or fourth clk edge after the TAP update. Armed before
@@ -112,7 +115,7 @@
    // WAITING
    task automatic wait_cycles(input int cycles);
      repeat (cycles) @(negedge clk);
-@@ -873,7 +945,55 @@
+@@ -873,7 +948,53 @@
    endtask
  
    // TAP MASTER
@@ -126,8 +129,6 @@
 +  } tap_state_t;
 +
 +  tap_state_t tap_state = TAP_RESET;
-+  longint     tap_update_edge = -1;    // clk edges up to the falling tck edge in Update-DR
-+  int         tap_update_count = 0;
 +  event       tap_updated;
 +
 +  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
@@ -169,7 +170,7 @@
  
    task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
      @(negedge tck);
-@@ -907,10 +1027,11 @@
+@@ -907,10 +1028,11 @@
      tap_step(0, 0, unused);
    endtask
  
@@ -184,7 +185,7 @@
      bit unused;
      data_out = '0;
      tap_step(1, 0, unused);
-@@ -922,13 +1043,20 @@
+@@ -922,13 +1044,20 @@
        data_out[i] = out_bit;
      end
      tap_step(1, 0, unused);
@@ -207,7 +208,7 @@
      end
    endtask
  
-@@ -1034,15 +1162,20 @@
+@@ -1034,15 +1163,20 @@
    // the tck edge at which the TAP updates BIST_RUN, however long the TAP write takes in clk cycles.
    // Through the write and the start, every lookup is of a key in the table, so that a run that
    // starts early or late gives a wrong hit or miss. Keys in the CAM come first, because the CAM
@@ -230,7 +231,7 @@
      saved_mode  = lookup_mode;
      saved_list  = lookup_list;
      saved_index = lookup_list_index;
-@@ -1061,12 +1194,13 @@
+@@ -1061,12 +1195,13 @@
      if (lookup_mode != LOOKUP_OFF && present.size() > 0) begin
        lookup_keys(present);
      end
@@ -248,7 +249,7 @@
      wait_cycles(60);
      lookup_mode       = saved_mode;
      lookup_list       = saved_list;
-@@ -1076,6 +1210,14 @@
+@@ -1076,6 +1211,14 @@
      end
    endtask
  
@@ -263,7 +264,7 @@
    task automatic bist_stop();
      bit previous;
      tap_write_bit(IR_BIST_RUN, 0, previous);
-@@ -1831,7 +1973,7 @@
+@@ -1831,7 +1974,7 @@
      int      ids [$];
      action_t first_action;
      learn_command_t command;
@@ -272,7 +273,7 @@
      void'($value$plusargs("learn_cases=%h", learn_cases));
      word_rounds = 3;
      word_keys = 8;
-@@ -2111,6 +2253,62 @@
+@@ -2111,6 +2254,62 @@
        lookup_mode = LOOKUP_RANDOM;
      end
  
@@ -335,7 +336,7 @@
      // everything inserted is still found
      lookup_all_present();
      lookup_mode = LOOKUP_OFF;
-@@ -2279,12 +2477,15 @@
+@@ -2279,12 +2478,15 @@
    endtask
  
    // Scan mode holds the reset synchronizers' outputs to their inputs, so the core leaves reset
@@ -354,7 +355,7 @@
      core_drivers_on = 0;
      lkp_valid = 0;
      lrn_valid = 0;
-@@ -2305,18 +2506,228 @@
+@@ -2305,18 +2507,228 @@
        lkp_valid = 0;
        if (res_valid === 1'b1) begin
          results++;
@@ -588,7 +589,7 @@
    // TEST: EACH RESET ALONE IN MID-TRAFFIC
    task automatic test_reset_mid();
      logic [31:0]  value;
-@@ -2549,9 +2960,13 @@
+@@ -2549,9 +2961,13 @@
      int           apb_pclk_offsets;
      int           apb_clk_offsets;
      int           tap_clk_offsets;
@@ -602,7 +603,7 @@
      start_clean();
      lookup_mode = LOOKUP_RANDOM;
      old_value = 32'h20;
-@@ -2596,14 +3011,36 @@
+@@ -2596,14 +3012,36 @@
        end
      end
  
@@ -646,7 +647,7 @@
        repeat (RESET_TCK_CYCLES) @(negedge tck);
        #(0.01ns);
        trst_n = 1;
-@@ -2618,12 +3055,21 @@
+@@ -2618,12 +3056,21 @@
        insert_check_delete(2);
        lookup_mode = LOOKUP_RANDOM;
      end
@@ -669,7 +670,7 @@
        repeat (k) @(negedge clk);
        hold_expected = 1;
        hold_from_edge = edge_count + 2000;
-@@ -3357,6 +3803,7 @@
+@@ -3357,6 +3804,7 @@
      int           pause_cycles;
      int           old_ids [$];
      int           stale_starts;
@@ -677,7 +678,7 @@
      bit           tap_selected;
      move_t        moves [$];
      logic [31:0]  moves_run;
-@@ -3432,28 +3879,36 @@
+@@ -3432,28 +3880,36 @@
          fail($sformatf("start %0d: only %0d moves open in the loaded table", start, moves.size()));
        end
  
@@ -721,7 +722,7 @@
        lookup_mode = LOOKUP_OFF;
        wait_cycles(150);
        read_register(REG_MOVE_COUNT, moves_run);
-@@ -3743,10 +4198,10 @@
+@@ -3743,10 +4199,10 @@
        probe_fall = -1;
        probe_rise = -1;
        probe_on = 1;
@@ -733,7 +734,7 @@
            repeat (90 - phase) @(negedge clk);
            foreach (stream[i]) begin
              learn_queue.push_back(stream[i]);
-@@ -3864,7 +4319,11 @@
+@@ -3864,7 +4320,11 @@
        "full":           test_full();
        "learn":          test_learn();
        "absent_insert":  test_absent_insert();
@@ -746,7 +747,7 @@
        "reset_mid":      test_reset_mid();
        "reset_min":      test_reset_min();
        "reset_transfer": test_reset_transfer();
-@@ -3886,6 +4345,7 @@
+@@ -3886,6 +4346,7 @@
        "held_move":      test_held_move();
        "bist_reset_after": test_bist_reset_after();
        "bist_queue":     test_bist_queue();

@@ -37,6 +37,25 @@ colne_hte_1333,setup_slack_ns,0.032562
 colne_hte_1333,synth_cells,62536
 colne_hte_1333,timed_endpoints,134120
 colne_hte_1333,wire_length_um,909356
+colne_hte_1333_eco,bench_bist_cycles,2949
+colne_hte_1333_eco,bench_insert_interval_alternating_cycles,2.23
+colne_hte_1333_eco,bench_insert_interval_cycles,2.57
+colne_hte_1333_eco,bench_insert_interval_hot_cycles,2.19
+colne_hte_1333_eco,bench_lookup_latency_cycles,6
+colne_hte_1333_eco,cell_area_um2,12459.4
+colne_hte_1333_eco,core_area_um2,56819.8
+colne_hte_1333_eco,core_aspect_ratio,1.40054
+colne_hte_1333_eco,die_area_um2,57868.8
+colne_hte_1333_eco,excepted_endpoints,9684
+colne_hte_1333_eco,exceptions,22
+colne_hte_1333_eco,hold_slack_ns,0.008257
+colne_hte_1333_eco,max_delays_ns,0.75
+colne_hte_1333_eco,period_ns,0.75
+colne_hte_1333_eco,power_mw,203.607
+colne_hte_1333_eco,setup_slack_ns,0.032562
+colne_hte_1333_eco,synth_cells,60468
+colne_hte_1333_eco,timed_endpoints,134120
+colne_hte_1333_eco,wire_length_um,909379
 colne_hte_eco,bench_bist_cycles,2949
 colne_hte_eco,bench_insert_interval_alternating_cycles,2.21
 colne_hte_eco,bench_insert_interval_cycles,2.56

@@ -28,6 +28,7 @@ parser.add_argument("--tolerance-ps", type=float, default=0.05,
                     help="loss of slack below which an endpoint counts as unchanged (the facts' rounding)")
 parser.add_argument("--listed", type=int, default=5, help="ECO paths listed for each mode, corner and check")
 parser.add_argument("--spef", default="parasitics/SS.spef", help="parasitics of each run, inside its folder")
+parser.add_argument("--registers", help="pattern of the registers whose paths are tabled by mode and corner")
 args = parser.parse_args()
 
 # NETLIST
@@ -144,7 +145,7 @@ def facts(folder):
     return files, worst, paths
 
 
-base_files, base, _ = facts(args.base)
+base_files, base, base_start = facts(args.base)
 eco_files, eco, eco_start = facts(args.eco)
 if not base_files or not eco_files:
     sys.exit("eco_slack: no timing facts in " + (args.base if not base_files else args.eco))
@@ -175,7 +176,7 @@ new_ends = [key for key in eco if key not in base and key[3] not in affected and
 
 lines = [f"Base: {args.base}", f"ECO: {args.eco}", f"ECO nets: {len(eco_nets)}, endpoints reached: {len(affected)}",
          f"Timing facts: {len(base_runs)} mode and corner runs, {len(eco)} endpoint checks", ""]
-lines.append("Worst paths through the ECO's nets (slack in ps, 1.1 slack of the same endpoint):")
+lines.append("Worst paths through the ECO's nets (slack in ps, 2.0 slack of the same endpoint):")
 worst_own = None
 for group in sorted(own):
     entries = sorted(own[group])
@@ -185,6 +186,33 @@ for group in sorted(own):
         lines.append(f"    {value:8.1f} {before_text}  {start} -> {end}")
         if worst_own is None or value < worst_own[0]:
             worst_own = (value, group, start, end)
+if args.registers:
+    # Paths that start or end at the named registers, and the checks of their asynchronous pins,
+    # worst by mode, corner and check, against the same figure of the layout before
+    pattern = re.compile(args.registers)
+
+    def touched(key, start):
+        return bool(pattern.match(key[3].split("/")[0]) or pattern.match(start.split("/")[0]))
+
+    table = {}
+    for source, values, starts in (("eco", eco, eco_start), ("base", base, base_start)):
+        for key, value in values.items():
+            if not touched(key, starts[key]):
+                continue
+            group = (key[0], key[1], key[2], source)
+            if group not in table or value < table[group][0]:
+                table[group] = (value, starts[key], key[3])
+    lines.append("")
+    lines.append(f"Paths from or to {args.registers} (worst slack in ps, before and after the ECO):")
+    if not table:
+        sys.exit(f"eco_slack: no timing fact names a register matching {args.registers}")
+    for mode, corner, check in sorted({group[:3] for group in table}):
+        after = table.get((mode, corner, check, "eco"))
+        before = table.get((mode, corner, check, "base"))
+        before_text = f"{before[0]:9.1f}" if before else "        -"
+        after_text = f"{after[0]:9.1f}  {after[1]} -> {after[2]}" if after else "        -"
+        lines.append(f"  {mode:12} {corner:2} {check:9} {before_text} {after_text}")
+
 lines.append("")
 lines.append(f"Neighbouring nets whose extracted capacitance changed: {len(coupled)}; endpoints that only they reach "
              f"and that lost more than {args.tolerance_ps} ps: {len(coupled_loss)}")
