@@ -53,12 +53,12 @@ flow, as ``make final-eco``:
    ...                                   (instruction_q[1] to [3] the same)
    u_tap.scan_mode_q$_DFFE_PN0P_         CLK   clknet_leaf_4_tck   eco_tck_inverted
    ECO route: 80764 nets held as special wiring (1794075 shapes), 3 nets to route
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
 
-The routing session laid 43 um of wire (5 um on M2, 30 on M3, 8 on M4). One INVx2 drives the six
-clock pins over that wire; the clock slew at every pin of the tree is checked by ``make targets``
-at each corner and mode, and sign-off's clock slew is 36.7 ps, as in 2.0, so one inverter serves.
+The router reported no violation and no antenna violation after its last pass. The routing
+session laid 43 um of wire (5 um on M2, 30 on M3, 8 on M4). One INVx2 drives the six
+clock pins over that wire. Sign-off's ``clocks`` check reads the slew at every clock pin against
+the limit of 60 ps: ``0 of 15483 pins over`` in the scan modes, the six moved pins among them,
+with the worst at 36.7 ps on another pin as in 2.0, so one inverter serves.
 
 .. image:: ../doc/images/eco.png
 
@@ -198,9 +198,280 @@ Timing
 The ECO changes no worst figure: setup +32.6 ps and hold +8.3 ps over four modes and SS, TT and
 FF, as in 2.0.
 
-EQUIV_AND_SLACK_PLACEHOLDER
+The new half-cycle paths are timed, not excepted: the moved registers launch at the falling
+edge into the rising-edge shift stages and the status capture, and are loaded at the falling edge
+from the state register and the shift stages. ``make eco-slack`` reads the timing facts of the
+recorded ECO sign-off and of a sign-off timing run of the 2.0 layout, and tables the paths that
+start or end at the six registers and the checks of their reset pins (worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 12 12 32
+
+   * - Mode
+     - Corner
+     - Check
+     - 2.0
+     - 2.1
+     - Worst path in 2.1
+   * - func, bist
+     - SS / TT / FF
+     - setup
+     - 265.7 / 434.1 / 522.4
+     - 261.8 / 431.7 / 520.8
+     - ``bist_run_q`` into its ``clk`` synchronizer (bound of one ``clk`` period)
+   * - func, bist
+     - SS / TT / FF
+     - hold
+     - 86.4 / 55.2 / 34.6
+     - 87.1 / 55.9 / 35.3
+     - ``scan_mode_q`` to itself
+   * - func, bist
+     - SS / TT / FF
+     - recovery
+     - 563.7 / 617.7 / 648.3
+     - 567.0 / 619.7 / 649.5
+     - ``trst_n`` to ``instruction_q[0]`` (bound of one ``clk`` period)
+   * - scan_shift, scan_capture
+     - SS / TT / FF
+     - setup
+     - 9,508 / 9,665 / 9,749
+     - 4,222 / 4,470 / 4,608
+     - ``instruction_q[2]`` to ``status_shift_q``, half a 10 ns period
+   * - scan_shift, scan_capture
+     - SS / TT / FF
+     - hold
+     - 86.4 / 55.2 / 34.6
+     - 87.1 / 55.9 / 35.3
+     - ``scan_mode_q`` to itself
+   * - scan_shift, scan_capture
+     - SS / TT / FF
+     - recovery
+     - 5,272 / 5,331 / 5,365
+     - 294.2 / 347.2 / 376.8
+     - ``trst_n`` to ``instruction_q[0]``, half a period less the tester's input share
+   * - scan_shift, scan_capture
+     - SS / TT / FF
+     - removal
+     - 66.2 / 42.3 / 30.9
+     - 5,038 / 5,021 / 5,015
+     - ``trst_n`` to ``bist_run_q``
+
+In the scan modes the tester drives ``trst_n`` as data against ``tck``, so its recovery to the
+moved registers now has half a period: +294.2 ps at SS, where an estimate had given about 0.5 ns.
+That path is now the worst of the scan modes (2.0: +346.2 ps at SS, on other paths). In func
+and bist the worst of these paths lose at most 3.9 ps and keep at least +261.8 ps. Crossings pass
+with BIST_RUN's synchronizer as in 2.0. Outside the ECO's reach no endpoint loses slack in any
+mode, corner or check (``Other endpoints that lost more than 0.05 ps: 0``). 28 endpoints reached
+only by the 63 neighbouring nets whose extracted capacitance changed lose up to 0.11 ps (worst
+slack +481.9 ps), and 1,174 port paths lose up to 0.66 ps (worst +354.3 ps) because the tree's
+changed sinks move the reference clock arrival of the port budgets.
+
+.. code-block:: text
+
+   ECO nets: 4, endpoints reached: 4746
+   Timing facts: 12 mode and corner runs, 803340 endpoint checks
+   Other endpoints that lost more than 0.05 ps: 0
+   Largest loss on coupled paths: 0.11 ps; their worst slack 481.9 ps
+   Largest loss on port paths: 0.66 ps; their worst slack 354.3 ps
+   ECO SLACK PASSED
+
+Equivalence
+-----------
+
+``make eco-synth`` synthesizes the patched RTL with the project's synthesis script (review T3):
+60,468 cells against 62,536 for the 2.0 RTL, because the synthesis is not incremental and the
+changed TAP moves its choices everywhere. That netlist is the ECO configuration's ``files.synth``,
+so sign-off's ``equiv`` check proves the ECO layout against it and ``gatesim`` simulates it.
+``make eco-equiv`` proves it against the patched RTL (exit 0, 53 s), so the two proofs join. Sign-off's ``rtl`` check compares the ECO layout with the patched RTL as it
+does for 2.0: 108 of 49,316 compare points (learning queue entry 0) rest on 20,000 random cycles.
+
+The equivalence tool's direct proof of the ECO layout against the patched RTL did not end. Led
+by the patched synthesis stages it ended undecided (exit 2) when the search for a relation
+between the registers had used up its share of the budget, at 2,029 s. Led by the 2.0 stages
+with the six registers set to the falling edge (``tools/eco_stages.py``), and with registers that
+no reset sets taken as chosen after the reset, as the tool proposed, it ended the same at 2,121
+s. Register by register, 1,018 registers had no partner. The tools' notes (``tools/README.rst``)
+give the settings.
+The same proof of the 2.0 layout against the frozen RTL takes 35 s. The cause was not found; the
+item stays open (``eco-equiv-layout`` in ``signoff/pending``).
+
+The ECO layout against the frozen 2.0 RTL (``make eco-rtl-frozen``, sign-off's ``rtl`` check
+with the 2.0 design description) fails on exactly the six registers' clocks:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed
+           error registers: 158 of 15481 registers' next states are undecided, with differences elsewhere: u_cam.cs_match[0], ...
+           fail clocks: 6 of 15481 registers' clocks and edges differ from the RTL: u_tap.bist_run_q, u_tap.instruction_q[0],
+                u_tap.instruction_q[1], u_tap.instruction_q[2], u_tap.instruction_q[3] and 1 more
+
+The check names no other register whose clock or next state differs; it leaves 158 next states
+undecided, as its message says, with the differences elsewhere.
 
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+The release run
+~~~~~~~~~~~~~~~
+
+A clean clone of ``a7331a2`` with an empty ``build/`` linked under ``/var/cache`` and the
+specification's limits beside it ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the
+2.0 layout from synthesis (its DEF byte for byte the 2.0 release's, ``6dcdb0da130e``), applied
+the ECO (DEF ``d94b1f3a6cd7``, the same as in the working build), synthesized the patched RTL,
+ran the sign-off command with the release bars on ``signoff/colne_hte_1333_eco.toml``, and then
+every project script of the rule. The run took 68.4 minutes (19:32 to 20:41) and exited 0.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  frozen       20 of 20 items passed
+           note: clock_tree: frozen.except allows 7 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  slack        90 of 90 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 108 of 49316 compare points rest on 20000 random cycles (u_learn.queue[0][12], ...)
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        12 of 12 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS colne_hte_1333_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The 31 checks that passed are lock, size, placement, structure, design, bench, frozen, equiv,
+coverage, grid, crossings, lvs, parasitics, electrical, corners, slack, rtl, power, macros,
+gatesim, ir, routing, exceptions, clocks, constrained, sdc, drc, mutants, goals, faults and
+record. ``antenna`` (the kit has no antenna rules), ``rebuilt`` (no rebuilt view is listed) and
+``levels`` (no hardened block) do not apply. The mutant check names no survivor. The record row
+of ``colne_hte_1333_eco`` in ``runs/signoff.csv`` comes from the recorded sign-off of the ECO
+layout at ``9490174`` (SIGNOFF PASS, 30 checks, the record not judged in that run).
+
+Every project script of ``make signoff`` passed on the ECO layout in the same clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Result
+   * - ``targets``
+     - utilization 63.6%, hold buffers 5.17%, SLVT 2.3%, 61 spare islands with 1 spare used by the
+       ECO, skew 36.7 / 29.7 / 27.9 ps at SS / TT / FF
+   * - ``scan-sim``
+     - ``Chains 16, flops 953 to 954, bits compared 1024, mismatches 0``
+   * - ``scan-capture``
+     - SCAN CAPTURE PASSED, against the patched RTL
+   * - ``sequences-sim``
+     - all four SVF files, falling-edge update; ``BIST_CYCLES 2949, BIST_RUN update to DONE 2951
+       core cycles``
+   * - ``handoff``
+     - 23 views of the ECO layout, ``373 ports compared, worst difference 0.79 ps``; MANIFEST
+       digest ``114ed1786de5``
+   * - ``xcheck``
+     - BENCH PASS, the 2.1 bench on the patched RTL
+   * - ``check-pins``
+     - ``404 signal pins at their listed position, layer, size, edge and order``
+   * - ``reset-apb``
+     - 1,901 offsets, ``failing trials 0``, on the patched RTL
+   * - ``eco-equiv``
+     - proved, exit 0
+   * - ``eco-slack``
+     - ``ECO SLACK PASSED``, the table above
+
+Against release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - Figure
+     - 2.0 release
+     - 2.1 release
+     - Why
+   * - Setup, hold (worst, all modes and corners)
+     - +32.6, +8.3 ps
+     - +32.6, +8.3 ps
+     - the ECO's paths are on ``tck``
+   * - Setup in the scan modes (SS)
+     - +346.2 ps
+     - +294.2 ps
+     - ``trst_n`` recovery of the moved registers, half a period
+   * - Static IR drop, power
+     - 1.86% / 2.19%, 203.6 mW
+     - 1.86% / 2.19%, 203.6 mW
+     - no cell changed
+   * - BIST update to DONE (SVF), BIST_CYCLES
+     - 2,951, 2,949
+     - 2,951, 2,949
+     - counted from each release's update; DONE comes half a ``tck`` earlier for the same tester
+       cycles
+   * - Synthesized cells
+     - 62,536
+     - 60,468
+     - the patched RTL's own synthesis (review T3); the layout keeps 2.0's cells
+   * - Placed cells, utilization
+     - 79,156, 63.6%
+     - 79,156, 63.6%
+     - metal only
+   * - Coverage lines, branches
+     - 99.3%, 97.7%
+     - 99.3%, 97.9%
+     - the 2.1 bench's TAP cases
+   * - Mutants (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - the engine-pace case catches ``insert_engine.sv:304``
+   * - Pins, chains, skew
+     - 404 of 404; 953 to 954; 37.3 ps
+     - 404 of 404; 953 to 954; 37.3 ps
+     - unchanged
+   * - Hold buffers, SLVT
+     - 5.17%, 2.3%
+     - 5.17%, 2.3%
+     - unchanged
+   * - Wire length
+     - 909,356 um
+     - 909,379 um
+     - the ECO's wire less the cut branches
+   * - Global route over the reserve
+     - 31 edges
+     - 31 edges
+     - 2.0's route, kept
+
+Release 2.0 from this commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-base`` in the working build of ``a7331a2`` signed off the 2.0 layout with
+``signoff/colne_hte_1333.toml``, the locked bench and the frozen RTL: ``SIGNOFF PASS
+colne_hte_1333: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with
+``record 21 of 21``. BASE_SCRIPTS_PLACEHOLDER
+
+CI
+~~
+
+``.ci/run`` on a clean clone of ``a7331a2`` with an empty ``HOME`` gave ``ci: 25 passed, 0
+failed`` in 39.5 minutes, on seven cores beside the release run (2.0's CI took 30.6 minutes
+alone). The nine new steps are the 2.1 function sign-off inside ``function`` (306 s with 2.0's
+lock and bench), ``bist-window-probe-eco`` (8 s), ``bist-early-probe-eco`` (51 s), ``layout-eco``
+(82 s), ``pins-eco``, ``sequences-rtl-eco`` and its probes, ``sequences-eco`` and its probes,
+``scan-capture-eco`` (876 s, in place of 2.0's) and ``equiv-eco`` (133 s).
+
+What stays open
+---------------
+
+* ``eco-equiv-layout``: the equivalence tool's direct proof of the ECO layout against the patched
+  RTL ends undecided (above).
+* ``grt/reserve``: 2.0's 31 global-route edges one track over the reserve; detailed routing has
+  no violation.
+* The TAP deviations that need new pins or cells (review T4 to T6).
+* Release 2.0 and the locked bench keep the old edge and the early-start weakness (review G10).
+* In the 2.1 bench the start watch is not armed in ``bist_queue``, runs restarted by a core reset
+  start with no CAM keys, and the engine-pace case rests on the microarchitecture description.
+* No power model is handed off; typical-only macro views; the timing model omits ``-through`` and
+  ``-to`` exceptions; one RC rules file; simulations without cell delays; no dynamic drop
+  analysis.

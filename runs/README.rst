@@ -389,3 +389,23 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,459 (63.6% utilization)
      - `2026-12-25-release-2.0.rst`
+   * - Release 2.1 ECO on the 2.0 layout, recorded sign-off of ``signoff/colne_hte_1333_eco.toml`` (``--record``)
+     - ``9490174``
+     - sign-off (PASS, 30 checks with frozen and faults); 4 nets rerouted, no cell changed
+     - +32.6 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 31 edges (2.0's global route)
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-release-2.1.rst`
+   * - Release 2.1, ``make signoff`` with the release bars (``--release``), clean clone
+     - ``a7331a2``
+     - sign-off (PASS, 31 checks with lock, record and frozen) and every project script
+     - +32.6 (sign-off)
+     - 0
+     - +8.3 (FF, sign-off)
+     - 31 edges (2.0's global route)
+     - 0 router, 0 deck
+     - 12,459 (63.6% utilization)
+     - `2026-12-25-release-2.1.rst`
