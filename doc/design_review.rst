@@ -419,10 +419,11 @@ about how a metal-only ECO is built and checked (T1 to T3).
        difference.
      - medium
      - ``make eco-synth`` synthesizes the patched RTL with the project's synthesis script; that
-       netlist is the reference of sign-off's ``equiv`` check and its gate simulation.
-       ``make eco-equiv`` proves the routed ECO netlist against the patched RTL.
+       netlist is the reference of sign-off's ``equiv`` check and its gate simulation, and
+       ``make eco-equiv`` proves it against the patched RTL. The equivalence tool's direct proof
+       of the routed ECO netlist against the patched RTL ends undecided and stays open.
      - Sign-off checks ``equiv``, ``rtl`` and ``gatesim`` of the 2.1 configuration;
-       ``make eco-equiv``.
+       ``make eco-equiv``; ``make eco-equiv-layout`` (open).
    * - T4
      - IEEE 1149.1 drives TDO only in Shift-IR and Shift-DR and leaves it inactive (high
        impedance) otherwise. This TAP drives ``tap_tdo`` low outside those states and has no

@@ -449,7 +449,9 @@ Release 2.0 from this commit
 ``make signoff-base`` in the working build of ``a7331a2`` signed off the 2.0 layout with
 ``signoff/colne_hte_1333.toml``, the locked bench and the frozen RTL: ``SIGNOFF PASS
 colne_hte_1333: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with
-``record 21 of 21``. BASE_SCRIPTS_PLACEHOLDER
+``record 21 of 21``. Every project script of the rule then passed on the 2.0 layout with the rising-edge
+player: targets, scan-sim, scan-capture, sequences-sim (update to DONE 2,951 cycles), handoff
+(0.79 ps), xcheck, check-pins (404 of 404) and reset-apb. The run took 46.3 minutes and exited 0.
 
 CI
 ~~
