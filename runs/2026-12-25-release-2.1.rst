@@ -291,7 +291,8 @@ by the patched synthesis stages it ended undecided (exit 2) when the search for 
 between the registers had used up its share of the budget, at 2,029 s. Led by the 2.0 stages
 with the six registers set to the falling edge (``tools/eco_stages.py``), and with registers that
 no reset sets taken as chosen after the reset, as the tool proposed, it ended the same at 2,121
-s. Register by register, 1,018 registers had no partner. The tools' notes (``tools/README.rst``)
+s; with a budget of 12,000 s it ended undecided after about 4,800 s, having found no relation
+between the registers. Register by register, 1,018 registers had no partner. The tools' notes (``tools/README.rst``)
 give the settings.
 The same proof of the 2.0 layout against the frozen RTL takes 35 s. The cause was not found; the
 item stays open (``eco-equiv-layout`` in ``signoff/pending``).
@@ -457,11 +458,13 @@ CI
 ~~
 
 ``.ci/run`` on a clean clone of ``a7331a2`` with an empty ``HOME`` gave ``ci: 25 passed, 0
-failed`` in 39.5 minutes, on seven cores beside the release run (2.0's CI took 30.6 minutes
-alone). The nine new steps are the 2.1 function sign-off inside ``function`` (306 s with 2.0's
-lock and bench), ``bist-window-probe-eco`` (8 s), ``bist-early-probe-eco`` (51 s), ``layout-eco``
-(82 s), ``pins-eco``, ``sequences-rtl-eco`` and its probes, ``sequences-eco`` and its probes,
-``scan-capture-eco`` (876 s, in place of 2.0's) and ``equiv-eco`` (133 s).
+failed`` on seven cores beside the release run, and again on a clean clone of ``d37df63`` alone
+on eight cores (the commits after it change only documents): its 25 steps took 32.2 minutes,
+against 30.6 for the 16 steps of 2.0's CI, and the whole run with its installation 43.1
+minutes. The new steps are the 2.1 function sign-off inside ``function`` (335 s with 2.0's lock
+and bench), ``bist-window-probe-eco`` (9 s), ``bist-early-probe-eco`` (41 s), ``layout-eco`` (56
+s), ``pins-eco``, ``sequences-rtl-eco`` and its probes, ``sequences-eco`` and its probes,
+``scan-capture-eco`` (898 s, in place of 2.0's) and ``equiv-eco`` (78 s).
 
 What stays open
 ---------------
