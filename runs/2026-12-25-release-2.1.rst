@@ -288,11 +288,12 @@ does for 2.0: 108 of 49,316 compare points (learning queue entry 0) rest on 20,0
 
 The equivalence tool's direct proof of the ECO layout against the patched RTL did not end. Led
 by the patched synthesis stages it ended undecided (exit 2) when the search for a relation
-between the registers had used up its share of the budget, at 2,029 s. Led by the 2.0 stages
-with the six registers set to the falling edge (``tools/eco_stages.py``), and with registers that
-no reset sets taken as chosen after the reset, as the tool proposed, it ended the same at 2,121
-s; with a budget of 12,000 s it ended undecided after about 4,800 s, having found no relation
-between the registers. Register by register, 1,018 registers had no partner. The tools' notes (``tools/README.rst``)
+between the registers had used up its share of a 3,000 s budget, at 2,029 s. Led by the 2.0
+stages with the six registers set to the falling edge (``tools/eco_stages.py``) it ended
+undecided after about 4,800 s of a 12,000 s budget, having found no relation between the
+registers, and the same with registers that no reset sets taken as chosen after the reset, as
+the tool proposed, at 2,121 s of 3,000. Register by register, 1,018 registers had no partner.
+The tools' notes (``tools/README.rst``)
 give the settings.
 The same proof of the 2.0 layout against the frozen RTL takes 35 s. The cause was not found; the
 item stays open (``eco-equiv-layout`` in ``signoff/pending``).
