@@ -16,7 +16,7 @@ include tools/reset_apb.mk
 include tools/bist_window.mk
 include scripts/pins.mk
 
-.PHONY: help model early signoff-function signoff-function-base signoff ir-shifted ci clock-arrivals eco-sources
+.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -30,96 +30,31 @@ help:
 	@echo "make reset-apb        an APB write pending across a minimum core reset"
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
-	@echo "make final-eco        the release 2.1 ECO on the 2.0 layout, into build/eco"
-	@echo "make eco-equiv        the patched RTL against its synthesized netlist (release 2.1)"
-	@echo "make signoff          the whole sign-off of release 2.1 (the ECO layout)"
-	@echo "make signoff-base     the whole sign-off of release 2.0"
+	@echo "make signoff          the whole sign-off: the layout rebuilt, the command and every project script"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
-
-# PATCHED SOURCES OF RELEASE 2.1
-# Release 2.1 changes the RTL and the testbench only through eco/rtl.patch and eco/bench.patch,
-# which are applied to a copy in build/eco/src, so that rtl/ and tb/ still build release 2.0.
-ECO_BUILD ?= build/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_DESIGN = $(ECO_BUILD)/design.json
-ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_CONFIG = signoff/colne_hte_1333_eco.toml
-
-$(ECO_BUILD)/src.stamp: FORCE
-	$(call content_stamp,eco/rtl.patch eco/bench.patch eco/design_json.py design.json $(wildcard rtl/*.sv tb/* models/*),)
-
-$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb models design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/bench.patch
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN)
-	cp $< $@
-
-eco-sources: $(ECO_BUILD)/src.done
-
-include tools/eco.mk
-
-# ECO LAYOUT
-# The rules of the flow's finished layout serve the ECO layout as well, called with its folder
-# and the list of the spares that it used; its final.done comes from the ECO stage.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARES_USED=$(ECO_BUILD)/spares_used.txt \
-	-o $(ECO_BUILD)/final.done
-
-final-eco: $(ECO_BUILD)/layout.done
-	$(ECO_MAKE) $(ECO_BUILD)/power_sources.toml $(ECO_BUILD)/spare_cells.txt
-
-.PHONY: final-eco signoff-base eco-slack eco-rtl-frozen picture-eco
 
 # ORDERING MODELS
 model:
 	MODEL_BUILD=$(abspath build/model) model/run
 
 # SIGN-OFF
-# The function sign-off of CI: the lock and the frozen 2.0 RTL with the locked bench, and the
-# patched RTL of release 2.1 with its bench, coverage and mutants. signoff-function-base adds
-# coverage and mutants of 2.0.
-signoff-function: $(ECO_BUILD)/src.done
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench \
-		--out build/signoff/function || status=1; \
-	signoff run $(ECO_CONFIG) -D power_sources=signoff/no_layout.toml --only design,bench,coverage,mutants \
-		--out build/signoff/function_eco || status=1; \
-	exit $$status
-
-signoff-function-base:
+# The function sign-off of CI: the lock, the design and the locked testbench with coverage and
+# mutants.
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=signoff/no_layout.toml --only lock,design,bench,coverage,mutants \
-		--out build/signoff/function_base
+		--out build/signoff/function
 
 early: place $(FLOW_BUILD)/power_sources_place.toml
 	signoff run $(SIGNOFF_CONFIG) -D power_sources=$(FLOW_BUILD)/power_sources_place.toml --early $(PLACED_DEF) \
 		--out build/signoff/early
 
-# The whole sign-off of release 2.1: the 2.0 layout is rebuilt, the ECO applied, and the command
-# and the project's own scripts judge the ECO layout with the patched RTL and testbench. A release
-# runs it with SIGNOFF_FLAGS=--release, the release bars. signoff-base is the whole sign-off of
-# release 2.0 on the rebuilt 2.0 layout.
+# The whole sign-off: the layout is rebuilt, and the command and the project's own scripts judge
+# it. A release runs it with SIGNOFF_FLAGS=--release, the release bars.
 SIGNOFF_FLAGS ?=
-ECO_SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
-signoff: final final-eco eco-synth
+signoff: final
 	@status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(ECO_MAKE) targets || status=1; \
-	$(ECO_MAKE) scan-sim || status=1; \
-	$(ECO_MAKE) scan-capture SCAN_CAPTURE_RTL=$(ECO_SRC) || status=1; \
-	$(ECO_MAKE) sequences-sim SEQ_UPDATE_EDGE=falling || status=1; \
-	$(ECO_MAKE) handoff || status=1; \
-	$(MAKE) --no-print-directory xcheck SIM_BUILD=$(ECO_BUILD)/sim SIM_SOURCES="$(ECO_SIM_SOURCES)" || status=1; \
-	$(MAKE) --no-print-directory check-pins PIN_DEF=$(ECO_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory reset-apb RESET_APB_BUILD=$(ECO_BUILD)/reset_apb RESET_APB_RTL="$(ECO_SOURCES)" || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-slack || status=1; \
-	exit $$status
-
-signoff-base: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
@@ -129,23 +64,6 @@ signoff-base: final
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory reset-apb || status=1; \
 	exit $$status
-
-# The ECO layout against the frozen 2.0 RTL, with sign-off's rtl check: it must fail on the clocks
-# of the six registers that the ECO moves, and on nothing else. An analysis for the record.
-eco-rtl-frozen: final-eco
-	-signoff run $(ECO_CONFIG) -D eco_design=design.json --only rtl --out build/signoff/eco_rtl_frozen
-
-# ECO SLACK
-# No endpoint outside the reach of the ECO's nets may lose slack against release 2.0, in any mode,
-# corner or check, and the paths through them are listed. The 2.0 layout's timing comes from a
-# sign-off timing run of its own, the ECO layout's from the whole run in build/signoff/full.
-eco-slack: final final-eco
-	signoff run $(SIGNOFF_CONFIG) --only slack --out build/signoff/base_timing > $(ECO_BUILD)/base_timing.log 2>&1 \
-		|| { tail -5 $(ECO_BUILD)/base_timing.log; exit 1; }
-	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
-	python3 scripts/eco_slack.py --base build/signoff/base_timing --eco build/signoff/full --netlist $(ECO_BUILD)/final.v \
-		--nets $(ECO_BUILD)/eco_changed_nets.txt --report $(ECO_BUILD)/eco_slack_report.txt \
-		--registers 'u_tap\.(instruction_q|scan_mode_q|bist_run_q)'
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.
@@ -201,17 +119,6 @@ clock-arrivals: final
 # PICTURES
 # doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
 # target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
-# picture-eco draws doc/images/eco.png, a 40 um window of the ECO layout around the used spare
-# with the ECO's nets in yellow and the spare in red, and the README's picture of release 2.1.
-ECO_PICTURE_AREA = 165 30 205 70
-picture-eco: $(ECO_BUILD)/layout.done
-	LAYOUT_DEF=$(ECO_BUILD)/final.def IMAGE=$(ECO_BUILD)/eco_window.png AREA="$(ECO_PICTURE_AREA)" \
-		$(OPENROAD) scripts/eco_image.tcl > $(ECO_BUILD)/eco_image.log 2>&1 || { tail -5 $(ECO_BUILD)/eco_image.log; exit 1; }
-	{ cat $(ECO_BUILD)/eco_nets.txt; cut -d' ' -f1 $(ECO_BUILD)/eco_trim.txt; } | sort -u > $(ECO_BUILD)/eco_changed_nets.txt
-	python3 scripts/layout_marks.py eco $(ECO_BUILD)/final.def doc/images/eco.png --picture $(ECO_BUILD)/eco_window.png \
-		--area $(ECO_PICTURE_AREA) --nets $(ECO_BUILD)/eco_changed_nets.txt --used $(ECO_BUILD)/spares_used.txt --mark-um 1.0
-	convert $(ECO_BUILD)/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
-
 picture: build/flow/final.png
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
 	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png

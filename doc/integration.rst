@@ -520,6 +520,15 @@ in it and routes nothing below M5 over it. Its own signals cross it on M5 to M7,
 M8 and M9. The LEF leaves M1 to M4 free over the keep-out. How the chip's wiring reaches the
 sensor is not settled yet: the block has no free path to its edge below M5.
 
+Changes from release 2.1
+------------------------
+
+Release 2.2 is a drop-in for 2.1 on new base layers: the same die, pins at the same positions
+and layers, port budgets, function and cycle behaviour, and the TAP's update at the falling
+``tck`` edge of 2.1. It gates the macros' clocks in their idle cycles to save power. The gating
+is not visible at the ports, since a macro that is not clocked holds its read data as a macro
+that is clocked without an access does.
+
 Changes from release 2.0
 ------------------------
 

@@ -430,7 +430,7 @@ Test-Logic-Reset entered by ``tap_tms`` loads IDCODE and clears the two register
 
    * - Release
      - Edge
-   * - 2.1
+   * - 2.2, 2.1
      - The falling ``tck`` edge in Update-IR, Update-DR or Test-Logic-Reset, as IEEE 1149.1 has it.
    * - 2.0, 1.2 and earlier
      - The rising ``tck`` edge that leaves Update-IR, Update-DR or Test-Logic-Reset, half a
@@ -498,7 +498,7 @@ leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set 
 ends, a new run starts.
 
 The TAP updates BIST_RUN at the ``tck`` edge that the table above gives: the falling edge in
-Update-DR in release 2.1, the rising edge that leaves Update-DR in 2.0. The level enters the core
+Update-DR since release 2.1, the rising edge that leaves Update-DR in 2.0. The level enters the core
 domain through two synchronizer stages, so a run starts at the third ``clk`` edge after that
 ``tck`` edge, or at the fourth where the first stage resolves late, and never before the update.
 ``STATUS.BIST_ACTIVE`` is set from the start, and ``lrn_ready`` falls in the cycle after it. Every lookup sampled at the start edge or later returns a miss, so every lookup

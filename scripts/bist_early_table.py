@@ -103,7 +103,7 @@ open(arguments.table, "w").write("\n".join(lines) + "\n")
 print("\n".join(lines))
 
 for problem in problems:
-    print(f"bist-early-probe-eco: {problem}")
+    print(f"bist-early-probe: {problem}")
 caught = sum(1 for row in rows if row[4] == "caught")
-print(f"bist-early-probe-eco: {caught} of {len(rows)} runs caught, {len(problems)} problems, table in {arguments.table}")
+print(f"bist-early-probe: {caught} of {len(rows)} runs caught, {len(problems)} problems, table in {arguments.table}")
 sys.exit(1 if problems else 0)

@@ -1,7 +1,7 @@
-# Release 2.0, the 1,333 MHz part. The modes, macros, crossings, test logic and power settings
-# that release 2.1 shares are in signoff/colne_hte_1333.common.toml. The bump feed points are
-# generated from the final DEF by the flow (signoff/power_sources.py), and runs that judge no
-# layout include signoff/no_layout.toml instead.
+# The 1,333 MHz part. The modes, macros, crossings and test logic are in
+# signoff/colne_hte_1333.common.toml, which the BIST power configuration shares. The bump feed
+# points are generated from the final DEF by the flow (signoff/power_sources.py), and runs that
+# judge no layout include signoff/no_layout.toml instead.
 include = ["signoff/colne_hte_1333.limits.toml", "signoff/colne_hte_1333.common.toml", "$power_sources"]
 design = "design.json"
 
@@ -13,7 +13,15 @@ synth = "build/flow/synth/colne_hte.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# POWER
+[power]
+workload = "test=workload"
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/bist_start_late.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/bist_start_early.patch"
 fails = "bench:run/test=bist"

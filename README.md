@@ -61,19 +61,20 @@ and the keep-out black.
 | 2.0 | `f9ec96e` | [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst) (with [runs/2026-12-25-speed-grade-2.0.rst](runs/2026-12-25-speed-grade-2.0.rst) and [runs/2026-12-25-bist-window.rst](runs/2026-12-25-bist-window.rst)) | 1,333 MHz on new base layers, a drop-in for 1.2 (same outline, pins and port budgets in ps; the lookup path and its 6 cycles unchanged, a learning command answered one cycle later): the 1.2 fixes folded into the RTL, a learning port stage, the rebalancer's CAM choice registered, the maintenance compare ahead of the bank select, the APB request synchronizer reset to the asserted level, pins from the 1.2 pin list, the entry macros' write enable through a buffer that scan observes; the testbench's BIST window counted from the TAP update, and the testbench locked as changed |
 | 2.1 | `a7331a2` | [runs/2026-12-25-release-2.1.rst](runs/2026-12-25-release-2.1.rst) | Metal-only ECO on the 2.0 layout: the TAP's instruction register and its SCAN_MODE and BIST_RUN registers updated at the falling `tck` edge in Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1 has it, through a spare inverter; the 2.1 testbench as a patch (update at the falling edge, a BIST start watch that fails any start before the update, the standard's TAP cases, the engine's pace, CAM keys at every BIST run); the sequence player's update edge by release |
 
-Release 2.1 repeats its release run from `a7331a2` in a clean clone with `make signoff
-SIGNOFF_FLAGS=--release`: `make final` builds the 2.0 layout into `build/flow`, `make final-eco`
-the ECO on it into `build/eco`, and `make signoff` judges the ECO layout with
-`signoff/colne_hte_1333_eco.toml`. From the same commit, `make signoff-base` is the whole
-sign-off of release 2.0 with `signoff/colne_hte_1333.toml`, the locked testbench and the frozen
-RTL in `rtl/`. Release 2.0 also repeats its release run from `f9ec96e`. An earlier release
-builds from its own commit in a clean clone, as on the day it was made. For
-1.2, `git checkout d1b58b3`, link `build/` and run `make final-eco`, which builds the 1.1 layout
-and the ECO on it into `build/eco` (tried from a fresh clone on this machine: the same 74 ECO nets
-as the release run), and `make signoff` for its whole sign-off. 1.1 (`9ceaa80`) and 1.0
-(`87ad8c7`) build the same way with `make signoff`; those two were not tried again. A sign-off
-run of any of these commits compares it with the lock of the day of the run, so it can report
-locked files as changed; their recorded sign-offs stand.
+The head builds release 2.2's work: the TAP fix of 2.1 is part of the RTL in `rtl/`, the 2.1
+testbench is the locked testbench in `tb/`, and `make final` builds a new base-layer layout from
+them. Releases 2.0 and 2.1 build only from their release commits, each in a clean clone with
+`build/` linked:
+
+| Release | Commands |
+|---|---|
+| 2.1 | `git checkout a7331a2`, then `make signoff SIGNOFF_FLAGS=--release`: `make final` builds the 2.0 layout into `build/flow`, `make final-eco` the ECO on it into `build/eco`, and the sign-off judges the ECO layout with `signoff/colne_hte_1333_eco.toml` |
+| 2.0 | `git checkout f9ec96e`, then `make signoff SIGNOFF_FLAGS=--release` (or `make signoff-base` at `a7331a2`, which gives the same layout) |
+| 1.2 | `git checkout d1b58b3`, then `make final-eco`, which builds the 1.1 layout and the ECO on it into `build/eco` (tried from a fresh clone on this machine: the same 74 ECO nets as the release run), and `make signoff` |
+| 1.1, 1.0 | `git checkout 9ceaa80` or `87ad8c7`, then `make signoff` (not tried again) |
+
+A sign-off run of any of these commits compares it with the lock of the day of the run, so it
+can report locked files as changed; their recorded sign-offs stand.
 
 ## Targets and results
 
@@ -93,7 +94,7 @@ the row says otherwise.
 | Testbench | every run passes, RTL and both netlists | 2.1 testbench: 12 of 12 on the patched RTL; 24 of 24 in gate simulation of the patched synthesized netlist and the ECO layout, each from three random starts and all ones | sign-off |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.3% lines, 97.9% branches; 30 of 30, 20 of 20 control (2.0: 97.7%, 19 of 20) | sign-off |
 | TAP update edge | IEEE 1149.1: instruction and data registers at the falling edge in Update-IR and Update-DR, IDCODE in Test-Logic-Reset | falling edge; the 2.1 testbench's TAP cases fail on 2.0 and pass on 2.1 | sign-off (bench `test=regs`) |
-| BIST start | at the third or fourth `clk` edge after the update, never before it | every copy that starts before the update is caught, 96 of 102 runs (the other six start on time) | `make bist-early-probe-eco`, sign-off faults |
+| BIST start | at the third or fourth `clk` edge after the update, never before it | every copy that starts before the update is caught, 96 of 102 runs (the other six start on time) | `make bist-early-probe`, sign-off faults |
 | Metal-only ECO | no cell added, removed, moved or resized; layers above M4 and base layers unchanged | 0, 0, 0, 0; 4 nets rerouted or cut; V4 to Pad, placement, pins and outline frozen; one spare inverter used | sign-off (`frozen`, goals) |
 | Placed cells | about 80,000 | 79,156 with 1,159 spare cells (taps, fill and decap left out) | sign-off |
 | Utilization | 63% | 63.6% final; 62.2% placed | `make targets`, `make check-floorplan` |
@@ -128,28 +129,21 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: function sign-off (lock and bench of 2.0; bench, coverage and mutants of the patched RTL), the BIST window probes of both releases and the 2.1 early-start probe, the APB reset test and its probe, the flow to a routed layout and the ECO on it, the flow gate and its probe, early sign-off, the floorplan check and its probe, the pin check of both layouts and its probe, the tester sequences and the player's probes on both RTLs and netlists, the scan capture simulation of the ECO layout, equivalence of the 2.0 layout and of the patched RTL's netlist |
+| `make ci` | What CI runs: function sign-off (lock, bench, coverage and mutants), the BIST window and early-start probes, the APB reset test and its probe, the flow to a routed layout, the flow gate and its probe, early sign-off, the floorplan check and its probe, the pin check and its probe, the tester sequences and the player's probes on the RTL and the final netlist, the scan capture simulation, equivalence of the final netlist |
 | `make bench` | Every testbench run on the RTL |
 | `make synth place cts grt route final` | The flow stages, each redone only when its inputs' content changes |
-| `make eco-sources` | The patched copy of release 2.1 in `build/eco/src`: `rtl/`, `tb/` and `models/` with `eco/rtl.patch` and `eco/bench.patch` applied |
-| `make final-eco` | The metal-only ECO of release 2.1 on the 2.0 layout (`eco/metal_eco.tcl`), its routing, fill, GDS and spare list, into `build/eco` |
-| `make eco-synth`, `make eco-equiv` | Synthesis of the patched RTL with the project's script (sign-off's reference for 2.1), and its proof against the patched RTL |
-| `make signoff` | The whole sign-off of release 2.1 (`signoff/colne_hte_1333_eco.toml`) on the ECO layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck`, `check-pins` and `reset-apb` on it with the patched sources, `eco-equiv` and `eco-slack`; a release adds `SIGNOFF_FLAGS=--release` |
-| `make signoff-base` | The same for release 2.0 (`signoff/colne_hte_1333.toml`) on the 2.0 layout |
-| `make eco-slack` | Slack of the ECO layout against 2.0 in every mode, corner and check, with the moved registers' paths tabled |
-| `make bist-window-bad-eco`, `make bist-early-probe-eco` | The BIST window and early-start probes of the 2.1 testbench on copies of the patched RTL; the second fails if any early start passes |
-| `make picture-eco` | `doc/images/eco.png` and the README's layout picture from the ECO layout |
+| `make signoff` | The whole sign-off (`signoff/colne_hte_1333.toml`) on the final layout, then `targets`, `scan-sim`, `scan-capture`, `sequences-sim`, `handoff`, `xcheck`, `check-pins` and `reset-apb`; a release adds `SIGNOFF_FLAGS=--release` |
 | `make targets` | Utilization, skew, hold buffers, SLVT and the spare islands on the final layout (`make targets-bad` shows each check failing) |
 | `make scan-sim`, `make scan-capture` | Shift simulation through every chain, and capture simulation through the TAP and the scan ports |
 | `make sequences-sim` | The SVF tester sequences played against the final netlist |
 | `make handoff` | The hand-off views, read back and checked (`make handoff-bad` shows each read-back failing) |
 | `make check-pins` | Every signal pin of the final layout against the 1.2 pin list (`make check-pins-bad` moves a pin and the check rejects it) |
 | `make bist-window-bad` | The bench's run `test=bist` on copies of the RTL whose BIST start is one cycle late (must pass) and two cycles late (must fail) |
-| `make bist-early-probe` | The three BIST runs on copies of the TAP whose BIST start comes before the update; reports which the bench catches (outside CI, a probe of a listed weakness) |
+| `make bist-early-probe` | The three BIST runs on copies of the TAP whose BIST start comes before the update or half a `tck` late; fails if the testbench lets any of them pass |
 | `make reset-apb` | An APB write pending across a minimum core reset, swept over the `pclk` phase (`make reset-apb-bad` shows the old synchronizer failing) |
 | `make ir-shifted` | IR drop with the bump array moved by half a pitch |
 | `make clock-arrivals` | Clock arrival of `clk` by unit on the final layout (an analysis for the records, not a check) |
-| `make equiv` | Equivalence of the 2.0 routed netlist with the RTL |
+| `make equiv` | Equivalence of the final routed netlist with the RTL |
 | `make model` | The ordering model (needs the Debian package rumur; outside CI) |
 
 The test command is `make ci`. `build/` may be a link to a folder elsewhere; every result is
@@ -172,11 +166,9 @@ parasitics byte for byte.
 - Global route hands detailed routing 31 gcell edges one track over the reserve; the hold
   buffers that its repair adds cause it, and four attempts on the previous layout (53 edges) did
   not clear it (record). Detailed routing ends with no violation.
-- The equivalence tool's direct proof of the routed 2.1 netlist against the patched RTL ends
-  undecided within its budget (`make eco-equiv-layout`, `signoff/pending`), while the 2.0 layout
-  against the frozen RTL takes 35 s. The ECO layout is proved against the patched synthesized
-  netlist by sign-off's `equiv` check and that netlist against the patched RTL by `make
-  eco-equiv`, and sign-off's `rtl` check compares the layout with the patched RTL.
+- Release 2.1: the equivalence tool's direct proof of its ECO layout against the patched RTL
+  ended undecided within its budget (record of release 2.1). The ECO layout is proved against the
+  patched synthesized netlist by sign-off's `equiv` check and that netlist against the patched RTL.
 - The TAP drives `tap_tdo` low outside Shift-IR and Shift-DR (no output enable), and has no
   boundary-scan register; both need new pins or cells (review T4, T5).
 - Release 2.0 and the locked testbench keep the old update edge, half a `tck` after the
