@@ -2,9 +2,8 @@
 # The bench's run test=bist on copies of the RTL whose BIST start comes extra clk cycles late
 # (scripts/late_bist_start.py), built as in sim.mk. One extra cycle is what a late-resolving
 # synchronizer stage gives and must pass; two put the first miss past the window and must fail.
-# BIST_WINDOW_DESIGN names the design description whose RTL and bench are copied, release 2.1's
-# patched copy for bist-window-bad-eco. The 2.1 bench also watches lrn_ready for the start itself
-# and stops at its "late BIST start" before any lookup of the window is judged.
+# The bench also watches lrn_ready for the start itself and stops at its "late BIST start" before
+# any lookup of the window is judged.
 BIST_WINDOW_BUILD ?= build/bist_window
 BIST_WINDOW_CPUS ?= $(FLOW_CPUS)
 BIST_WINDOW_THREADS ?= 3
@@ -61,82 +60,30 @@ bist-window-bad:
 	fi
 
 # EARLY START PROBE
-# The BIST runs on copies of the RTL whose BIST_RUN takes its value before the update
-# (scripts/early_bist_start.py): as it is shifted, at Exit1-DR, and at the falling tck edge in
-# Update-DR followed by 0 to 13 extra clk stages, which sweeps the start across the half tck
-# period before the update. It reports whether the bench tells each from the design, and fails
-# only where a run ends without a verdict. It stays out of CI: the locked bench takes either
-# answer for a lookup whose result comes after the write returns, so some early starts are a
-# listed weakness.
+# Copies of the RTL whose BIST start comes before the TAP update (scripts/early_bist_start.py):
+# the bit as it is shifted, Exit1-DR, and the rising tck edge into Update-DR with 0 to 13 extra
+# clk stages, which sweeps the start across the half tck period before the falling-edge update.
+# The copy "leave" starts at release 2.0's edge, half a tck period late.
+# scripts/bist_start_monitor.sv is bound into each copy and reports every start in clk cycles from
+# its update. Every run gets a verdict file, and scripts/bist_early_table.py writes the table and
+# fails when a run with an early start passes, when "leave" passes test=bist, or when a run has no
+# verdict.
 BIST_EARLY_TESTS = bist bist_reset bist_commands
-BIST_EARLY_FALL_STAGES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
-BIST_EARLY_COPIES = shift exit1 $(addprefix fall_,$(BIST_EARLY_FALL_STAGES))
+BIST_EARLY_PERIODS = 0.75 0.833
+BIST_EARLY_RISE_STAGES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
+BIST_EARLY_COPIES = shift exit1 $(addprefix rise_,$(BIST_EARLY_RISE_STAGES)) leave
 
-.PHONY: bist-early-probe
-
-# $(1) copy name, $(2) TAP variant, $(3) extra clk stages after it (0 for none)
-define bist_early
-	rm -rf $(BIST_WINDOW_BUILD)/early_$(1) && mkdir -p $(BIST_WINDOW_BUILD)/early_$(1)/src
-	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/early_$(1)/src/
-	scripts/early_bist_start.py rtl/tap.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/tap.sv $(2)
-	$(if $(filter-out 0,$(3)),scripts/late_bist_start.py rtl/colne_hte.sv $(BIST_WINDOW_BUILD)/early_$(1)/src/rtl/colne_hte.sv $(3))
-	$(call bist_window_build,early_$(1))
-	for test in $(BIST_EARLY_TESTS); do \
-		timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/early_$(1)/obj/colne_hte_tb \
-			+test=$$test +period_ns=$(SIM_PERIOD_NS) +verilator+quiet > $(BIST_WINDOW_BUILD)/early_$(1)/$$test.log 2>&1; \
-		echo $$? > $(BIST_WINDOW_BUILD)/early_$(1)/$$test.log.status; \
-	done
-
-endef
-
-bist-early-probe:
-	$(call bist_early,shift,shift,0)
-	$(call bist_early,exit1,exit1,0)
-	$(foreach stages,$(BIST_EARLY_FALL_STAGES),$(call bist_early,fall_$(stages),fall,$(stages)))
-	@status=0; \
-	for copy in $(BIST_EARLY_COPIES); do for test in $(BIST_EARLY_TESTS); do \
-		log=$(BIST_WINDOW_BUILD)/early_$$copy/$$test.log; \
-		if grep -q 'BENCH FAIL' $$log; then \
-			echo "bist-early-probe: $$copy, test=$$test: caught, $$(grep -m 1 'BENCH FAIL' $$log)"; \
-		elif [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && [ "$$(cat $$log.status)" = 0 ] \
-				&& ! grep -q '%Error' $$log; then \
-			echo "bist-early-probe: $$copy, test=$$test: not caught, BENCH PASS"; \
-		else \
-			echo "bist-early-probe: $$copy, test=$$test: no verdict, exit $$(cat $$log.status) ($$log)"; status=1; \
-		fi; \
-	done; done; exit $$status
-
-# RELEASE 2.1
-# The same window on the patched RTL and bench in $(ECO_BUILD)/src.
-.PHONY: bist-window-bad-eco bist-early-probe-eco
-
-bist-window-bad-eco: eco-sources
-	$(MAKE) --no-print-directory bist-window-bad BIST_WINDOW_DESIGN=$(ECO_DESIGN) BIST_WINDOW_BUILD=$(ECO_BUILD)/bist_window
-
-# Early starts of release 2.1 (scripts/eco_bist_start.py on the patched TAP): the bit as it is
-# shifted, Exit1-DR, and the rising tck edge into Update-DR with 0 to 13 extra clk stages, which
-# sweeps the start across the half tck period before the falling-edge update. The copy "leave"
-# starts at release 2.0's edge, half a tck period late. scripts/bist_start_monitor.sv is bound
-# into each copy and reports every start in clk cycles from its update. Every run gets a verdict
-# file, and scripts/bist_early_table.py writes $(ECO_BUILD)/early_table.txt and fails when a run
-# with an early start passes, when "leave" passes test=bist, or when a run has no verdict.
-BIST_ECO_TESTS = bist bist_reset bist_commands
-BIST_ECO_PERIODS = 0.75 0.833
-BIST_ECO_RISE_STAGES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13
-BIST_ECO_COPIES = shift exit1 $(addprefix rise_,$(BIST_ECO_RISE_STAGES)) leave
-
-bist-early-probe-eco: BIST_WINDOW_DESIGN = $(ECO_DESIGN)
-bist-early-probe-eco: BIST_WINDOW_BUILD = $(ECO_BUILD)/bist_early
-bist-early-probe-eco: BIST_WINDOW_MONITOR = scripts/bist_start_monitor.sv
+bist-early-probe: BIST_WINDOW_BUILD = build/bist_early
+bist-early-probe: BIST_WINDOW_MONITOR = scripts/bist_start_monitor.sv
 
 # $(1) copy name, $(2) variant, $(3) extra clk stages after it (0 for none)
-define bist_early_eco
+define bist_early
 	rm -rf $(BIST_WINDOW_BUILD)/$(1) && mkdir -p $(BIST_WINDOW_BUILD)/$(1)/src
 	cp --parents $(BIST_WINDOW_RTL) $(BIST_WINDOW_BUILD)/$(1)/src/
-	scripts/eco_bist_start.py $(BIST_WINDOW_TAP) $(BIST_WINDOW_BUILD)/$(1)/src/$(BIST_WINDOW_TAP) $(2)
+	scripts/early_bist_start.py $(BIST_WINDOW_TAP) $(BIST_WINDOW_BUILD)/$(1)/src/$(BIST_WINDOW_TAP) $(2)
 	$(if $(filter-out 0,$(3)),scripts/late_bist_start.py $(BIST_WINDOW_TOP) $(BIST_WINDOW_BUILD)/$(1)/src/$(BIST_WINDOW_TOP) $(3))
 	$(call bist_window_build,$(1))
-	@for period in $(BIST_ECO_PERIODS); do for test in $(BIST_ECO_TESTS); do \
+	@for period in $(BIST_EARLY_PERIODS); do for test in $(BIST_EARLY_TESTS); do \
 		log=$(BIST_WINDOW_BUILD)/$(1)/$$test-$$period.log; \
 		timeout $(BIST_WINDOW_WALL_S) taskset -c $(BIST_WINDOW_CPUS) $(BIST_WINDOW_BUILD)/$(1)/obj/colne_hte_tb \
 			+test=$$test +period_ns=$$period +verilator+quiet > $$log 2>&1; \
@@ -153,10 +100,10 @@ define bist_early_eco
 
 endef
 
-bist-early-probe-eco: eco-sources
-	$(call bist_early_eco,shift,shift,0)
-	$(call bist_early_eco,exit1,exit1,0)
-	$(foreach stages,$(BIST_ECO_RISE_STAGES),$(call bist_early_eco,rise_$(stages),rise,$(stages)))
-	$(call bist_early_eco,leave,leave,0)
-	scripts/bist_early_table.py $(BIST_WINDOW_BUILD) $(ECO_BUILD)/early_table.txt \
-		--copies $(BIST_ECO_COPIES) --periods $(BIST_ECO_PERIODS) --tests $(BIST_ECO_TESTS)
+bist-early-probe:
+	$(call bist_early,shift,shift,0)
+	$(call bist_early,exit1,exit1,0)
+	$(foreach stages,$(BIST_EARLY_RISE_STAGES),$(call bist_early,rise_$(stages),rise,$(stages)))
+	$(call bist_early,leave,leave,0)
+	scripts/bist_early_table.py $(BIST_WINDOW_BUILD) $(BIST_WINDOW_BUILD)/early_table.txt \
+		--copies $(BIST_EARLY_COPIES) --periods $(BIST_EARLY_PERIODS) --tests $(BIST_EARLY_TESTS)

@@ -10,8 +10,8 @@ SEQ_WALL_S ?= 1800
 SEQ_BIST_LIMIT ?= 15000
 seq_comma := ,
 
-# TAP update edge of the design under test: rising for release 2.0, falling for 2.1
-SEQ_UPDATE_EDGE ?= rising
+# TAP update edge of the design under test: falling since release 2.1, rising for release 2.0
+SEQ_UPDATE_EDGE ?= falling
 SEQ_OTHER_EDGE = $(if $(filter falling,$(SEQ_UPDATE_EDGE)),rising,falling)
 
 # Entry macro 5 (sub-table 1, bank 0, slot 1), address 90, bit 77 stuck at 1
@@ -81,9 +81,9 @@ sequences-sim-bad: $(SCAN_CELLS)
 	@echo "sequences-sim-bad: the player rejected the macro fault and the wrong IDCODE bit, as it must"
 
 # The run-length checks on the RTL: an aborted run, a restart during the table clear, a low limit,
-# and bist.svf played with the other release's update edge. Taken at the falling edge on the 2.0
-# RTL, the update comes half a tck period early and the run starts too late after it. Taken at the
-# rising edge on the 2.1 RTL, the run has already started at the update.
+# and bist.svf played with the other update edge. Taken at the rising edge that leaves Update-DR,
+# the run has already started at the update. (On the 2.0 RTL, taken at the falling edge, the
+# update comes half a tck period early and the run starts too late after it.)
 seq_other_edge_falling = the BIST run starts [0-9]+ core cycles after the BIST_RUN update, not 3 or 4
 seq_other_edge_rising = already low at the last BIST_RUN update
 
