@@ -14,9 +14,11 @@ include tools/sequences.mk
 include tools/handoff.mk
 include tools/reset_apb.mk
 include tools/bist_window.mk
+include tools/bist_power.mk
+include tools/power.mk
 include scripts/pins.mk
 
-.PHONY: help model early signoff-function signoff ir-shifted ci clock-arrivals
+.PHONY: help model early signoff-function signoff signoff-bist ir-shifted ci clock-arrivals
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -31,6 +33,7 @@ help:
 	@echo "make model            ordering models (outside CI)"
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off: the layout rebuilt, the command and every project script"
+	@echo "make signoff-bist     power and static drop of the bist mode (BIST configuration)"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
 
@@ -63,7 +66,12 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory reset-apb || status=1; \
+	$(MAKE) --no-print-directory signoff-bist || status=1; \
 	exit $$status
+
+# Power and static drop of the bist mode, from sign-off's own checks on the BIST configuration
+signoff-bist: final bist-power-window
+	signoff run signoff/colne_hte_1333_bist.toml --only power,ir --out build/signoff/bist
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.

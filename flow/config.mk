@@ -94,6 +94,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The macros' clock gates are swapped to this cell when they are hung on the tree
+export MACRO_CLOCK_GATE = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 50 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc

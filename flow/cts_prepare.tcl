@@ -25,10 +25,20 @@ proc clock_port {net} {
     return ""
 }
 
-# MACRO CLOCK PINS
+# MACRO CLOCK GATES
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers, and their hold would then cost many buffers. Their clock pins come off the clock
-# net here and are hung on the register tree once it is built.
+# registers, and their hold would then cost many buffers. Each macro clock pin is driven by a
+# clock gate of its own, which comes off the clock net here and is hung on the register tree,
+# with its macro pin, once the tree is built.
+proc clock_gate_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -37,12 +47,17 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq "" || [llength [get_property $pin clocks]] == 0} continue
-        set port [clock_port $net]
-        if {$port eq ""} {
-            error "clock pin [$inst getName]/[[$iterm getMTerm] getName] reaches no clock port through buffers"
+        set gate [clock_gate_of $net]
+        if {$gate eq ""} {
+            error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is driven by no clock gate"
         }
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $port]
-        $iterm disconnect
+        set gate_clock [$gate findITerm CLK]
+        set port [clock_port [$gate_clock getNet]]
+        if {$port eq ""} {
+            error "clock gate [$gate getName] reaches no clock port through buffers"
+        }
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $port [$gate getName]]
+        $gate_clock disconnect
     }
 }
-puts "Macro clock pins taken off the tree: [llength $::macro_clock_pins]"
+puts "Macro clock gates taken off the tree: [llength $::macro_clock_pins]"

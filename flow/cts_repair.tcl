@@ -26,21 +26,19 @@ foreach net [$block getNets] {
 puts "Register tree leaves: [llength $leaves]"
 
 # MACROS ON THE TREE
-# Each macro gets a buffer of its own beside its clock pin, fed from the same net as the
-# nearest leaf buffer, so that its clock arrives with that leaf's registers. The buffer is the
-# tree's largest, because a macro clock pin takes 25 fF, as much as a whole leaf cluster, and
-# the count macros have two; a twin of the leaf buffer left them 60 ps late at the slow corner.
+# Each macro clock pin gets its clock gate and a buffer beside it. The gate takes its clock from
+# the net one level above the nearest leaf buffer, so that the gate's delay stands in for that
+# level and the pin keeps the arrival of the leaf's registers. The buffer is the tree's largest,
+# because a macro clock pin takes 25 fF, as much as a whole leaf cluster; the gate alone would
+# give the pin a slow edge. The gate is the kit's fast flavour for the same reason.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set pins_by_macro [dict create]
-foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin port
-    dict lappend pins_by_macro $inst_name [list $pin $port]
-}
+set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set index 0
-dict for {inst_name pins} $pins_by_macro {
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name port gate_name
     set inst [$block findInst $inst_name]
-    set port [lindex $pins 0 1]
-    set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+    set pin [$inst findITerm $pin_name]
+    set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
@@ -57,23 +55,44 @@ dict for {inst_name pins} $pins_by_macro {
     if {$nearest eq ""} {
         error "no register tree leaf of $port for $inst_name"
     }
+
+    # One level above the leaf
+    set leaf_net [[$nearest findITerm A] getNet]
+    set tap_net ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set tap_net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$tap_net eq ""} {
+        error "the leaf [$nearest getName] of $inst_name has no tree buffer above it"
+    }
+
     set macro_box [$inst getBBox]
     set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
-    set x [expr {$west ? [$macro_box xMin] - [dbu 2.0] : [$macro_box xMax] + [dbu 0.5]}]
+    set buffer_x [expr {$west ? [$macro_box xMin] - [dbu 2.0] : [$macro_box xMax] + [dbu 0.5]}]
+    set gate_x [expr {$west ? $buffer_x - [dbu 2.0] : $buffer_x + [dbu 2.0]}]
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $macro_gate
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $tap_net
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $pin disconnect
+
     set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
-    $buffer setLocation $x $pin_y
+    $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $gated_net
     set net [odb::dbNet_create $block "macro_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach entry $pins {
-        [$inst findITerm [lindex $entry 0]] connect $net
-    }
+    $pin connect $net
+    $gate setDoNotTouch true
     $buffer setDoNotTouch true
     incr index
 }
-puts "Macros hung on the register tree: $index"
+puts "Macro clock gates hung on the register tree: $index"
 global_connect
 
 # TIMING REPAIR

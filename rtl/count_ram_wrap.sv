@@ -3,6 +3,8 @@ module count_ram_wrap (
   input  logic        clk,
 
   // FUNCTIONAL PORTS
+  input  logic        read_clock_enable,   // registered superset of ren
+  input  logic        write_clock_enable,  // registered superset of wen
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata,
@@ -27,7 +29,7 @@ module count_ram_wrap (
   input  logic        scan_en
 );
 
-  localparam int INPUT_BITS   = 1 + 6 + 1 + 6 + 64 + 64;
+  localparam int INPUT_BITS   = 1 + 1 + 1 + 6 + 1 + 6 + 64 + 64;
   localparam int OBSERVE_BITS = 8;
 
   logic [5:0]  command_addr_q;
@@ -42,6 +44,10 @@ module count_ram_wrap (
   logic [1:0]  sample_expect_q;   // halves 63:32 and 31:0
   logic        fail_q;
 
+  logic        macro_read_enable;
+  logic        macro_write_enable;
+  logic        macro_rclk;
+  logic        macro_wclk;
   logic        macro_ren;
   logic [5:0]  macro_raddr;
   logic        macro_wen;
@@ -82,13 +88,33 @@ module count_ram_wrap (
   assign macro_wdata = bist_active ? {64{command_data_q}} : wdata;
   assign macro_wmask = bist_active ? {{32{command_wmask_q[1]}}, {32{command_wmask_q[0]}}} : wmask;
 
+  // MACRO CLOCK GATES
+  // Each port's clock stops in the cycles in which that port can't be accessed, as in the entry
+  // wrapper, with enables from registers alone.
+  assign macro_read_enable  = read_clock_enable | (command_re_q & command_in_range_q);
+  assign macro_write_enable = write_clock_enable | (command_we_q & command_in_range_q);
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_rclk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_wclk)
+  );
+
   // MACRO
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (macro_rclk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (macro_rdata),
-    .wclk      (clk),
+    .wclk      (macro_wclk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
@@ -112,7 +138,8 @@ module count_ram_wrap (
   assign rdata = scan_mode ? wdata : macro_rdata;
 
   // INPUT OBSERVATION
-  assign macro_inputs = {macro_ren, macro_raddr, macro_wen, macro_waddr, macro_wdata, macro_wmask};
+  assign macro_inputs = {macro_read_enable, macro_write_enable, macro_ren, macro_raddr, macro_wen, macro_waddr,
+                         macro_wdata, macro_wmask};
 
   always_comb begin
     observe_d = '0;

@@ -3,6 +3,7 @@ module entry_ram_wrap (
   input  logic         clk,
 
   // FUNCTIONAL PORT
+  input  logic         clock_enable,  // registered superset of ce
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -24,7 +25,7 @@ module entry_ram_wrap (
   input  logic         scan_en
 );
 
-  localparam int INPUT_BITS   = 1 + 1 + 8 + 128;
+  localparam int INPUT_BITS   = 1 + 1 + 1 + 8 + 128;
   localparam int OBSERVE_BITS = 16;
 
   logic [7:0]   command_addr_q;
@@ -37,6 +38,8 @@ module entry_ram_wrap (
   logic         sample_expect_q;
   logic         fail_q;
 
+  logic         macro_clock_enable;
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we_select;
   logic         macro_we;
@@ -81,9 +84,22 @@ module entry_ram_wrap (
     .pin_out (macro_we)
   );
 
+  // MACRO CLOCK GATE
+  // The macro takes energy at every clock edge, enabled or not, so its clock stops in the cycles
+  // in which it can't be accessed. The enable comes from registers alone, because the macro's own
+  // ce_in arrives too late for the gate's setup.
+  assign macro_clock_enable = clock_enable | command_we_q | command_re_q;
+
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
@@ -107,7 +123,7 @@ module entry_ram_wrap (
   assign rdata = scan_mode ? wdata : macro_rdata;
 
   // INPUT OBSERVATION
-  assign macro_inputs = {macro_ce, macro_we, macro_addr, macro_wdata};
+  assign macro_inputs = {macro_clock_enable, macro_ce, macro_we, macro_addr, macro_wdata};
 
   always_comb begin
     observe_d = '0;

@@ -114,6 +114,7 @@ module insert_engine
   } move_phase_t;
 
   // COUNT MACROS
+  logic [NUM_SUB-1:0]                   count_read_clock_enable;
   logic [NUM_SUB-1:0]                   count_ren;
   logic [NUM_SUB-1:0][COUNT_ADDR_W-1:0] count_raddr;
   logic [NUM_SUB-1:0][COUNT_DATA_W-1:0] count_rdata;
@@ -123,91 +124,99 @@ module insert_engine
   logic [NUM_SUB-1:0][COUNT_DATA_W-1:0] count_wmask;
 
   count_ram_wrap u_count0 (
-    .clk         (clk),
-    .ren         (count_ren[0]),
-    .raddr       (count_raddr[0]),
-    .rdata       (count_rdata[0]),
-    .wen         (count_wen[0]),
-    .waddr       (count_waddr[0]),
-    .wdata       (count_wdata[0]),
-    .wmask       (count_wmask[0]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_wmask  (bist_wmask),
-    .bist_fail   (count_fail[0]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk                (clk),
+    .read_clock_enable  (count_read_clock_enable[0]),
+    .write_clock_enable (count_wen[0]),
+    .ren                (count_ren[0]),
+    .raddr              (count_raddr[0]),
+    .rdata              (count_rdata[0]),
+    .wen                (count_wen[0]),
+    .waddr              (count_waddr[0]),
+    .wdata              (count_wdata[0]),
+    .wmask              (count_wmask[0]),
+    .bist_active        (bist_active),
+    .bist_addr          (bist_addr),
+    .bist_we            (bist_we),
+    .bist_re            (bist_re),
+    .bist_data          (bist_data),
+    .bist_check         (bist_check),
+    .bist_expect        (bist_expect),
+    .bist_wmask         (bist_wmask),
+    .bist_fail          (count_fail[0]),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en)
   );
 
   count_ram_wrap u_count1 (
-    .clk         (clk),
-    .ren         (count_ren[1]),
-    .raddr       (count_raddr[1]),
-    .rdata       (count_rdata[1]),
-    .wen         (count_wen[1]),
-    .waddr       (count_waddr[1]),
-    .wdata       (count_wdata[1]),
-    .wmask       (count_wmask[1]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_wmask  (bist_wmask),
-    .bist_fail   (count_fail[1]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk                (clk),
+    .read_clock_enable  (count_read_clock_enable[1]),
+    .write_clock_enable (count_wen[1]),
+    .ren                (count_ren[1]),
+    .raddr              (count_raddr[1]),
+    .rdata              (count_rdata[1]),
+    .wen                (count_wen[1]),
+    .waddr              (count_waddr[1]),
+    .wdata              (count_wdata[1]),
+    .wmask              (count_wmask[1]),
+    .bist_active        (bist_active),
+    .bist_addr          (bist_addr),
+    .bist_we            (bist_we),
+    .bist_re            (bist_re),
+    .bist_data          (bist_data),
+    .bist_check         (bist_check),
+    .bist_expect        (bist_expect),
+    .bist_wmask         (bist_wmask),
+    .bist_fail          (count_fail[1]),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en)
   );
 
   count_ram_wrap u_count2 (
-    .clk         (clk),
-    .ren         (count_ren[2]),
-    .raddr       (count_raddr[2]),
-    .rdata       (count_rdata[2]),
-    .wen         (count_wen[2]),
-    .waddr       (count_waddr[2]),
-    .wdata       (count_wdata[2]),
-    .wmask       (count_wmask[2]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_wmask  (bist_wmask),
-    .bist_fail   (count_fail[2]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk                (clk),
+    .read_clock_enable  (count_read_clock_enable[2]),
+    .write_clock_enable (count_wen[2]),
+    .ren                (count_ren[2]),
+    .raddr              (count_raddr[2]),
+    .rdata              (count_rdata[2]),
+    .wen                (count_wen[2]),
+    .waddr              (count_waddr[2]),
+    .wdata              (count_wdata[2]),
+    .wmask              (count_wmask[2]),
+    .bist_active        (bist_active),
+    .bist_addr          (bist_addr),
+    .bist_we            (bist_we),
+    .bist_re            (bist_re),
+    .bist_data          (bist_data),
+    .bist_check         (bist_check),
+    .bist_expect        (bist_expect),
+    .bist_wmask         (bist_wmask),
+    .bist_fail          (count_fail[2]),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en)
   );
 
   count_ram_wrap u_count3 (
-    .clk         (clk),
-    .ren         (count_ren[3]),
-    .raddr       (count_raddr[3]),
-    .rdata       (count_rdata[3]),
-    .wen         (count_wen[3]),
-    .waddr       (count_waddr[3]),
-    .wdata       (count_wdata[3]),
-    .wmask       (count_wmask[3]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_wmask  (bist_wmask),
-    .bist_fail   (count_fail[3]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk                (clk),
+    .read_clock_enable  (count_read_clock_enable[3]),
+    .write_clock_enable (count_wen[3]),
+    .ren                (count_ren[3]),
+    .raddr              (count_raddr[3]),
+    .rdata              (count_rdata[3]),
+    .wen                (count_wen[3]),
+    .waddr              (count_waddr[3]),
+    .wdata              (count_wdata[3]),
+    .wmask              (count_wmask[3]),
+    .bist_active        (bist_active),
+    .bist_addr          (bist_addr),
+    .bist_we            (bist_we),
+    .bist_re            (bist_re),
+    .bist_data          (bist_data),
+    .bist_check         (bist_check),
+    .bist_expect        (bist_expect),
+    .bist_wmask         (bist_wmask),
+    .bist_fail          (count_fail[3]),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en)
   );
 
   // COUNT CLEAR
@@ -344,8 +353,11 @@ module insert_engine
   assign scan_grant = scan_req & ~rd_valid & ~cmp_valid & ~dec_valid & ~clear_busy
                     & (delete_phase == D_IDLE) & (move_phase == M_IDLE);
 
+  // The read port's clock enable leaves the credit and move terms of rd_advance out, since they
+  // come too late for the gate. The write enable comes from registers already.
   always_comb begin
     for (int s = 0; s < NUM_SUB; s++) begin
+      count_read_clock_enable[s] = (rd_valid & (rd_op != CMD_DELETE)) | (scan_grant & (scan_sub == 2'(s)));
       count_ren[s]   = rd_advance | (scan_grant & (scan_sub == 2'(s)));
       count_raddr[s] = rd_advance ? rd_bucket[s][BUCKET_W-1:3] : scan_addr;
     end

@@ -63,6 +63,7 @@ module subtable
   typedef entry_t [NUM_SLOT-1:0] bucket_t;
 
   // MACRO SIGNALS
+  logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_clock_enable;
   logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_ce;
   logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_we;
   logic   [NUM_BANK-1:0][ROW_W-1:0]    ram_addr;
@@ -217,6 +218,19 @@ module subtable
     end
   end
 
+  // MACRO CLOCK ENABLES
+  // A superset of ram_ce from registers only: the lookup's bank without the reuse decision, and
+  // a queued request without the grant, since both come through compares too late for the gate.
+  always_comb begin
+    for (int b = 0; b < NUM_BANK; b++) begin
+      for (int s = 0; s < NUM_SLOT; s++) begin
+        ram_clock_enable[b][s] = clear_active
+                               | (l1_valid & (lookup_bank == b[0]))
+                               | ((queue_count != 2'd0) & (head_bank == b[0]) & (~head.write | (head.slot == s[0])));
+      end
+    end
+  end
+
   // MACRO ACCESS
   always_comb begin
     for (int b = 0; b < NUM_BANK; b++) begin
@@ -240,79 +254,83 @@ module subtable
   assign ram_wdata = clear_active ? '0 : head.data;
 
   entry_ram_wrap u_ram_b0s0 (
-    .clk         (clk),
-    .ce          (ram_ce[0][0]),
-    .we          (ram_we[0][0]),
-    .addr        (ram_addr[0]),
-    .wdata       (ram_wdata),
-    .rdata       (ram_rdata[0][0]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_fail   (bist_fail[0]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk          (clk),
+    .clock_enable (ram_clock_enable[0][0]),
+    .ce           (ram_ce[0][0]),
+    .we           (ram_we[0][0]),
+    .addr         (ram_addr[0]),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata[0][0]),
+    .bist_active  (bist_active),
+    .bist_addr    (bist_addr),
+    .bist_we      (bist_we),
+    .bist_re      (bist_re),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_fail    (bist_fail[0]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en)
   );
 
   entry_ram_wrap u_ram_b0s1 (
-    .clk         (clk),
-    .ce          (ram_ce[0][1]),
-    .we          (ram_we[0][1]),
-    .addr        (ram_addr[0]),
-    .wdata       (ram_wdata),
-    .rdata       (ram_rdata[0][1]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_fail   (bist_fail[1]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk          (clk),
+    .clock_enable (ram_clock_enable[0][1]),
+    .ce           (ram_ce[0][1]),
+    .we           (ram_we[0][1]),
+    .addr         (ram_addr[0]),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata[0][1]),
+    .bist_active  (bist_active),
+    .bist_addr    (bist_addr),
+    .bist_we      (bist_we),
+    .bist_re      (bist_re),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_fail    (bist_fail[1]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en)
   );
 
   entry_ram_wrap u_ram_b1s0 (
-    .clk         (clk),
-    .ce          (ram_ce[1][0]),
-    .we          (ram_we[1][0]),
-    .addr        (ram_addr[1]),
-    .wdata       (ram_wdata),
-    .rdata       (ram_rdata[1][0]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_fail   (bist_fail[2]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk          (clk),
+    .clock_enable (ram_clock_enable[1][0]),
+    .ce           (ram_ce[1][0]),
+    .we           (ram_we[1][0]),
+    .addr         (ram_addr[1]),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata[1][0]),
+    .bist_active  (bist_active),
+    .bist_addr    (bist_addr),
+    .bist_we      (bist_we),
+    .bist_re      (bist_re),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_fail    (bist_fail[2]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en)
   );
 
   entry_ram_wrap u_ram_b1s1 (
-    .clk         (clk),
-    .ce          (ram_ce[1][1]),
-    .we          (ram_we[1][1]),
-    .addr        (ram_addr[1]),
-    .wdata       (ram_wdata),
-    .rdata       (ram_rdata[1][1]),
-    .bist_active (bist_active),
-    .bist_addr   (bist_addr),
-    .bist_we     (bist_we),
-    .bist_re     (bist_re),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_fail   (bist_fail[3]),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en)
+    .clk          (clk),
+    .clock_enable (ram_clock_enable[1][1]),
+    .ce           (ram_ce[1][1]),
+    .we           (ram_we[1][1]),
+    .addr         (ram_addr[1]),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata[1][1]),
+    .bist_active  (bist_active),
+    .bist_addr    (bist_addr),
+    .bist_we      (bist_we),
+    .bist_re      (bist_re),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_fail    (bist_fail[3]),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en)
   );
 
   // EDGE 2

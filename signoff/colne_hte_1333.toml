@@ -14,8 +14,14 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # POWER
+# The BIST configuration, signoff/colne_hte_1333_bist.toml, takes the bist mode's power.
 [power]
 workload = "test=workload"
+
+# The macro clock gates of release 2.2 take this from 203.6 mW (release 2.1)
+[[goal]]
+figure = "power_mw"
+max = 160.0
 
 # FAULTS
 [[fault]]
