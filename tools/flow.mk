@@ -118,9 +118,32 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.done FORCE
 
 $(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.stamp
 	$(ORFS) do-cts
+	LAYOUT_ODB=$(ORFS_RESULTS)/4_cts.odb LAYOUT_DEF=$(FLOW_BUILD)/cts.def \
+		taskset -c $(FLOW_CPUS) laypnr -exit -no_splash flow/write_def.tcl > $(FLOW_BUILD)/write_cts_def.log 2>&1
 	cp $< $@
 
 cts: $(FLOW_BUILD)/cts.done
+
+# MACRO CLOCK PINS
+# Each macro clock pin's arrival and slew at SS with its gate's enable slack, after the tree
+# (estimated wires) and on the final layout (extracted), each compared with the same report of a
+# base layout when MACRO_PINS_BASE names its folder (a build/flow of another commit, which holds
+# the reports of this rule).
+MACRO_PINS_BASE ?=
+macro_pins = LAYOUT_DEF=$(FLOW_BUILD)/$(1).def LAYOUT_SPEF=$(2) FUNC_SDC=constraints/func.sdc \
+	REPORT=$(FLOW_BUILD)/macro_clock_pins_$(1).txt BASE=$(if $(MACRO_PINS_BASE),$(MACRO_PINS_BASE)/macro_clock_pins_$(1).txt) \
+	$(OPENROAD) scripts/macro_clock_pins.tcl > $(FLOW_BUILD)/macro_clock_pins_$(1).log 2>&1 \
+	|| { tail -5 $(FLOW_BUILD)/macro_clock_pins_$(1).log; exit 1; }
+
+macro-clock-pins-cts: $(FLOW_BUILD)/cts.done
+	$(call macro_pins,cts,)
+	@tail -n 2 $(FLOW_BUILD)/macro_clock_pins_cts.txt
+
+macro-clock-pins: $(FLOW_BUILD)/final.done
+	$(call macro_pins,final,$(FLOW_BUILD)/final.spef)
+	@tail -n 2 $(FLOW_BUILD)/macro_clock_pins_final.txt
+
+.PHONY: macro-clock-pins macro-clock-pins-cts
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow, judged in grt_report.txt.
