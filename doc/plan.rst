@@ -1091,6 +1091,103 @@ and about 147 pF of pin capacitance, 55 pF switches each cycle, and we count hal
 127 pF. The decap cells must give 213 pF; the flow places 215 pF (1.x: 200 pF). These are
 estimates, and no dynamic drop analysis is run.
 
+Power recovery at 1,333 MHz (release 2.2)
+-----------------------------------------
+
+Release 2.1 takes 203.6 mW at the workload (TT, sign-off power run of its release). Release 2.2
+takes the macros' clock energy in their idle cycles, on new base layers of the same grade, and is
+a drop-in for 2.1: the same pins, outline, macro places, grid, bumps and spare islands' scheme,
+the same function and cycle behaviour, and the TAP's 2.1 update edge.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits the 2.1 sign-off's power report (``power/instances.tsv``)
+by class and unit. The macros' clock pins dominate. The kit's macro Liberty charges 1.345 pJ on
+each edge of every clock pin, enabled or not, which is 3.59 mW for each of the 24 pins at 750 ps.
+
+.. list-table:: Release 2.1 at the workload (TT)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Part
+     - mW
+     - Split
+   * - The specification's fixed macro figure
+     - 77.88
+     - 16 x 4.45 and 4 x 1.67
+   * - Macros' Liberty power
+     - 90.38
+     - clock pins 86.08 (entry 57.39, count read 14.35, count write 14.35); the rest 4.30
+   * - Clock tree
+     - 6.40
+     - shared trunk 4.26, the units' branches 2.14
+   * - Flops
+     - 15.34
+     - lookup front 3.91, sub-tables 6.15, engine 1.51, CAM 1.09, learning 1.08, others 1.6
+   * - Combinational logic
+     - 13.61
+     - repair and port buffers 5.59, CAM 2.47, sub-tables 4.08, others 1.47
+   * - Total
+     - 203.61
+     - sign-off's figure
+
+``make power-activity`` runs the bench with ``tests/cases/power/macro_activity_monitor.sv``
+bound into the sub-tables and the engine, and counts the cycles in which each macro port is
+addressed and in which its gate's enable would be high. In the workload run (25,425 cycles) an
+entry macro is addressed in 49 to 51% of the cycles and its enable is high in 50 to 55%; a count
+macro's read port is addressed in 14.6% and enabled in 24.5%, its write port in 3.0 to 6.2%.
+In the BIST run the entry macros are enabled in 64 to 70% of the cycles, including the setup
+around the runs. No port was addressed while its enable was low, in any run.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin is driven through a clock gate of its own (``u_macro_gate`` in the entry
+wrapper, ``u_read_gate`` and ``u_write_gate`` in the count wrapper). The gate's enable is a
+superset of the macro's own enable, built from registers within two or three gates:
+
+- entry macro: the sub-table clear, the lookup stage's valid with its bank bit, a queued
+  request at the head of the maintenance queue for that bank (and for a write, that slot), and
+  the collar's registered BIST command;
+- count read port: a command in the read stage that is not a delete, the rebalancer's granted
+  scan read of that sub-table, and the collar's BIST read within the first 64 words;
+- count write port: the count write or the count clear (already registered), and the collar's
+  BIST write within the first 64 words.
+
+The reuse tag compare, the grant and the count stage's credit stay on the macros' own enables
+only, because they come through compares that leave no time for the gate's setup (review P1).
+The enable joins the collar's input observation, so scan sees a stuck enable, and the gates are
+test-enabled by ``scan_en`` as every other gate. A macro whose clock stops holds its read data,
+as it does when clocked without an access, so the gating is not seen at the ports.
+
+**Estimate.** The saving is each pin's clock energy times the share of cycles in which its enable
+is low: 27.4 mW for the entry macros, 10.8 mW for the count read ports and 13.7 mW for the count
+write ports, 52.0 mW in all, less about 0.05 mW for the 24 gates. The workload's power would fall
+to about 151.7 mW. Gating on the macros' own enables would save 54.6 mW, so the registered
+superset keeps 95% of what is possible. The specification's fixed figure stays as it is, since it
+does not follow the activity.
+
+**Tree.** The flow hangs each macro on its own BUFx12f beside the pin, fed from the nearest leaf's
+input net, because the pin takes 25 fF. The gate goes into that branch: ``flow/cts_prepare.tcl``
+takes each macro's gate off the clock net before the tree is built, and ``flow/cts_repair.tcl``
+places it beside the pin with the buffer between it and the pin, and feeds it from the net one
+level above the nearest leaf, so that the gate's delay takes the place of that level. The gate is
+swapped to the kit's fast ICGx2. Each count macro pin now has its own buffer, where 2.1 shared one
+between the two pins. ``make macro-clock-pins-cts`` and ``make macro-clock-pins`` report each pin's
+arrival and slew at SS and its gate's enable slack, against 2.1's when ``MACRO_PINS_BASE`` names
+a 2.1 build.
+
+Test modes
+~~~~~~~~~~
+
+BIST runs March C- on all twenty macros at once and keeps every entry macro busy, so after the
+gating it is the mode of highest power. Its power and static drop come from sign-off's own power
+and ir checks on a second configuration of the same level, ``signoff/colne_hte_1333_bist.toml``,
+with the bist mode and the bench's run ``test=bist`` as the workload, windowed on the first BIST
+run (``make bist-power-window`` checks the window against the run), against the same limits.
+Scan shift and capture at 100 MHz are estimated from the logic's charge per cycle.
+
 Port timing budgets
 -------------------
 
