@@ -18,7 +18,7 @@ include tools/bist_power.mk
 include tools/power.mk
 include scripts/pins.mk
 
-.PHONY: help model early signoff-function signoff signoff-bist ir-shifted ci clock-arrivals
+.PHONY: help model early signoff-function signoff signoff-bist signoff-leakage power-table ir-shifted ci clock-arrivals
 
 help:
 	@echo "make bench            every testbench run on the RTL"
@@ -58,6 +58,9 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-bist || status=1; \
+	$(MAKE) --no-print-directory signoff-leakage || status=1; \
+	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
@@ -66,12 +69,24 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory reset-apb || status=1; \
-	$(MAKE) --no-print-directory signoff-bist || status=1; \
 	exit $$status
 
 # Power and static drop of the bist mode, from sign-off's own checks on the BIST configuration
 signoff-bist: final bist-power-window
 	signoff run signoff/colne_hte_1333_bist.toml --only power,ir --out build/signoff/bist
+
+# Leakage at the slow and fast corners, from sign-off's power check at each (the typical one is
+# the whole run's)
+signoff-leakage: final
+	signoff run $(SIGNOFF_CONFIG) -D power_corner=SS --only power --out build/signoff/leakage_SS
+	signoff run $(SIGNOFF_CONFIG) -D power_corner=FF --only power --out build/signoff/leakage_FF
+
+# The hand-off's power table, from the reports of those runs and the whole run
+power-table:
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/power_table.py --func build/signoff/full/report.json --bist build/signoff/bist/report.json \
+		--leakage build/signoff/leakage_SS/report.json build/signoff/full/report.json build/signoff/leakage_FF/report.json \
+		--limits signoff/colne_hte_1333.limits.toml --out $(HANDOFF_DIR)/power.txt
 
 # The same drop with the bump array moved by half a pitch, as another instance of the block lands
 # against the chip's bumps. It is reported beside the whole run, and judged by the same limit.

@@ -74,11 +74,12 @@ export PLACE_DENSITY = 0.58
 # SPARE CELLS
 # Islands on a grid of this pitch in um, each within the search radius of its grid point, in
 # bins of one window for the routing demand. Every register and macro pin group has an island
-# within reach.
+# within reach, with a margin at placement for the moves of the later repairs.
 export SPARE_PITCH = 30
 export SPARE_SEARCH = 12
 export SPARE_WINDOW = 4
 export SPARE_REACH = 25
+export SPARE_COVER_MARGIN = 2
 export SPARE_KEEPOUT_MARGIN = 8
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

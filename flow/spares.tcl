@@ -26,6 +26,7 @@ set pitch $::env(SPARE_PITCH)
 set search $::env(SPARE_SEARCH)
 set window $::env(SPARE_WINDOW)
 set reach $::env(SPARE_REACH)
+set cover [expr {$reach - $::env(SPARE_COVER_MARGIN)}]
 set margin $::env(SPARE_KEEPOUT_MARGIN)
 set keepout [keepout_box]
 
@@ -199,7 +200,8 @@ for {set gy [expr {$y0 + $pitch / 2.0}]} {$gy < $y1} {set gy [expr {$gy + $pitch
 
 # COVERAGE
 # Every register and every macro's pin group must have an island within reach. A register or
-# pin group left out gets an island at the nearest free spot, found the same way.
+# pin group left out gets an island at the nearest free spot, found the same way. Registers
+# still move in the repairs after placement, so they are covered here with a margin.
 proc register_points {} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -242,15 +244,15 @@ set added 0
 set busy 0
 foreach point [concat [register_points] [pin_group_points]] {
     lassign $point name x y
-    if {[nearest_island $x $y] <= $reach} continue
+    if {[nearest_island $x $y] <= $cover} continue
     set spots {}
-    foreach spot [spot_near $x $y $reach] {
+    foreach spot [spot_near $x $y $cover] {
         lassign $spot sx sy distance
         set local [routing_demand [expr {$sx + $island_width / 2}] [expr {$sy + $row_height}]]
         lappend spots [list $sx $sy [expr {$local > $demand_limit}] $distance]
     }
     if {[llength $spots] == 0} {
-        error "no free spot for a spare island within $reach um of $name"
+        error "no free spot for a spare island within $cover um of $name"
     }
     set spot [lindex [lsort -integer -index 2 [lsort -real -index 3 $spots]] 0]
     lappend islands [lrange $spot 0 1]

@@ -7,6 +7,7 @@ design = "design.json"
 
 [vars]
 power_sources = "build/flow/power_sources.toml"
+power_corner = "TT"
 
 [files]
 synth = "build/flow/synth/colne_hte.v"
@@ -17,6 +18,7 @@ gds = "build/flow/final.gds"
 # The BIST configuration, signoff/colne_hte_1333_bist.toml, takes the bist mode's power.
 [power]
 workload = "test=workload"
+corner = "$power_corner"
 
 # The macro clock gates of release 2.2 take this from 203.6 mW (release 2.1)
 [[goal]]
