@@ -15,6 +15,7 @@ include tools/handoff.mk
 include tools/reset_apb.mk
 include tools/bist_window.mk
 include tools/bist_power.mk
+include tools/gating.mk
 include tools/power.mk
 include scripts/pins.mk
 
@@ -34,6 +35,8 @@ help:
 	@echo "make ci               what CI runs on every landing"
 	@echo "make signoff          the whole sign-off: the layout rebuilt, the command and every project script"
 	@echo "make signoff-bist     power and static drop of the bist mode (BIST configuration)"
+	@echo "make gating-check     macro clock gates judged against what addresses each macro"
+	@echo "make gating-mutants   mutants of the gate enables, bench and gating verdicts (outside CI)"
 	@echo "make ir-shifted       IR drop with the bump array moved by half a pitch"
 	@echo "make clock-arrivals   clock arrival of clk by unit on the final layout (an analysis)"
 
