@@ -446,3 +446,59 @@ about how a metal-only ECO is built and checked (T1 to T3).
      - None in the block: the chip's pads give the pull-ups.
      - Integration notes.
 
+
+Power recovery at 1,333 MHz (release 2.2)
+-----------------------------------------
+
+The plan's section on gating the macro clocks was read against the RTL, the flow's clock hooks,
+the kit's Liberty and sign-off's power settings, for faults in normal operation, at mode changes
+and against the budgets. The gating is not visible at the ports: both macro models hold their
+read data through idle cycles, the count stage merges its last two writes bit by bit, and every
+enable term is qualified by a register that reset clears. The power arithmetic reproduces
+(86.1 mW of clock-pin energy, about 157 mW after gating by the first estimate). Three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The plan drove each gate from the macro's own enable. An entry macro's ``ce_in`` comes
+       through the reuse tag compare and the grant, and the gate checks its enable at its own
+       clock pin with 65 to 70 ps of setup at SS, so every entry gate would have failed setup
+       at SS by some 50 to 60 ps (estimate).
+     - high
+     - Each gate's enable is a registered superset of the macro's enable within two or three
+       gates (clear, lookup valid and bank, queued request, the collar's BIST command; for the
+       count read port the read stage's command without the credit and move terms). The tag
+       compare, the grant and the credit stay on ``ce_in`` and ``ren_in`` only. The enable
+       joins the collar's input observation.
+     - ``make macro-clock-pins-cts`` and ``make macro-clock-pins`` (enable slack of every gate
+       at SS, the count read enables among them); sign-off's gating checks in ``slack``.
+   * - P2
+     - The flow hangs every macro on its own BUFx12f fed from the nearest leaf's input net, and
+       its clock hook traced macro clock pins through buffers only, so a gate in front of the
+       pin stopped the flow. An ICGx1 driving the 25 fF pin would give about 200 ps of slew
+       and a pin up to 135 ps late, which puts 2.0's worst path (count macro read data,
+       +32.6 ps) near -8 ps (estimate).
+     - high
+     - The hooks take each macro's gate off the clock net before the tree and hang it, swapped
+       to ICGx2 of the fast flavour, with a BUFx12f between it and the pin, on the net one level
+       above the nearest leaf, so that the gate's delay takes that level's place. Every count
+       macro pin gets a buffer of its own.
+     - Each macro pin's arrival and slew at SS against 2.1 before routing and on the final
+       layout; sign-off's ``clocks`` and ``electrical`` checks.
+   * - P3
+     - The plan asked for the project's own static drop analysis at BIST power, which would
+       copy sign-off's ``ir`` check.
+     - medium
+     - A second configuration of the same level (``signoff/colne_hte_1333_bist.toml``) takes the
+       bist mode and the bench's run ``test=bist`` as its workload, windowed on the first BIST
+       run, against the same limits; the workload setting left the shared include. Scan shift
+       and capture power are estimates.
+     - Sign-off's ``power`` and ``ir`` checks of the BIST configuration (``make signoff-bist``),
+       and ``make bist-power-window``.

@@ -1178,6 +1178,21 @@ between the two pins. ``make macro-clock-pins-cts`` and ``make macro-clock-pins`
 arrival and slew at SS and its gate's enable slack, against 2.1's when ``MACRO_PINS_BASE`` names
 a 2.1 build.
 
+Decap
+~~~~~
+
+The decap is derived again from the charge per cycle, as in the section Decoupling capacitance,
+from the first sign-off power run of the gated layout (before the changes below): the logic and
+clock tree take 35.1 mW (clock tree 6.2, flops 15.5, combinational 13.4), 37.6 pC a cycle at
+0.7 V. The clock tree and the flops are 62% of it, so the first quarter of the cycle draws
+0.62 x 37.6 + 0.38 x 37.6 / 4 = 26.8 pC, and the bumps deliver the average, 9.4 pC, in that
+quarter; the local capacitance must deliver 17.4 pC, which takes 332 pF at the 52.5 mV
+allowance. The extracted wires carry 188.9 pF (2.1: 171.3 pF by the same sum), and we take the
+pin capacitance as 2.0's 147 pF, not measured again; 53.7 pF of it switches each cycle, and we
+count half of the rest, 141 pF. The decap cells must give 191 pF; the flow places 195 pF
+(2.0 and 2.1: 215 pF). The macros' clock energy is left out here as in every earlier derivation,
+since it is drawn inside the macros. These are estimates.
+
 Test modes
 ~~~~~~~~~~
 

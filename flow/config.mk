@@ -115,10 +115,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # DECAP
 # The planned capacitance in pF goes in before detailed routing, from the highest current
-# down, in bins of one window in um. At 750 ps the charge per cycle asks for 213 pF (plan,
-# speed grade section), rounded up.
+# down, in bins of one window in um. With the macro clocks gated the charge per cycle asks for
+# 191 pF (plan, power recovery section), rounded up.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
-export DECAP_TARGET_PF = 215
+export DECAP_TARGET_PF = 195
 export DECAP_WINDOW = 5
 
 # TIMING ECO
