@@ -20,18 +20,18 @@ if {$mode_buffer eq "NULL"} {
 }
 $mode_buffer setDoNotTouch true
 
-# WRITE-ENABLE BUFFERS
-# Each entry macro's write enable comes through a kit buffer whose output net the observation
-# flops read. Neither the buffer nor that net may change, or a repair could put a cell between
-# the observed net and the pin again.
+# ENABLE BUFFERS
+# Each entry macro's write enable, and each count macro's read and write enables, come through a
+# kit buffer whose output net the observation flops read. Neither the buffer nor that net may
+# change, or a repair could put a cell between the observed net and the pin again.
 set pin_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *.u_we_buffer.u_buf [$inst getName]]} continue
+    if {![regexp {\.u_(we|ren|wen)_buffer\.u_buf$} [$inst getName]]} continue
     $inst setDoNotTouch true
     [[$inst findITerm Y] getNet] setDoNotTouch true
     incr pin_buffers
 }
-if {$pin_buffers != 16} {
-    error "found $pin_buffers write-enable buffers of the entry macros, expected 16"
+if {$pin_buffers != 24} {
+    error "found $pin_buffers enable buffers of the macros, expected 24"
 }
-puts "Write-enable buffers held: $pin_buffers"
+puts "Enable buffers held: $pin_buffers"

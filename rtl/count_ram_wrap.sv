@@ -48,8 +48,10 @@ module count_ram_wrap (
   logic        macro_write_enable;
   logic        macro_rclk;
   logic        macro_wclk;
+  logic        macro_ren_select;
   logic        macro_ren;
   logic [5:0]  macro_raddr;
+  logic        macro_wen_select;
   logic        macro_wen;
   logic [5:0]  macro_waddr;
   logic [63:0] macro_wdata;
@@ -81,12 +83,24 @@ module count_ram_wrap (
   end
 
   // INPUT MUXES
-  assign macro_ren   = bist_active ? (command_re_q & command_in_range_q) : ren;
+  assign macro_ren_select = bist_active ? (command_re_q & command_in_range_q) : ren;
   assign macro_raddr = bist_active ? command_addr_q : raddr;
-  assign macro_wen   = bist_active ? (command_we_q & command_in_range_q) : wen;
+  assign macro_wen_select = bist_active ? (command_we_q & command_in_range_q) : wen;
   assign macro_waddr = bist_active ? command_addr_q : waddr;
   assign macro_wdata = bist_active ? {64{command_data_q}} : wdata;
   assign macro_wmask = bist_active ? {{32{command_wmask_q[1]}}, {32{command_wmask_q[0]}}} : wmask;
+
+  // Both enables reach the macro through kit buffers whose output nets the observation flops
+  // read, as in the entry wrapper, so that a fault between the mux and the pin is seen by scan.
+  pin_buffer u_ren_buffer (
+    .pin_in  (macro_ren_select),
+    .pin_out (macro_ren)
+  );
+
+  pin_buffer u_wen_buffer (
+    .pin_in  (macro_wen_select),
+    .pin_out (macro_wen)
+  );
 
   // MACRO CLOCK GATES
   // Each port's clock stops in the cycles in which that port can't be accessed, as in the entry
