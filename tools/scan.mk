@@ -63,8 +63,10 @@ SCAN_CAPTURE_SKEW_PS ?= 300
 # SIGNAL in the RTL (entry_pin=u_sub0.u_ram_b0s0:macro_we@we_in), and the netlist forces every
 # load of that net. Each fault must change the wrapper's observation flops. The kinds listed in
 # SCAN_CAPTURE_UNOBSERVED are known misses of the layout instead, and must change no flop while
-# the RTL reference sees them.
-SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:wen:wen_in \
+# the RTL reference sees them. The count macros' fault is taken at the pin since release 2.2:
+# synthesis shares gates of the collar mux in front of wen_in with the write clock gate's enable,
+# so the port's cone can't be isolated, and the pin's own buffer makes the pin net observed.
+SCAN_CAPTURE_FAULTS ?= entry=u_sub0.u_ram_b0s0:we:we_in count=u_engine.u_count0:macro_wen@wen_in \
 	entry_pin=u_sub0.u_ram_b0s1:macro_we@we_in
 SCAN_CAPTURE_UNOBSERVED ?=
 
