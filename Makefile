@@ -143,10 +143,12 @@ clock-arrivals: final
 	cat $(FLOW_BUILD)/clock_arrivals.txt
 
 # PICTURES
-# doc/images/layout.png, spares.png and decap.png are generated from the routed layout by this
-# target: the routed picture, the spare islands marked on it, and the decap per 2 um bin.
+# doc/images/layout.png, gates.png, spares.png and decap.png are generated from the routed layout
+# by this target: the routed picture, the macro clock gates and their buffers marked on it, the
+# spare islands marked on it, and the decap per 2 um bin.
 picture: build/flow/final.png
 	convert build/flow/final.png -resize 640x -colors 32 PNG8:doc/images/layout.png
+	python3 scripts/layout_marks.py gates build/flow/final.def doc/images/gates.png --picture build/flow/final.png --mark-um 3.0
 	python3 scripts/layout_marks.py spares build/flow/final.def doc/images/spares.png --picture build/flow/final.png
 	python3 scripts/layout_marks.py decap build/flow/final.def doc/images/decap.png \
 		--lef $(filter %.lef,$(MACRO_VIEWS))

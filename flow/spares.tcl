@@ -201,7 +201,8 @@ for {set gy [expr {$y0 + $pitch / 2.0}]} {$gy < $y1} {set gy [expr {$gy + $pitch
 # COVERAGE
 # Every register and every macro's pin group must have an island within reach. A register or
 # pin group left out gets an island at the nearest free spot, found the same way. Registers
-# still move in the repairs after placement, so they are covered here with a margin.
+# still move in the repairs after placement, so they are covered here with a margin where a spot
+# within it is free.
 proc register_points {} {
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -246,13 +247,16 @@ foreach point [concat [register_points] [pin_group_points]] {
     lassign $point name x y
     if {[nearest_island $x $y] <= $cover} continue
     set spots {}
-    foreach spot [spot_near $x $y $cover] {
-        lassign $spot sx sy distance
-        set local [routing_demand [expr {$sx + $island_width / 2}] [expr {$sy + $row_height}]]
-        lappend spots [list $sx $sy [expr {$local > $demand_limit}] $distance]
+    foreach radius [list $cover $reach] {
+        foreach spot [spot_near $x $y $radius] {
+            lassign $spot sx sy distance
+            set local [routing_demand [expr {$sx + $island_width / 2}] [expr {$sy + $row_height}]]
+            lappend spots [list $sx $sy [expr {$local > $demand_limit}] $distance]
+        }
+        if {[llength $spots] > 0} break
     }
     if {[llength $spots] == 0} {
-        error "no free spot for a spare island within $cover um of $name"
+        error "no free spot for a spare island within $reach um of $name"
     }
     set spot [lindex [lsort -integer -index 2 [lsort -real -index 3 $spots]] 0]
     lappend islands [lrange $spot 0 1]

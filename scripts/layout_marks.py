@@ -66,73 +66,38 @@ def mark_spares(arguments):
     print(f"{len(islands)} spare islands marked on {arguments.out}")
 
 
-# ECO ON THE ROUTED PICTURE
-# The wires of the nets that the ECO rerouted or cut back in yellow, and the spare cells that it
-# used as red squares with a white border.
-def mark_eco(arguments):
+# MACRO CLOCK GATES ON THE ROUTED PICTURE
+# Each macro clock gate as a red square and each macro clock buffer as a yellow one, both with a
+# white border; every gate that the flow hangs on the tree must be found.
+MACRO_GATE = re.compile(r"\.u_(macro|read|write)_gate\.u_icg$")
+
+
+def mark_gates(arguments):
     die, cells, _keepout = read_def(arguments.def_file)
     image = read_png(arguments.picture)
     lit = numpy.argwhere(image.sum(axis=2) > 60)
     (top, left), (bottom, right) = lit.min(axis=0), lit.max(axis=0)
-    if arguments.area:
-        # A picture of that window alone, edge to edge
-        die = arguments.area
-        (top, left), (bottom, right) = (0, 0), (image.shape[0] - 1, image.shape[1] - 1)
     scale_x = (right - left) / (die[2] - die[0])
     scale_y = (bottom - top) / (die[3] - die[1])
-    text = open(arguments.def_file).read()
-    unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    wanted = {re.sub(r"([\[\]])", r"\\\1", line.strip()) for line in open(arguments.nets) if line.strip()}
-    nets = text[text.index("\nNETS "):text.index("END NETS")]
-    segments = 0
-    found = set()
-    for entry in nets.split(";\n"):
-        head = entry.strip().split()
-        if len(head) < 2 or head[1] not in wanted:
-            continue
-        found.add(head[1])
-        for path in re.split(r"\bNEW\b|\+ ROUTED", entry)[1:]:
-            path = re.sub(r"RECT \([^)]*\)", "", path)
-            points = []
-            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path):
-                previous = points[-1] if points else (0, 0)
-                points.append((previous[0] if x == "*" else int(x) / unit, previous[1] if y == "*" else int(y) / unit))
-            for (x0, y0), (x1, y1) in zip(points, points[1:]):
-                steps = int(max(abs(x1 - x0) * scale_x, abs(y1 - y0) * scale_y)) + 1
-                for step in range(steps + 1):
-                    x = x0 + (x1 - x0) * step / steps
-                    y = y0 + (y1 - y0) * step / steps
-                    column = int(left + (x - die[0]) * scale_x)
-                    row = int(bottom - (y - die[1]) * scale_y)
-                    image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = (255, 230, 0)
-                segments += 1
-    missing = wanted - found
-    if missing:
-        raise SystemExit(f"layout_marks: {len(missing)} ECO nets not in {arguments.def_file}, such as {sorted(missing)[0]}")
-    used = {line.split()[0] for line in open(arguments.used) if line.strip()}
     half = max(3, int(arguments.mark_um * scale_x / 2))
-    marked = 0
+    counts = {"gates": 0, "buffers": 0}
     for name, master, x, y in cells:
-        if name in used:
-            column = int(left + (x - die[0]) * scale_x)
-            row = int(bottom - (y - die[1]) * scale_y)
-            image[max(0, row - half - 2):row + half + 3, max(0, column - half - 2):column + half + 3] = (255, 255, 255)
-            image[max(0, row - half):row + half + 1, max(0, column - half):column + half + 1] = (230, 20, 20)
-            marked += 1
-    if marked != len(used):
-        raise SystemExit(f"layout_marks: {len(used) - marked} used spares not in {arguments.def_file}")
-    if arguments.crop_um:
-        # A window of that size around the used spares, since a small ECO is a few pixels wide on the whole die
-        spots = [(x, y) for name, master, x, y in cells if name in used]
-        x = sum(spot[0] for spot in spots) / len(spots)
-        y = sum(spot[1] for spot in spots) / len(spots)
-        reach_x = int(arguments.crop_um * scale_x / 2)
-        reach_y = int(arguments.crop_um * scale_y / 2)
+        if MACRO_GATE.search(name.replace("\\", "")):
+            kind, colour = "gates", (230, 20, 20)
+        elif name.startswith("macro_clock_buffer_"):
+            kind, colour = "buffers", (255, 230, 0)
+        else:
+            continue
         column = int(left + (x - die[0]) * scale_x)
         row = int(bottom - (y - die[1]) * scale_y)
-        image = image[max(0, row - reach_y):row + reach_y, max(0, column - reach_x):column + reach_x].copy()
+        image[max(0, row - half - 2):row + half + 3, max(0, column - half - 2):column + half + 3] = (255, 255, 255)
+        image[max(0, row - half):row + half + 1, max(0, column - half):column + half + 1] = colour
+        counts[kind] += 1
+    if counts["gates"] != arguments.expect or counts["buffers"] != arguments.expect:
+        raise SystemExit(f"layout_marks: {counts['gates']} macro clock gates and {counts['buffers']} buffers "
+                         f"in {arguments.def_file}, expected {arguments.expect} of each")
     write_png(image, arguments.out, arguments.width)
-    print(f"{len(found)} ECO nets ({segments} wire segments) and {marked} used spares marked on {arguments.out}")
+    print(f"{counts['gates']} macro clock gates and {counts['buffers']} buffers marked on {arguments.out}")
 
 
 # DECAP MAP
@@ -171,7 +136,7 @@ def decap_map(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("spares", "decap", "eco"))
+    parser.add_argument("kind", choices=("spares", "decap", "gates"))
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--picture")
@@ -180,15 +145,12 @@ def main():
     parser.add_argument("--pixels", type=int, default=4)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
-    parser.add_argument("--nets", help="the ECO's rerouted and cut nets, one a line")
-    parser.add_argument("--used", help="the used spares, one a line with the name first")
-    parser.add_argument("--area", type=float, nargs=4, help="the window (um) that the picture shows, in place of the die")
-    parser.add_argument("--crop-um", type=float, default=0.0, help="crop to a square of this size around the used spares")
+    parser.add_argument("--expect", type=int, default=24, help="macro clock gates and buffers that must be found")
     arguments = parser.parse_args()
     if arguments.kind == "spares":
         mark_spares(arguments)
-    elif arguments.kind == "eco":
-        mark_eco(arguments)
+    elif arguments.kind == "gates":
+        mark_gates(arguments)
     else:
         decap_map(arguments)
 
