@@ -82,6 +82,7 @@ module colne_hte
   // BIST CONTROL
   logic         bist_run_tck;
   logic         bist_run;
+  logic         bist_busy;
   logic         bist_active;
   logic [7:0]   bist_addr;
   logic         bist_we;
@@ -109,6 +110,7 @@ module colne_hte
   mbist u_mbist (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .bist_run    (bist_run),
     .bist_active (bist_active),
     .bist_addr   (bist_addr),
@@ -118,6 +120,7 @@ module colne_hte
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
     .bist_wmask  (bist_wmask),
+    .bist_busy   (bist_busy),
     .entry_fail  (entry_fail),
     .count_fail  (count_fail),
     .bist_done   (bist_done),
@@ -206,6 +209,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[0]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[0]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -241,6 +245,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[1]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[1]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -276,6 +281,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[2]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[2]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -311,6 +317,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[3]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[3]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -511,6 +518,7 @@ module colne_hte
     .event_delete    (event_delete),
     .event_not_found (event_not_found),
     .event_move      (event_move),
+    .bist_busy       (bist_busy),
     .bist_active     (bist_active),
     .bist_addr       (bist_addr),
     .bist_we         (bist_we),

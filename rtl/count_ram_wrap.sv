@@ -14,6 +14,7 @@ module count_ram_wrap (
   input  logic [63:0] wmask,
 
   // BIST
+  input  logic        bist_busy,  // registered: the controller's commands may still change
   input  logic        bist_active,
   input  logic [7:0]  bist_addr,
   input  logic        bist_we,
@@ -43,6 +44,7 @@ module count_ram_wrap (
   logic        sample_check_q;
   logic [1:0]  sample_expect_q;   // halves 63:32 and 31:0
   logic        fail_q;
+  logic        bist_clk;
 
   logic        macro_read_enable;
   logic        macro_write_enable;
@@ -65,11 +67,19 @@ module count_ram_wrap (
   (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // BIST REGISTER CLOCK GATE
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_busy),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // BIST COMMAND REGISTERS
   // The controller walks 256 addresses in the March elements; this macro takes part only in
   // the first 64 of each, so it sees exactly the 64-word March sequence. The mask element
   // walks only those 64. The select is not registered, as in the entry wrapper.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     command_addr_q     <= bist_addr[5:0];
     command_in_range_q <= (bist_addr[7:6] == 2'b00);
     command_we_q       <= bist_we;
@@ -124,7 +134,7 @@ module count_ram_wrap (
   // COMPARATOR
   // A read carries the mask of the write before it. A closed half still holds the background
   // that the full-mask write left, the complement of the expected bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     sample_check_q  <= command_check_q & command_re_q & command_in_range_q;
     sample_expect_q <= {command_expect_q ~^ command_wmask_q[1],
                         command_expect_q ~^ command_wmask_q[0]};

@@ -11,6 +11,7 @@ module entry_ram_wrap (
   output logic [127:0] rdata,
 
   // BIST
+  input  logic         bist_busy,  // registered: the controller's commands may still change
   input  logic         bist_active,
   input  logic [7:0]   bist_addr,
   input  logic         bist_we,
@@ -37,6 +38,7 @@ module entry_ram_wrap (
   logic         sample_check_q;
   logic         sample_expect_q;
   logic         fail_q;
+  logic         bist_clk;
 
   logic         macro_clock_enable;
   logic         macro_clk;
@@ -56,12 +58,20 @@ module entry_ram_wrap (
   (* keep *) logic [OBSERVE_BITS-1:0] observe_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // BIST REGISTER CLOCK GATE
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_busy),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // BIST COMMAND REGISTERS
   // The commands from the controller are registered here so that the wire across the die
   // gets a whole cycle. The select (bist_active) is not registered: the controller holds it
   // around every command it issues, and the functional side takes the macro back in the
   // cycle after bist_active falls.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     command_addr_q   <= bist_addr;
     command_we_q     <= bist_we;
     command_re_q     <= bist_re;
@@ -111,7 +121,7 @@ module entry_ram_wrap (
   // The expected word is sampled with the read address, so it lines up with the macro's
   // output in the next cycle. Scan mode blocks the compare because the macro's output is
   // unknown to the tester.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     sample_check_q  <= command_check_q & command_re_q;
     sample_expect_q <= command_expect_q;
     fail_q          <= sample_check_q & ~scan_mode & (macro_rdata != {128{sample_expect_q}});

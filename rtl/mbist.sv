@@ -2,6 +2,7 @@
 module mbist (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         bist_run,      // already synchronized into clk
 
   // COLLAR CONTROL
@@ -13,6 +14,7 @@ module mbist (
   output logic         bist_check,
   output logic         bist_expect,
   output logic [1:0]   bist_wmask,    // count macros: write mask halves 63:32 and 31:0 open
+  output logic         bist_busy,     // registered: a run, or commands still on their way
   input  logic [15:0]  entry_fail,
   input  logic [3:0]   count_fail,
 
@@ -76,6 +78,14 @@ module mbist (
   logic [2:0]   next_element;
   logic         collect;
 
+  logic         run_enable;
+  logic         run_clock_enable;
+  logic         result_enable;
+  logic [RESULT_DELAY-2:0] run_history_q;
+  logic         busy_q;
+  logic         run_clk;
+  logic         result_clk;
+
   // MARCH SEQUENCE
   // Elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 down.
   // Odd elements write ones and read zeros, even elements the reverse.
@@ -123,8 +133,38 @@ module mbist (
   assign abort   = ((state_q == STATE_RUN) || (state_q == STATE_DRAIN)) && !bist_run;
   assign collect = (state_q == STATE_RUN) || (state_q == STATE_DRAIN);
 
-  // SEQUENCER
+  // CLOCK GATES
+  // The sequencer, the commands and the run length change only in a run, at its start and in a
+  // reset. A command passes RESULT_DELAY more stages, in the collars and in the result alignment
+  // here, so those keep their clock for as many edges after the last edge at which a command
+  // could change. The collars take that enable from a flop, as it crosses the die.
+  assign run_enable       = rst | start | (state_q != STATE_IDLE);
+  assign run_clock_enable = run_enable | busy_q;
+  assign result_enable    = rst | start | (collect & result_check_q[RESULT_DELAY-1]);
+
   always_ff @(posedge clk) begin
+    run_history_q <= {run_history_q[RESULT_DELAY-3:0], run_enable};
+    busy_q        <= run_enable | (|run_history_q);
+  end
+
+  assign bist_busy = busy_q;
+
+  clock_gate u_gate_run (
+    .clk         (clk),
+    .enable      (run_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // SEQUENCER
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       state_q   <= STATE_IDLE;
       element_q <= 3'd0;
@@ -208,7 +248,7 @@ module mbist (
   end
 
   // COMMAND REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       command_addr_q   <= 8'd0;
       command_we_q     <= 1'b0;
@@ -239,7 +279,7 @@ module mbist (
   assign bist_wmask  = command_wmask_q;
 
   // RESULT ALIGNMENT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || start) begin
       result_check_q <= '0;
     end else begin
@@ -247,7 +287,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     result_addr_q[0] <= command_addr_q;
     for (int i = 1; i < RESULT_DELAY; i++) begin
       result_addr_q[i] <= result_addr_q[i-1];
@@ -255,7 +295,7 @@ module mbist (
   end
 
   // FAIL FLAGS AND FIRST FAILING ADDRESSES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst || start) begin
       entry_flag_q <= '0;
       count_flag_q <= '0;
@@ -282,7 +322,7 @@ module mbist (
   end
 
   // RUN LENGTH
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || start) begin
       cycles_q <= 32'd0;
     end else if (active_q) begin
