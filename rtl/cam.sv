@@ -29,6 +29,7 @@ module cam
 
   // READ-OUT AND STATUS
   input  logic [$clog2(CAM_DEPTH)-1:0]       rd_index,
+  input  logic                               rd_changed,  // rd_index changed at the last edge
   output entry_t                             rd_entry,
   output logic                               free_valid,
   output logic [$clog2(CAM_DEPTH)-1:0]       free_index,
@@ -77,6 +78,18 @@ module cam
   logic [ACTION_W-1:0]  entry_action [CAM_DEPTH];
   logic [CAM_DEPTH-1:0] entry_write;
   logic [CAM_DEPTH-1:0] entry_clock;
+  logic                 valid_enable;
+  logic                 valid_clock;
+
+  // The valid bits change only in a reset, on a write and on a clear.
+  assign valid_enable = rst | cw_valid | (|clr_mask);
+
+  clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clock)
+  );
 
   for (genvar i = 0; i < CAM_DEPTH; i++) begin : g_entry
     assign entry_write[i] = cw_valid & (cw_index == INDEX_W'(i));
@@ -99,7 +112,7 @@ module cam
     assign entry_key[i]    = key_q;
     assign entry_action[i] = action_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clock) begin
       if (rst) begin
         entry_valid[i] <= 1'b0;
       end else if (entry_write[i]) begin
@@ -110,8 +123,27 @@ module cam
     end
   end
 
-  // The valid bits registered here serve both as stage-1 valid and as the status output.
+  // STATUS CLOCK GATE
+  // The registered valid bits follow the valid bits one edge later, and the count two.
+  logic [1:0] valid_changed;
+  logic       status_enable;
+  logic       status_clock;
+
   always_ff @(posedge clk) begin
+    valid_changed <= {valid_changed[0], valid_enable};
+  end
+
+  assign status_enable = rst | (|valid_changed);
+
+  clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  // The valid bits registered here serve both as stage-1 valid and as the status output.
+  always_ff @(posedge status_clock) begin
     if (rst) begin
       valid_vec <= '0;
     end else begin
@@ -119,11 +151,28 @@ module cam
     end
   end
 
+  // MATCH CLOCK GATE
+  // With no valid entry, the hit vector and the lookup result stay at zero, so the match stages
+  // stop. The chunk compares then keep old values, which no valid bit selects: they are loaded
+  // again from the edge at which the first entry is valid, one edge before its valid_vec bit.
+  logic                 match_enable;
+  logic                 match_clock;
+  logic [CAM_DEPTH-1:0] hit_vec;
+
+  assign match_enable = rst | (|entry_valid) | (|valid_vec) | (|hit_vec) | l4_hit;
+
+  clock_gate u_gate_match (
+    .clk         (clk),
+    .enable      (match_enable),
+    .test_enable (scan_en),
+    .gated_clk   (match_clock)
+  );
+
   // LOOKUP STAGE 1
   logic                l2_valid;
   logic [CHUNKS-1:0]   chunk_match [CAM_DEPTH];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge match_clock) begin
     for (int i = 0; i < CAM_DEPTH; i++) begin
       for (int c = 0; c < CHUNKS; c++) begin
         chunk_match[i][c] <= entry_key[i][c*CHUNK_W +: CHUNK_W] == l1_key_cam[i / GROUP_SIZE][c*CHUNK_W +: CHUNK_W];
@@ -132,17 +181,22 @@ module cam
   end
 
   // LOOKUP STAGE 2
-  logic                 l3_valid;
-  logic [CAM_DEPTH-1:0] hit_vec;
+  logic l3_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       l2_valid <= 1'b0;
       l3_valid <= 1'b0;
-      hit_vec  <= '0;
     end else begin
       l2_valid <= l1_valid;
       l3_valid <= l2_valid;
+    end
+  end
+
+  always_ff @(posedge match_clock) begin
+    if (rst) begin
+      hit_vec <= '0;
+    end else begin
       for (int i = 0; i < CAM_DEPTH; i++) begin
         hit_vec[i] <= valid_vec[i] & (&chunk_match[i]);
       end
@@ -162,7 +216,7 @@ module cam
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge match_clock) begin
     if (rst) begin
       l4_hit    <= 1'b0;
       l4_action <= '0;
@@ -177,6 +231,8 @@ module cam
   logic [STEP_W-1:0]        search_step;
   logic [KEY_W-1:0]         search_key;
   logic                     search_clock;
+  logic                     step_enable;
+  logic                     step_clock;
   logic [PADDED-1:0]        padded_valid;
   logic [KEY_W-1:0]         padded_key [PADDED];
   logic [SEARCH_WIDTH-1:0]  step_match;
@@ -207,7 +263,16 @@ module cam
     search_key <= cs_key;
   end
 
-  always_ff @(posedge clk) begin
+  assign step_enable = rst | cs_start | search_busy | cs_done;
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (rst) begin
       search_busy <= 1'b0;
       search_step <= '0;
@@ -235,7 +300,20 @@ module cam
   end
 
   // READ-OUT
-  always_ff @(posedge clk) begin
+  // The read-out changes only after its index or an entry has changed.
+  logic read_enable;
+  logic read_clock;
+
+  assign read_enable = rst | rd_changed | valid_changed[0];
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (32'(rd_index) < CAM_DEPTH) begin
       rd_entry <= {entry_valid[rd_index], entry_action[rd_index], entry_key[rd_index]};
     end else begin
@@ -276,7 +354,7 @@ module cam
   end
 
   // The count is summed from per-group counts, so it trails the valid bits by two cycles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clock) begin
     if (rst) begin
       for (int g = 0; g < COUNT_GROUPS; g++) begin
         group_count[g] <= '0;

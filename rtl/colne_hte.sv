@@ -342,6 +342,7 @@ module colne_hte
   logic                    cs_done;
   logic [CAM_DEPTH-1:0]    cs_match;
   logic [CAM_INDEX_W-1:0]  cam_rd_index;
+  logic                    cam_rd_changed;
   entry_t                  cam_rd_entry;
   logic                    cam_free_valid;
   logic [CAM_INDEX_W-1:0]  cam_free_index;
@@ -365,6 +366,7 @@ module colne_hte
     .cs_done    (cs_done),
     .cs_match   (cs_match),
     .rd_index   (cam_rd_index),
+    .rd_changed (cam_rd_changed),
     .rd_entry   (cam_rd_entry),
     .free_valid (cam_free_valid),
     .free_index (cam_free_index),
@@ -533,35 +535,36 @@ module colne_hte
   );
 
   rebalancer #(.CAM_DEPTH(CAM_DEPTH), .SOURCE_W(SOURCE_W)) u_rebal (
-    .clk           (clk),
-    .rst           (rst),
-    .rebal_en      (rebal_en),
-    .rebal_idle    (rebal_idle),
-    .lrn_offered   (lrn_offered),
-    .lrn_in_front  (lrn_in_front),
-    .engine_idle   (engine_idle),
-    .bist_active   (bist_active),
-    .cam_valid_vec (cam_valid_vec),
-    .cam_rd_index  (cam_rd_index),
-    .cam_rd_entry  (cam_rd_entry),
-    .scan_req      (scan_req),
-    .scan_sub      (scan_sub),
-    .scan_addr     (scan_addr),
-    .scan_valid    (scan_valid),
-    .scan_word     (scan_word),
-    .mr_req        (mr_req),
-    .mr_sub        (mr_sub),
-    .mr_bucket     (mr_bucket),
-    .mr_done       (mr_done),
-    .mr_entry      (mr_entry),
-    .mv_valid      (mv_valid),
-    .mv_ready      (mv_ready),
-    .mv_key        (mv_key),
-    .mv_action     (mv_action),
-    .mv_source     (mv_source),
-    .mv_done       (mv_done),
-    .mv_moved      (mv_moved),
-    .mv_abandon    (mv_abandon)
+    .clk            (clk),
+    .rst            (rst),
+    .rebal_en       (rebal_en),
+    .rebal_idle     (rebal_idle),
+    .lrn_offered    (lrn_offered),
+    .lrn_in_front   (lrn_in_front),
+    .engine_idle    (engine_idle),
+    .bist_active    (bist_active),
+    .cam_valid_vec  (cam_valid_vec),
+    .cam_rd_index   (cam_rd_index),
+    .cam_rd_changed (cam_rd_changed),
+    .cam_rd_entry   (cam_rd_entry),
+    .scan_req       (scan_req),
+    .scan_sub       (scan_sub),
+    .scan_addr      (scan_addr),
+    .scan_valid     (scan_valid),
+    .scan_word      (scan_word),
+    .mr_req         (mr_req),
+    .mr_sub         (mr_sub),
+    .mr_bucket      (mr_bucket),
+    .mr_done        (mr_done),
+    .mr_entry       (mr_entry),
+    .mv_valid       (mv_valid),
+    .mv_ready       (mv_ready),
+    .mv_key         (mv_key),
+    .mv_action      (mv_action),
+    .mv_source      (mv_source),
+    .mv_done        (mv_done),
+    .mv_moved       (mv_moved),
+    .mv_abandon     (mv_abandon)
   );
 
   // APB REGISTERS

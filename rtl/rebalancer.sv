@@ -19,6 +19,7 @@ module rebalancer
   // CAM READ-OUT
   input  logic [CAM_DEPTH-1:0]         cam_valid_vec,
   output logic [$clog2(CAM_DEPTH)-1:0] cam_rd_index,
+  output logic                         cam_rd_changed,
   input  entry_t                       cam_rd_entry,
 
   // COUNT SCAN
@@ -345,6 +346,11 @@ module rebalancer
     if (state == R_CAM) begin
       read_index <= cam_index_q;
     end
+  end
+
+  // The CAM reloads its read-out only after the index or an entry has changed.
+  always_ff @(posedge clk) begin
+    cam_rd_changed <= state == R_CAM;
   end
 
   assign cam_rd_index = read_index;
