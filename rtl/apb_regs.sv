@@ -15,6 +15,7 @@ module apb_regs (
   // CORE SIDE
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        event_lookup,
   input  logic        event_hit,
   input  logic        event_insert,
@@ -33,8 +34,9 @@ module apb_regs (
   output logic        counter_clear
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4854_4501;
-  localparam int          COUNTERS = 8;
+  localparam logic [31:0] ID_VALUE    = 32'h4854_4501;
+  localparam int          COUNTERS    = 8;
+  localparam int          COUNTER_LOW = 4;   // bits clocked on every event
 
   // Register word indexes (offset / 4)
   localparam logic [9:0] INDEX_ID            = 10'h000;
@@ -177,6 +179,8 @@ module apb_regs (
   logic        counter_clear_q;
   logic [31:0] counter_q [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
+  logic        access_enable;
+  logic        access_clk;
 
   // The request synchronizer leaves reset at the asserted level, so that a request still in it
   // from before the reset cannot arm the core. Only a request seen low after the release does.
@@ -260,9 +264,21 @@ module apb_regs (
   assign clear_now        = busy_q && access_write_q && !access_error && (access_index == INDEX_COUNTER_CLEAR)
                             && access_wdata_q[0];
 
+  // ACCESS CLOCK GATE
+  // The response and the control registers load only in the access cycle, and the clear pulse
+  // falls in the cycle after.
+  assign access_enable = rst | busy_q | counter_clear_q;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // RESPONSE
   // The response has no reset so that it stays stable while the APB side may sample it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (busy_q) begin
       response_data_q  <= (access_write_q || access_error) ? 32'd0 : read_value;
       response_error_q <= access_error;
@@ -270,7 +286,7 @@ module apb_regs (
   end
 
   // CONTROL REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       ctrl_rebal_en_q <= 1'b1;
       rebal_idle_q    <= 8'h20;
@@ -291,18 +307,55 @@ module apb_regs (
   assign counter_clear = counter_clear_q;
 
   // COUNTERS
-  // Counter order follows the register map from LOOKUP_COUNT to MOVE_COUNT.
+  // Counter order follows the register map from LOOKUP_COUNT to MOVE_COUNT. The low bits of a
+  // counter are clocked on its events, and the high bits only when the low bits carry.
   assign counter_event = {event_move, event_not_found, event_delete, event_full,
                           event_spill, event_insert, event_hit, event_lookup};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [COUNTER_LOW-1:0]    low_q;
+    logic [31:COUNTER_LOW]     high_q;
+    logic                      carry;
+    logic                      low_enable;
+    logic                      high_enable;
+    logic                      low_clk;
+    logic                      high_clk;
+
+    assign carry       = counter_event[i] & (&low_q);
+    assign low_enable  = rst | clear_now | counter_event[i];
+    assign high_enable = rst | clear_now | carry;
+
+    clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (low_enable),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (high_enable),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
       if (rst || clear_now) begin
-        counter_q[i] <= 32'd0;
+        low_q <= '0;
       end else if (counter_event[i]) begin
-        counter_q[i] <= counter_q[i] + 32'd1;
+        low_q <= low_q + 1'b1;
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (rst || clear_now) begin
+        high_q <= '0;
+      end else if (carry) begin
+        high_q <= high_q + 1'b1;
+      end
+    end
+
+    assign counter_q[i] = {high_q, low_q};
   end
 
 endmodule

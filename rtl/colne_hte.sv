@@ -582,6 +582,7 @@ module colne_hte
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .event_lookup    (event_lookup),
     .event_hit       (event_hit),
     .event_insert    (event_insert),
