@@ -537,6 +537,7 @@ module colne_hte
   rebalancer #(.CAM_DEPTH(CAM_DEPTH), .SOURCE_W(SOURCE_W)) u_rebal (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .rebal_en       (rebal_en),
     .rebal_idle     (rebal_idle),
     .lrn_offered    (lrn_offered),

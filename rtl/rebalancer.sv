@@ -7,6 +7,7 @@ module rebalancer
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
 
   // CONTROL
   input  logic                         rebal_en,
@@ -287,6 +288,33 @@ module rebalancer
     end
   end
 
+  // CLOCK GATES
+  // The move registers load only in the states that read a source and in an evaluation, which
+  // comes from R_SCAN_WAIT or with a held word. The tried set changes only from R_MOVE, or when a
+  // reset or a table change clears it while it is not empty.
+  logic move_enable;
+  logic move_clk;
+  logic tried_enable;
+  logic tried_clk;
+
+  assign move_enable  = (state == R_CAM) | (state == R_CAM_TAKE) | (state == R_READ) | (state == R_SCAN_WAIT)
+                      | word_held;
+  assign tried_enable = rst | (state == R_MOVE) | (|cam_tried);
+
+  clock_gate u_gate_move (
+    .clk         (clk),
+    .enable      (move_enable),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  clock_gate u_gate_tried (
+    .clk         (clk),
+    .enable      (tried_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tried_clk)
+  );
+
   // Word visits left in the sweep that follows the last table change
   always_ff @(posedge clk) begin
     if (rst || table_changed) begin
@@ -305,7 +333,7 @@ module rebalancer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge move_clk) begin
     if (evaluate) begin
       held_full <= word_full;
     end
@@ -333,7 +361,7 @@ module rebalancer
   end
 
   // CAM entries that found no target since the last table change
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tried_clk) begin
     if (rst || table_changed) begin
       cam_tried <= '0;
     end else if (state == R_MOVE && mv_done && !mv_moved && !interrupted && mv_source[SOURCE_W-1]) begin
@@ -342,7 +370,7 @@ module rebalancer
   end
 
   // MOVE REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge move_clk) begin
     if (state == R_CAM) begin
       read_index <= cam_index_q;
     end
@@ -357,7 +385,7 @@ module rebalancer
 
   // The entry is loaded from the CAM or the maintenance read alone; evaluate is never set in
   // R_READ, so the entry registers need not wait for it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge move_clk) begin
     if (state == R_CAM_TAKE) begin
       mv_key    <= cam_rd_entry.key;
       mv_action <= cam_rd_entry.action;
@@ -367,7 +395,7 @@ module rebalancer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge move_clk) begin
     if (state == R_CAM_TAKE) begin
       mv_source <= {1'b1, (SOURCE_W - 1)'(read_index)};
     end else if (evaluate) begin
