@@ -6,6 +6,7 @@ module entry_ram_wrap (
   input  logic         clock_enable,  // registered superset of ce
   input  logic         ce,
   input  logic         we,
+  input  logic         data_enable,   // registered superset of we
   input  logic [7:0]   addr,
   input  logic [127:0] wdata,
   output logic [127:0] rdata,
@@ -81,10 +82,12 @@ module entry_ram_wrap (
   end
 
   // INPUT MUXES
+  // The write data stays at zero unless this macro may be written, so that its pins do not follow
+  // the requests to the other macros.
   assign macro_ce    = bist_active ? (command_we_q | command_re_q) : ce;
   assign macro_we_select = bist_active ? command_we_q : we;
   assign macro_addr  = bist_active ? command_addr_q : addr;
-  assign macro_wdata = bist_active ? {128{command_data_q}} : wdata;
+  assign macro_wdata = bist_active ? {128{command_data_q}} : (wdata & {128{data_enable}});
 
   // The write enable reaches the macro through a kit buffer whose output net the observation
   // flops read, so that a fault between the mux and the pin is seen by scan. Without it,

@@ -65,6 +65,7 @@ module subtable
 
   // MACRO SIGNALS
   logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_clock_enable;
+  logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_data_enable;
   logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_ce;
   logic   [NUM_BANK-1:0][NUM_SLOT-1:0] ram_we;
   logic   [NUM_BANK-1:0][ROW_W-1:0]    ram_addr;
@@ -222,12 +223,15 @@ module subtable
   // MACRO CLOCK ENABLES
   // A superset of ram_ce from registers only: the lookup's bank without the reuse decision, and
   // a queued request without the grant, since both come through compares too late for the gate.
+  // The write data enable is the same kind of superset of ram_we, leaving out the clear, which
+  // writes zeros.
   always_comb begin
     for (int b = 0; b < NUM_BANK; b++) begin
       for (int s = 0; s < NUM_SLOT; s++) begin
         ram_clock_enable[b][s] = clear_active
                                | (l1_valid & (lookup_bank == b[0]))
                                | ((queue_count != 2'd0) & (head_bank == b[0]) & (~head.write | (head.slot == s[0])));
+        ram_data_enable[b][s]  = (queue_count != 2'd0) & head.write & (head_bank == b[0]) & (head.slot == s[0]);
       end
     end
   end
@@ -259,6 +263,7 @@ module subtable
     .clock_enable (ram_clock_enable[0][0]),
     .ce           (ram_ce[0][0]),
     .we           (ram_we[0][0]),
+    .data_enable  (ram_data_enable[0][0]),
     .addr         (ram_addr[0]),
     .wdata        (ram_wdata),
     .rdata        (ram_rdata[0][0]),
@@ -280,6 +285,7 @@ module subtable
     .clock_enable (ram_clock_enable[0][1]),
     .ce           (ram_ce[0][1]),
     .we           (ram_we[0][1]),
+    .data_enable  (ram_data_enable[0][1]),
     .addr         (ram_addr[0]),
     .wdata        (ram_wdata),
     .rdata        (ram_rdata[0][1]),
@@ -301,6 +307,7 @@ module subtable
     .clock_enable (ram_clock_enable[1][0]),
     .ce           (ram_ce[1][0]),
     .we           (ram_we[1][0]),
+    .data_enable  (ram_data_enable[1][0]),
     .addr         (ram_addr[1]),
     .wdata        (ram_wdata),
     .rdata        (ram_rdata[1][0]),
@@ -322,6 +329,7 @@ module subtable
     .clock_enable (ram_clock_enable[1][1]),
     .ce           (ram_ce[1][1]),
     .we           (ram_we[1][1]),
+    .data_enable  (ram_data_enable[1][1]),
     .addr         (ram_addr[1]),
     .wdata        (ram_wdata),
     .rdata        (ram_rdata[1][1]),
