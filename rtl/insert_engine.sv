@@ -227,8 +227,19 @@ module insert_engine
   // COUNT CLEAR
   logic                    clear_busy;
   logic [COUNT_ADDR_W-1:0] clear_addr;
+  logic                    clear_enable;
+  logic                    clear_clk;
 
-  always_ff @(posedge clk) begin
+  assign clear_enable = rst | init_start | clear_busy;
+
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (rst) begin
       clear_busy <= 1'b0;
       clear_addr <= '0;
@@ -732,7 +743,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The search results load only in D_SEARCH.
+  logic search_phase;
+  logic search_clk;
+
+  assign search_phase = delete_phase == D_SEARCH;
+
+  clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (search_phase),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     for (int s = 0; s < NUM_SUB; s++) begin
       if (delete_phase == D_SEARCH && read_wait[s] && mnt_rd_done[s]) begin
         delete_match[s] <= mnt_rd_match[s];
@@ -773,7 +797,21 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A move begins only from a move in the compare stage, whose decision comes too late for
+  // the gate.
+  logic move_compare;
+  logic move_clk;
+
+  assign move_compare = cmp_valid & (cmp_op == CMD_MOVE);
+
+  clock_gate u_gate_move (
+    .clk         (clk),
+    .enable      (move_compare),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
     if (move_begin) begin
       move_cam           <= source_cam;
       move_source_sub    <= source_sub;
@@ -879,7 +917,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The allocation bits change only in a reset, on a CAM write and on a clear.
+  logic alloc_enable;
+  logic alloc_clk;
+
+  assign alloc_enable = rst | cw_valid | (|clr_mask);
+
+  clock_gate u_gate_alloc (
+    .clk         (clk),
+    .enable      (alloc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
     if (rst) begin
       cam_alloc <= '0;
     end else begin
