@@ -76,8 +76,19 @@ module subtable
   logic             clear_active;
   logic [ROW_W-1:0] clear_row;
   logic             macros_held;
+  logic             clear_enable;
+  logic             gclk_clear;
 
-  always_ff @(posedge clk) begin
+  assign clear_enable = rst | init_start | clear_active;
+
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_clear)
+  );
+
+  always_ff @(posedge gclk_clear) begin
     if (rst) begin
       clear_active <= 1'b0;
       clear_row    <= '0;
