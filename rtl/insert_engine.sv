@@ -350,7 +350,32 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read and compare stages are clocked on supersets of take and rd_advance from registers:
+  // the credit, response room and hold terms are left out.
+  logic read_enable;
+  logic read_clk;
+  logic compare_enable;
+  logic compare_clk;
+
+  assign read_enable    = cmd_valid & ~move_busy
+                        & (~rd_valid | (rd_op != CMD_DELETE) | (delete_phase == D_LAND));
+  assign compare_enable = rd_valid & (rd_op != CMD_DELETE);
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_gate_compare (
+    .clk         (clk),
+    .enable      (compare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (take) begin
       rd_op     <= cmd_op;
       rd_key    <= cmd_key;
@@ -404,7 +429,7 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     if (rd_advance) begin
       cmp_op     <= rd_op;
       cmp_key    <= rd_key;
@@ -646,7 +671,29 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The decision fields load only with a decision, and the last count write follows them one
+  // edge later.
+  logic decision_clk;
+  logic last_enable;
+  logic last_clk;
+
+  assign last_enable = rst | dec_valid;
+
+  clock_gate u_gate_decision (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     if (next_valid) begin
       dec_count_bucket <= next_count_bucket;
       dec_count_mask   <= next_count_mask;
@@ -670,7 +717,7 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge last_clk) begin
     last_count_bucket <= dec_count_bucket;
     last_count_mask   <= dec_count_mask;
     last_count_data   <= dec_count_data;
@@ -966,7 +1013,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The response queue moves only on a push or a pop, and a pop needs a queued response.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = rsp_push | (rsp_count != '0);
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     for (int i = 0; i < RSP_DEPTH; i++) begin
       if (rsp_push && (32'(rsp_count) - 32'(rsp_pop)) == i) begin
         rsp_status[i] <= dec_rsp_status;
