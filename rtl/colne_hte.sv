@@ -440,6 +440,7 @@ module colne_hte
     .clk          (clk),
     .rst          (rst),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold_traffic (hold_traffic),
     .lrn_valid    (lrn_valid),
     .lrn_ready    (lrn_ready),

@@ -7,6 +7,7 @@ module learn_front
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             rst_n,  // the reset port, for lrn_ready alone
+  input  logic                             scan_en,
   input  logic                             hold_traffic,
 
   // LEARNING PORT
@@ -112,7 +113,17 @@ module learn_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The port stage loads while ready_q is high, a superset of lrn_ready.
+  logic port_clk;
+
+  clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (lrn_ready) begin
       p_op     <= lrn_op;
       p_key    <= lrn_key;
@@ -128,7 +139,20 @@ module learn_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input stage loads from a full port stage or from a move request.
+  logic input_enable;
+  logic input_clk;
+
+  assign input_enable = p_valid | mv_valid;
+
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (drain) begin
       in_key    <= p_key;
       in_action <= p_action;
@@ -179,6 +203,23 @@ module learn_front
     end else if (in_valid && queue_count == 2'd0) begin
       queue[0] <= incoming;
     end
+  end
+
+  // The second entry loads only behind a first one. The enable leaves out the pop, which comes
+  // from the engine's cmd_ready.
+  logic tail_enable;
+  logic tail_clk;
+
+  assign tail_enable = in_valid & (queue_count == 2'd1);
+
+  clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (in_valid && queue_count == 2'd1 && !pop) begin
       queue[1] <= incoming;
     end
