@@ -194,6 +194,9 @@ CAM
    * - ``rd_index``, ``rd_entry[127:0]``
      - in, out
      - Entry read-out for moves, registered (valid one cycle after ``rd_index``)
+   * - ``rd_changed``
+     - in
+     - ``rd_index`` changed at the last edge (a register in the rebalancer)
    * - ``free_valid``, ``free_index``
      - out
      - Lowest free entry, registered from the valid bits
@@ -270,8 +273,10 @@ BIST and test
 rise starts a run, a fall before the end aborts it. Outputs to every collar: ``bist_active``,
 ``bist_addr[7:0]``, ``bist_we``, ``bist_re``, ``bist_data`` (the data bit, replicated by the
 collar), ``bist_check``, ``bist_expect``; to the count collars also ``bist_wmask[1:0]`` (mask
-bits 63:32 and 31:0 open). Each collar returns ``bist_fail`` (read data unequal to the expected
-word in a checked cycle). ``mbist`` keeps per macro a FAIL flag and the first failing address,
+bits 63:32 and 31:0 open). ``bist_busy``, a register, is high from the start of a run until three
+edges after the last edge at which these can change, and the collars clock their registers only
+while it is high. Each collar returns ``bist_fail`` (read data unequal to the expected word in a
+checked cycle). ``mbist`` keeps per macro a FAIL flag and the first failing address,
 and gives ``bist_done`` (level), ``bist_end`` (pulse on the end or abort of a run),
 ``bist_cycles[31:0]`` and ``bist_status[172:0]`` in the order of the TAP's BIST_STATUS register.
 
@@ -305,9 +310,11 @@ words in element 6.
 Macro wrappers
 --------------
 
-``entry_ram_wrap`` ports: functional ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
-``rdata[127:0]``; BIST as above; ``scan_mode``, ``scan_en``. In BIST the macro's inputs come from
-the BIST signals. In scan mode ``rdata`` is ``wdata`` (the macro's output is unknown to the
+``entry_ram_wrap`` ports: functional ``clock_enable``, ``ce``, ``we``, ``data_enable``,
+``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``; BIST as above; ``scan_mode``, ``scan_en``. The
+macro's write data is ``wdata`` while ``data_enable`` (the queue head is a write to this macro,
+from registers) is high, and zero otherwise. In BIST the macro's inputs come from the BIST
+signals. In scan mode ``rdata`` is ``wdata`` (the macro's output is unknown to the
 tester), and the functional inputs are XOR-compacted into 16 observation flops, clocked through
 a ``clock_gate`` enabled by ``scan_mode``. ``count_ram_wrap`` is the same for the 1R1W macro with
 ``ren``, ``raddr[5:0]``, ``rdata[63:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``,
@@ -319,3 +326,87 @@ side: ``rst``, event pulses, status inputs, ``rebal_en``, ``rebal_idle[7:0]``,
 
 ``tap`` ports: ``tck``, ``trst_n``, ``tap_*``; ``scan_mode``, ``bist_run`` out; ``bist_done``
 (synchronized inside), ``bist_status[172:0]`` in.
+
+Register clock gates
+--------------------
+
+Besides the entry and macro clock gates, the registers below are clocked through a
+``clock_gate`` whose enable is their load condition or a superset of it from registers. After a
+reset each holds the same value in every cycle as it would with a free clock, except the CAM's
+chunk compares, which keep old values while no entry is valid and no valid bit selects them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``mbist``
+     - Sequencer, commands, run length, result alignment
+     - ``rst``, run start, a run, and ``bist_busy``
+   * - ``mbist``
+     - Fail flags and first failing addresses
+     - ``rst``, run start, a checked read returning
+   * - ``entry_ram_wrap``, ``count_ram_wrap``
+     - BIST command and compare registers
+     - ``bist_busy``
+   * - ``cam``
+     - Valid bits
+     - ``rst``, ``cw_valid``, any ``clr_mask`` bit
+   * - ``cam``
+     - ``valid_vec``, group counts, ``used_count``
+     - ``rst``, the valid bits' enable one and two edges before
+   * - ``cam``
+     - Chunk compares, ``hit_vec``, ``l4_hit``, ``l4_action``
+     - ``rst``, any valid bit, ``valid_vec`` or ``hit_vec`` bit, ``l4_hit``
+   * - ``cam``
+     - Search walk and ``cs_match``
+     - ``rst``, ``cs_start``, the search busy, ``cs_done``
+   * - ``cam``
+     - ``rd_entry``
+     - ``rst``, ``rd_changed``, the valid bits' enable one edge before
+   * - ``apb_regs``
+     - Counter bits 3:0
+     - ``rst``, the clear, the counter's event
+   * - ``apb_regs``
+     - Counter bits 31:4
+     - ``rst``, the clear, the event with bits 3:0 all ones
+   * - ``apb_regs``
+     - Response, control registers
+     - ``rst``, the access cycle, the clear pulse
+   * - ``rebalancer``
+     - Read index, move key, action and source, held word fields
+     - ``R_CAM``, ``R_CAM_TAKE``, ``R_READ``, ``R_SCAN_WAIT``, a held word
+   * - ``rebalancer``
+     - Tried set
+     - ``rst``, ``R_MOVE``, a set that is not empty
+   * - ``insert_engine``
+     - Count clear
+     - ``rst``, ``init_start``, the clear running
+   * - ``insert_engine``
+     - CAM allocation bits
+     - ``rst``, ``cw_valid``, any ``clr_mask`` bit
+   * - ``insert_engine``
+     - Delete search results
+     - ``D_SEARCH``
+   * - ``insert_engine``
+     - Move registers
+     - A move in the compare stage
+   * - ``insert_engine``
+     - Read stage
+     - ``cmd_valid`` with a free or advancing read stage and no move in the engine
+   * - ``insert_engine``
+     - Compare stage
+     - A read stage command other than a delete
+   * - ``insert_engine``
+     - Decision fields, last count write
+     - A decision, and ``rst`` or ``dec_valid`` one edge later
+   * - ``insert_engine``
+     - Response queue
+     - A push, or a response queued
+   * - ``learn_front``
+     - Port, input stage, second queue entry
+     - ``ready_q``; a full port stage or ``mv_valid``; ``in_valid`` with one queued command
+   * - ``subtable``
+     - Clear sequencer
+     - ``rst``, ``init_start``, the clear running
