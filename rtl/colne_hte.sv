@@ -82,6 +82,7 @@ module colne_hte
   // BIST CONTROL
   logic         bist_run_tck;
   logic         bist_run;
+  logic         bist_busy;
   logic         bist_active;
   logic [7:0]   bist_addr;
   logic         bist_we;
@@ -109,6 +110,7 @@ module colne_hte
   mbist u_mbist (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .bist_run    (bist_run),
     .bist_active (bist_active),
     .bist_addr   (bist_addr),
@@ -118,6 +120,7 @@ module colne_hte
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
     .bist_wmask  (bist_wmask),
+    .bist_busy   (bist_busy),
     .entry_fail  (entry_fail),
     .count_fail  (count_fail),
     .bist_done   (bist_done),
@@ -206,6 +209,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[0]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[0]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -241,6 +245,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[1]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[1]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -276,6 +281,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[2]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[2]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -311,6 +317,7 @@ module colne_hte
     .mnt_idle     (mnt_idle[3]),
     .init_start   (init_start),
     .init_busy    (sub_init_busy[3]),
+    .bist_busy    (bist_busy),
     .bist_active  (bist_active),
     .bist_addr    (bist_addr),
     .bist_we      (bist_we),
@@ -335,6 +342,7 @@ module colne_hte
   logic                    cs_done;
   logic [CAM_DEPTH-1:0]    cs_match;
   logic [CAM_INDEX_W-1:0]  cam_rd_index;
+  logic                    cam_rd_changed;
   entry_t                  cam_rd_entry;
   logic                    cam_free_valid;
   logic [CAM_INDEX_W-1:0]  cam_free_index;
@@ -358,6 +366,7 @@ module colne_hte
     .cs_done    (cs_done),
     .cs_match   (cs_match),
     .rd_index   (cam_rd_index),
+    .rd_changed (cam_rd_changed),
     .rd_entry   (cam_rd_entry),
     .free_valid (cam_free_valid),
     .free_index (cam_free_index),
@@ -431,6 +440,7 @@ module colne_hte
     .clk          (clk),
     .rst          (rst),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold_traffic (hold_traffic),
     .lrn_valid    (lrn_valid),
     .lrn_ready    (lrn_ready),
@@ -511,6 +521,7 @@ module colne_hte
     .event_delete    (event_delete),
     .event_not_found (event_not_found),
     .event_move      (event_move),
+    .bist_busy       (bist_busy),
     .bist_active     (bist_active),
     .bist_addr       (bist_addr),
     .bist_we         (bist_we),
@@ -525,35 +536,37 @@ module colne_hte
   );
 
   rebalancer #(.CAM_DEPTH(CAM_DEPTH), .SOURCE_W(SOURCE_W)) u_rebal (
-    .clk           (clk),
-    .rst           (rst),
-    .rebal_en      (rebal_en),
-    .rebal_idle    (rebal_idle),
-    .lrn_offered   (lrn_offered),
-    .lrn_in_front  (lrn_in_front),
-    .engine_idle   (engine_idle),
-    .bist_active   (bist_active),
-    .cam_valid_vec (cam_valid_vec),
-    .cam_rd_index  (cam_rd_index),
-    .cam_rd_entry  (cam_rd_entry),
-    .scan_req      (scan_req),
-    .scan_sub      (scan_sub),
-    .scan_addr     (scan_addr),
-    .scan_valid    (scan_valid),
-    .scan_word     (scan_word),
-    .mr_req        (mr_req),
-    .mr_sub        (mr_sub),
-    .mr_bucket     (mr_bucket),
-    .mr_done       (mr_done),
-    .mr_entry      (mr_entry),
-    .mv_valid      (mv_valid),
-    .mv_ready      (mv_ready),
-    .mv_key        (mv_key),
-    .mv_action     (mv_action),
-    .mv_source     (mv_source),
-    .mv_done       (mv_done),
-    .mv_moved      (mv_moved),
-    .mv_abandon    (mv_abandon)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .rebal_en       (rebal_en),
+    .rebal_idle     (rebal_idle),
+    .lrn_offered    (lrn_offered),
+    .lrn_in_front   (lrn_in_front),
+    .engine_idle    (engine_idle),
+    .bist_active    (bist_active),
+    .cam_valid_vec  (cam_valid_vec),
+    .cam_rd_index   (cam_rd_index),
+    .cam_rd_changed (cam_rd_changed),
+    .cam_rd_entry   (cam_rd_entry),
+    .scan_req       (scan_req),
+    .scan_sub       (scan_sub),
+    .scan_addr      (scan_addr),
+    .scan_valid     (scan_valid),
+    .scan_word      (scan_word),
+    .mr_req         (mr_req),
+    .mr_sub         (mr_sub),
+    .mr_bucket      (mr_bucket),
+    .mr_done        (mr_done),
+    .mr_entry       (mr_entry),
+    .mv_valid       (mv_valid),
+    .mv_ready       (mv_ready),
+    .mv_key         (mv_key),
+    .mv_action      (mv_action),
+    .mv_source      (mv_source),
+    .mv_done        (mv_done),
+    .mv_moved       (mv_moved),
+    .mv_abandon     (mv_abandon)
   );
 
   // APB REGISTERS
@@ -571,6 +584,7 @@ module colne_hte
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .event_lookup    (event_lookup),
     .event_hit       (event_hit),
     .event_insert    (event_insert),

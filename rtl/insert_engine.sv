@@ -78,6 +78,7 @@ module insert_engine
   output logic                              event_move,
 
   // BIST AND SCAN
+  input  logic                              bist_busy,
   input  logic                              bist_active,
   input  logic [7:0]                        bist_addr,
   input  logic                              bist_we,
@@ -134,6 +135,7 @@ module insert_engine
     .waddr              (count_waddr[0]),
     .wdata              (count_wdata[0]),
     .wmask              (count_wmask[0]),
+    .bist_busy          (bist_busy),
     .bist_active        (bist_active),
     .bist_addr          (bist_addr),
     .bist_we            (bist_we),
@@ -158,6 +160,7 @@ module insert_engine
     .waddr              (count_waddr[1]),
     .wdata              (count_wdata[1]),
     .wmask              (count_wmask[1]),
+    .bist_busy          (bist_busy),
     .bist_active        (bist_active),
     .bist_addr          (bist_addr),
     .bist_we            (bist_we),
@@ -182,6 +185,7 @@ module insert_engine
     .waddr              (count_waddr[2]),
     .wdata              (count_wdata[2]),
     .wmask              (count_wmask[2]),
+    .bist_busy          (bist_busy),
     .bist_active        (bist_active),
     .bist_addr          (bist_addr),
     .bist_we            (bist_we),
@@ -206,6 +210,7 @@ module insert_engine
     .waddr              (count_waddr[3]),
     .wdata              (count_wdata[3]),
     .wmask              (count_wmask[3]),
+    .bist_busy          (bist_busy),
     .bist_active        (bist_active),
     .bist_addr          (bist_addr),
     .bist_we            (bist_we),
@@ -222,8 +227,19 @@ module insert_engine
   // COUNT CLEAR
   logic                    clear_busy;
   logic [COUNT_ADDR_W-1:0] clear_addr;
+  logic                    clear_enable;
+  logic                    clear_clk;
 
-  always_ff @(posedge clk) begin
+  assign clear_enable = rst | init_start | clear_busy;
+
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (rst) begin
       clear_busy <= 1'b0;
       clear_addr <= '0;
@@ -334,7 +350,32 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read and compare stages are clocked on supersets of take and rd_advance from registers:
+  // the credit, response room and hold terms are left out.
+  logic read_enable;
+  logic read_clk;
+  logic compare_enable;
+  logic compare_clk;
+
+  assign read_enable    = cmd_valid & ~move_busy
+                        & (~rd_valid | (rd_op != CMD_DELETE) | (delete_phase == D_LAND));
+  assign compare_enable = rd_valid & (rd_op != CMD_DELETE);
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_gate_compare (
+    .clk         (clk),
+    .enable      (compare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (take) begin
       rd_op     <= cmd_op;
       rd_key    <= cmd_key;
@@ -388,7 +429,7 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     if (rd_advance) begin
       cmp_op     <= rd_op;
       cmp_key    <= rd_key;
@@ -630,7 +671,29 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The decision fields load only with a decision, and the last count write follows them one
+  // edge later.
+  logic decision_clk;
+  logic last_enable;
+  logic last_clk;
+
+  assign last_enable = rst | dec_valid;
+
+  clock_gate u_gate_decision (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     if (next_valid) begin
       dec_count_bucket <= next_count_bucket;
       dec_count_mask   <= next_count_mask;
@@ -654,7 +717,7 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge last_clk) begin
     last_count_bucket <= dec_count_bucket;
     last_count_mask   <= dec_count_mask;
     last_count_data   <= dec_count_data;
@@ -727,7 +790,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The search results load only in D_SEARCH.
+  logic search_phase;
+  logic search_clk;
+
+  assign search_phase = delete_phase == D_SEARCH;
+
+  clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (search_phase),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     for (int s = 0; s < NUM_SUB; s++) begin
       if (delete_phase == D_SEARCH && read_wait[s] && mnt_rd_done[s]) begin
         delete_match[s] <= mnt_rd_match[s];
@@ -768,7 +844,21 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A move begins only from a move in the compare stage, whose decision comes too late for
+  // the gate.
+  logic move_compare;
+  logic move_clk;
+
+  assign move_compare = cmp_valid & (cmp_op == CMD_MOVE);
+
+  clock_gate u_gate_move (
+    .clk         (clk),
+    .enable      (move_compare),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
     if (move_begin) begin
       move_cam           <= source_cam;
       move_source_sub    <= source_sub;
@@ -874,7 +964,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The allocation bits change only in a reset, on a CAM write and on a clear.
+  logic alloc_enable;
+  logic alloc_clk;
+
+  assign alloc_enable = rst | cw_valid | (|clr_mask);
+
+  clock_gate u_gate_alloc (
+    .clk         (clk),
+    .enable      (alloc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
     if (rst) begin
       cam_alloc <= '0;
     end else begin
@@ -910,7 +1013,20 @@ module insert_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The response queue moves only on a push or a pop, and a pop needs a queued response.
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = rsp_push | (rsp_count != '0);
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     for (int i = 0; i < RSP_DEPTH; i++) begin
       if (rsp_push && (32'(rsp_count) - 32'(rsp_pop)) == i) begin
         rsp_status[i] <= dec_rsp_status;
