@@ -1178,6 +1178,71 @@ between the two pins. ``make macro-clock-pins-cts`` and ``make macro-clock-pins`
 arrival and slew at SS and its gate's enable slack, against 2.1's when ``MACRO_PINS_BASE`` names
 a 2.1 build.
 
+The rest of the power
+~~~~~~~~~~~~~~~~~~~~~
+
+The power breakdown of 2.1 shows 5,907 flops clocked in every cycle (12.4 mW), of which 2,251
+change their output in fewer than 1% of the cycles (3.2 mW): BIST, CAM bookkeeping, APB
+counters, rebalancer, engine and learning stages that load only on an event. Each group goes
+behind a clock gate whose enable is its load condition or a registered superset of it, with the
+load condition kept inside the register's process and the reset in the enable where the
+register has one. Register values are unchanged in every cycle of the twelve runs (compared
+signal by signal against the ungated RTL). The estimate for each is the clock-pin power of its
+flops times the share of cycles in which its gate is off, less about 2 uW a gate.
+
+.. list-table:: Register gating and bus changes, estimated from the 2.1 figures
+   :header-rows: 1
+   :widths: 52 12 10 12
+
+   * - Change
+     - Flops gated
+     - Gates
+     - mW saved
+   * - BIST controller and the 20 collars' command and compare registers, on a registered
+       ``bist_busy``
+     - 594
+     - 22
+     - 0.91
+   * - CAM valid bits, count, search walk, read-out and match stages
+     - 505
+     - 5
+     - 0.75
+   * - APB event counters (low bits on each event, high bits on a carry), response and control
+     - 298
+     - 17
+     - 0.43
+   * - Rebalancer move registers and tried set
+     - 193
+     - 2
+     - 0.29
+   * - Engine registers loaded on events (count clear, CAM allocation, delete search, moves)
+     - 115
+     - 4
+     - 0.16
+   * - Sub-table clear sequencers
+     - 36
+     - 4
+     - 0.05
+   * - Engine read, compare, decision, last count write and response stages
+     - 632
+     - 5
+     - 0.76
+   * - Learning front end's port and input stages and the queue's second entry
+     - 447
+     - 3
+     - 0.59
+   * - Entry macros' write data held at zero unless a write to that macro is at the queue head
+     - none
+     - none
+     - 0.13
+   * - Total
+     - 2,820
+     - 62
+     - 4.1
+
+The entry macros' address bus costs about 0.24 mW, and only 0.075 mW of it could be saved, with
+64 flops on the lookup's address path, so it stays. The count macros' buses cost 0.02 mW.
+
 Decap
 ~~~~~
 
