@@ -1,8 +1,9 @@
 # MACRO CLOCK PINS
 # An analysis for the records: every macro clock pin's late arrival and rise slew at the slow
-# corner in the functional mode, and the setup slack of the clock gate's enable where a gate
-# drives the pin. The parasitics are the layout's SPEF, or estimated from placement before
-# routing. With BASE set, each pin is compared with the same report of another layout.
+# corner in the functional mode, its offset from the mean late arrival at the registers of clk,
+# and the setup slack of the clock gate's enable where a gate drives the pin. The parasitics are
+# the layout's SPEF, or estimated from placement before routing. With BASE set, each pin is
+# compared with the same report of another layout.
 set asap7 $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -33,8 +34,8 @@ array set base {}
 if {[info exists ::env(BASE)] && $::env(BASE) ne ""} {
     set in [open $::env(BASE)]
     foreach line [split [read $in] \n] {
-        if {[llength $line] == 5 && [string is double [lindex $line 1]]} {
-            set base([lindex $line 0]) [lrange $line 1 2]
+        if {[llength $line] == 6 && [string is double [lindex $line 1]]} {
+            set base([lindex $line 0]) [lrange $line 1 3]
         }
     }
     close $in
@@ -44,9 +45,26 @@ if {[info exists ::env(BASE)] && $::env(BASE) ne ""} {
     }
 }
 
+# REGISTERS
+set sum 0.0
+set registers 0
+foreach pin [get_pins -hierarchical */*] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr registers
+}
+if {$registers == 0} {
+    puts "MACRO CLOCK PINS FAILED: no register clock pin of clk"
+    exit 1
+}
+set mean [expr {$sum / $registers}]
+
 # PINS
 set lines [list "Layout: $::env(LAYOUT_DEF), $source, corner slow, mode func, times in ps" \
-    [format "%-32s %8s %8s %-44s %8s" pin arrival slew gate enable_slack]]
+    [format "Mean late arrival at the %d register clock pins of clk: %.1f" $registers $mean] \
+    [format "%-32s %8s %8s %8s %-44s %8s" pin arrival slew offset gate enable_slack]]
 set count 0
 set worst_change 0.0
 foreach inst [$block getInsts] {
@@ -82,11 +100,12 @@ foreach inst [$block getInsts] {
                 set slack [format %.1f [get_property [lindex $paths 0] slack]]
             }
         }
-        set line [format "%-32s %8.1f %8.1f %-44s %8s" $name $arrival $slew $gate $slack]
+        set offset [expr {$arrival - $mean}]
+        set line [format "%-32s %8.1f %8.1f %8.1f %-44s %8s" $name $arrival $slew $offset $gate $slack]
         if {[info exists base($name)]} {
-            lassign $base($name) base_arrival base_slew
-            set change [expr {$arrival - $base_arrival}]
-            append line [format "   base %8.1f %8.1f  change %+6.1f" $base_arrival $base_slew $change]
+            lassign $base($name) base_arrival base_slew base_offset
+            set change [expr {$offset - $base_offset}]
+            append line [format "   base %8.1f %8.1f %8.1f  offset change %+6.1f" $base_arrival $base_slew $base_offset $change]
             if {abs($change) > abs($worst_change)} {
                 set worst_change $change
             }
@@ -103,7 +122,7 @@ if {$count != 24} {
     exit 1
 }
 if {[array size base] > 0} {
-    lappend lines [format "Largest change of arrival against the base: %+.1f ps" $worst_change]
+    lappend lines [format "Largest change of the offset from the registers against the base: %+.1f ps" $worst_change]
 }
 set out [open $::env(REPORT) w]
 foreach line $lines {
