@@ -184,7 +184,9 @@ module learn_front
   end
 
   // COMMAND QUEUE
-  command_t queue [2];
+  // The two entries are registers of their own, since they load on different clocks.
+  command_t queue_head;
+  command_t queue_tail;
 
   assign cmd_valid = queue_count != 2'd0;
   assign pop       = cmd_valid & cmd_ready;
@@ -199,9 +201,9 @@ module learn_front
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      queue[0] <= (queue_count == 2'd2) ? queue[1] : incoming;
+      queue_head <= (queue_count == 2'd2) ? queue_tail : incoming;
     end else if (in_valid && queue_count == 2'd0) begin
-      queue[0] <= incoming;
+      queue_head <= incoming;
     end
   end
 
@@ -221,15 +223,15 @@ module learn_front
 
   always_ff @(posedge tail_clk) begin
     if (in_valid && queue_count == 2'd1 && !pop) begin
-      queue[1] <= incoming;
+      queue_tail <= incoming;
     end
   end
 
-  assign cmd_op     = queue[0].op;
-  assign cmd_key    = queue[0].key;
-  assign cmd_action = queue[0].action;
-  assign cmd_bucket = queue[0].bucket;
-  assign cmd_source = queue[0].source;
+  assign cmd_op     = queue_head.op;
+  assign cmd_key    = queue_head.key;
+  assign cmd_action = queue_head.action;
+  assign cmd_bucket = queue_head.bucket;
+  assign cmd_source = queue_head.source;
 
   // PENDING LEARNING COMMANDS
   // A learning command offered at the port is seen one cycle late, from lrn_offered.
@@ -238,7 +240,7 @@ module learn_front
   assign lrn_pending = lrn_offered
                      | p_valid
                      | (in_valid & (in_op != CMD_MOVE))
-                     | ((queue_count != 2'd0) & (queue[0].op != CMD_MOVE))
+                     | ((queue_count != 2'd0) & (queue_head.op != CMD_MOVE))
                      | (queue_count == 2'd2);
 
 endmodule
