@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Single-point mutants of the macro clock gate enables, and the table of their verdicts.
+"""Single-point mutants of the clock gate enables, and the table of their verdicts.
 
   gating_mutants.py list                      names of the mutants
   gating_mutants.py apply NAME ROOT           mutate the copy of rtl/ under ROOT
@@ -76,6 +76,20 @@ ENABLES = [
                   ("bist_write", "command_we_q"),
                   ("bist_range", "command_in_range_q")],
         "operators": ["|", "&"],
+    },
+    {
+        "name": "learn_input",
+        "file": "rtl/learn_front.sv",
+        "template": "assign input_enable = p_valid | {t0};",
+        "terms": [("move_valid", "mv_valid")],
+        "operators": [],
+    },
+    {
+        "name": "last_count",
+        "file": "rtl/insert_engine.sv",
+        "template": "assign last_enable = rst | {t0};",
+        "terms": [("decision_valid", "dec_valid")],
+        "operators": [],
     },
 ]
 

@@ -1,9 +1,10 @@
-// Fails a macro clock pin that pulses with nothing addressing it, or stops while it is accessed.
+// Fails a macro clock pin or register clock gate that pulses with nothing to serve, or stops when it is needed.
 package macro_gate_pkg;
 
-  localparam int ENTRY_PORTS = 16;
-  localparam int COUNT_PORTS = 8;
-  localparam int PRINT_LIMIT = 10;   // violations printed per port
+  localparam int ENTRY_PORTS    = 16;
+  localparam int COUNT_PORTS    = 8;
+  localparam int REGISTER_GATES = 2;
+  localparam int PRINT_LIMIT    = 10;   // violations printed per port
 
   int     ports_reported = 0;
   int     ports_failed   = 0;
@@ -16,6 +17,15 @@ package macro_gate_pkg;
   int     clear_starts   = 0;
   int     model_errors   = 0;
 
+  int     gates_reported = 0;
+  int     gates_failed   = 0;
+  int     gates_unjudged = 0;
+  longint gate_cycles    = 0;
+  longint gate_pulses    = 0;
+  longint gate_loads     = 0;
+  longint gate_idle      = 0;
+  longint gate_lost      = 0;
+
   function automatic string parent_scope(input string path);
     for (int i = path.len() - 1; i > 0; i--) begin
       if (path[i] == ".") begin
@@ -25,8 +35,24 @@ package macro_gate_pkg;
     return path;
   endfunction
 
-  // The summary is printed by the last port to report, so that a port that is missing or a run
-  // that aborts leaves no pass line.
+  // The summary is printed by the last port or gate to report, so that one that is missing or a
+  // run that aborts leaves no pass line.
+  function automatic void summarize();
+    if (ports_reported != ENTRY_PORTS + COUNT_PORTS || gates_reported != REGISTER_GATES) begin
+      return;
+    end
+    if (ports_failed == 0 && model_errors == 0 && gates_failed == 0) begin
+      $display("GATING PASS ports=%0d+%0d gates=%0d cycles=%0d pulses=%0d accesses=%0d clears=%0d gate_cycles=%0d gate_pulses=%0d gate_loads=%0d",
+               ENTRY_PORTS, COUNT_PORTS, REGISTER_GATES, total_cycles, total_pulses, total_accesses, clear_starts,
+               gate_cycles, gate_pulses, gate_loads);
+    end
+    else begin
+      $display("GATING FAIL: %0d of %0d ports, %0d idle pulses, %0d lost accesses, %0d ports never judged, %0d queue model errors, %0d of %0d gates, %0d idle gate pulses, %0d lost loads, %0d gates never judged",
+               ports_failed, ENTRY_PORTS + COUNT_PORTS, total_idle, total_lost, ports_unjudged, model_errors,
+               gates_failed, REGISTER_GATES, gate_idle, gate_lost, gates_unjudged);
+    end
+  endfunction
+
   function automatic void port_done(input longint cycles, input longint pulses, input longint accesses,
                                     input longint idle, input longint lost);
     ports_reported++;
@@ -41,16 +67,24 @@ package macro_gate_pkg;
     if (cycles == 0) begin
       ports_unjudged++;
     end
-    if (ports_reported == ENTRY_PORTS + COUNT_PORTS) begin
-      if (ports_failed == 0 && model_errors == 0) begin
-        $display("GATING PASS ports=%0d+%0d cycles=%0d pulses=%0d accesses=%0d clears=%0d",
-                 ENTRY_PORTS, COUNT_PORTS, total_cycles, total_pulses, total_accesses, clear_starts);
-      end
-      else begin
-        $display("GATING FAIL: %0d of %0d ports, %0d idle pulses, %0d lost accesses, %0d ports never judged, %0d queue model errors",
-                 ports_failed, ENTRY_PORTS + COUNT_PORTS, total_idle, total_lost, ports_unjudged, model_errors);
-      end
+    summarize();
+  endfunction
+
+  function automatic void gate_done(input longint cycles, input longint pulses, input longint loads,
+                                    input longint idle, input longint lost);
+    gates_reported++;
+    gate_cycles += cycles;
+    gate_pulses += pulses;
+    gate_loads  += loads;
+    gate_idle   += idle;
+    gate_lost   += lost;
+    if (idle != 0 || lost != 0 || cycles == 0) begin
+      gates_failed++;
     end
+    if (cycles == 0) begin
+      gates_unjudged++;
+    end
+    summarize();
   endfunction
 
 endpackage
@@ -410,6 +444,101 @@ module macro_gate_engine (
 
 endmodule
 
+// One register clock gate, bound into the unit that holds it. The reasons and the load of an
+// edge are taken at the edge and judged at the next one, with the pulse seen in between.
+module register_gate_port #(
+  parameter string GATE    = "",   // the clock_gate instance in the unit
+  parameter string REASONS = ""
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic       pin,
+  input logic       load,
+  input logic [2:0] reasons
+);
+  import macro_gate_pkg::*;
+
+  longint     cycle        = 0;
+  int         reset_edges  = 0;
+  logic       pulse_seen   = 0;
+  logic       held_pulse   = 0;
+  logic       held_load    = 0;
+  logic       held_judged  = 0;
+  logic [2:0] held_reasons = '0;
+
+  longint cycles = 0;
+  longint pulses = 0;
+  longint loads  = 0;
+  longint idle   = 0;
+  longint lost   = 0;
+  longint unused = 0;   // pulses without a load, allowed by a reason
+  longint by_reason [3];
+  string  gate;
+
+  initial begin
+    gate = $sformatf("%s.%s", parent_scope($sformatf("%m")), GATE);
+    foreach (by_reason[i]) begin
+      by_reason[i] = 0;
+    end
+  end
+
+  always @(posedge pin) begin
+    pulse_seen = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    held_pulse = pulse_seen;
+    pulse_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (held_judged) begin
+      cycles++;
+      pulses += held_pulse;
+      loads  += held_load;
+      if (held_pulse && !held_load) begin
+        unused++;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (held_pulse && held_reasons[i]) begin
+          by_reason[i]++;
+        end
+      end
+      if (held_pulse && !(|held_reasons)) begin
+        idle++;
+        if (idle <= PRINT_LIMIT) begin
+          $display("GATING FAIL: %s gated_clk clocked at cycle %0d with no reason to load", gate, cycle);
+          $error("%s gated_clk clocked at cycle %0d with no reason to load", gate, cycle);
+        end
+      end
+      if (held_load && !held_pulse) begin
+        lost++;
+        if (lost <= PRINT_LIMIT) begin
+          $display("GATING FAIL: %s gated_clk load at cycle %0d with its clock stopped", gate, cycle);
+          $error("%s gated_clk load at cycle %0d with its clock stopped", gate, cycle);
+        end
+      end
+    end
+
+    cycle++;
+    held_judged = (reset_edges >= 2);
+    held_load   = (load !== 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      held_reasons[i] = (reasons[i] === 1'b1);
+    end
+    if (rst === 1'b1 && reset_edges < 2) begin
+      reset_edges++;
+    end
+  end
+
+  final begin
+    $display("GATING GATE %s gated_clk: cycles %0d, pulses %0d, loads %0d, pulses without a load %0d, idle pulses %0d, lost loads %0d, pulses by reason (%s) %0d %0d %0d",
+             gate, cycles, pulses, loads, unused, idle, lost, REASONS, by_reason[0], by_reason[1], by_reason[2]);
+    gate_done(cycles, pulses, loads, idle, lost);
+  end
+
+endmodule
+
 bind subtable macro_gate_subtable u_gate_monitor (
   .clk            (clk),
   .rst            (rst),
@@ -451,4 +580,29 @@ bind insert_engine macro_gate_engine u_gate_monitor (
   .macro_wclk   ({u_count3.u_macro.wclk, u_count2.u_macro.wclk, u_count1.u_macro.wclk, u_count0.u_macro.wclk}),
   .macro_wen    ({u_count3.u_macro.wen_in, u_count2.u_macro.wen_in, u_count1.u_macro.wen_in,
                   u_count0.u_macro.wen_in})
+);
+
+// Input stage of the learning front end: it loads from a full port stage (drain) or from a
+// move request (take_move).
+bind learn_front register_gate_port #(
+  .GATE    ("u_gate_input"),
+  .REASONS ("port_stage move scan_en")
+) u_input_gate_monitor (
+  .clk     (clk),
+  .rst     (rst),
+  .pin     (u_gate_input.gated_clk),
+  .load    (drain | take_move),
+  .reasons ({scan_en, mv_valid, p_valid})
+);
+
+// Last count write: it takes the decision's count write one edge after the decision.
+bind insert_engine register_gate_port #(
+  .GATE    ("u_gate_last"),
+  .REASONS ("reset decision scan_en")
+) u_last_gate_monitor (
+  .clk     (clk),
+  .rst     (rst),
+  .pin     (u_gate_last.gated_clk),
+  .load    (dec_valid),
+  .reasons ({scan_en, dec_valid, rst})
 );
