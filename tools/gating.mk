@@ -1,7 +1,8 @@
 # MACRO CLOCK GATING
-# The locked bench with tests/cases/gating/macro_gate_monitor.sv bound into the sub-tables and the
-# insert engine, built as in sim.mk. The monitor judges every clock pin of the twenty macros in
-# every cycle, and the bench judges the function as before.
+# The locked bench with tests/cases/gating/macro_gate_monitor.sv bound into the sub-tables, the
+# insert engine and the learning front end, built as in sim.mk. The monitor judges every clock pin
+# of the twenty macros and two register clock gates in every cycle, and the bench judges the
+# function as before.
 GATING_BUILD ?= build/gating
 GATING_CPUS ?= $(FLOW_CPUS)
 GATING_THREADS ?= 3
@@ -57,7 +58,7 @@ define gating_judge
 		elif [ "$$(grep -v -e '^- ' -e '^GATING' $$log | tail -n 1)" != "BENCH PASS" ] || [ "$$status" != 0 ]; then \
 			bench=fail; reason="no BENCH PASS, exit $$status"; \
 		else bench=pass; reason=; fi; \
-		ports=$$(sed -n -e 's/^GATING FAIL: \([^ ]*\) \(clk\|rclk\|wclk\) .*/\1 \2/p' \
+		ports=$$(sed -n -e 's/^GATING FAIL: \([^ ]*\) \(clk\|rclk\|wclk\|gated_clk\) .*/\1 \2/p' \
 			-e 's/^GATING FAIL: \([^ ]*\) \(maintenance\) .*/\1 \2/p' $$log | sort -u | paste -s -d ,); \
 		kinds=$$( { grep -q '^GATING FAIL: .* clocked at cycle' $$log && echo idle; \
 			grep -q '^GATING FAIL: .* with its clock stopped' $$log && echo lost; \
