@@ -143,7 +143,14 @@ macro-clock-pins: $(FLOW_BUILD)/final.done
 	$(call macro_pins,final,$(FLOW_BUILD)/final.spef)
 	@tail -n 2 $(FLOW_BUILD)/macro_clock_pins_final.txt
 
-.PHONY: macro-clock-pins macro-clock-pins-cts
+# The worst setup path that each kind of macro launches and receives on the final layout
+macro-paths: $(FLOW_BUILD)/final.done
+	LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_SPEF=$(FLOW_BUILD)/final.spef FUNC_SDC=constraints/func.sdc \
+		REPORT=$(FLOW_BUILD)/macro_paths.txt $(OPENROAD) scripts/macro_paths.tcl > $(FLOW_BUILD)/macro_paths.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/macro_paths.log; exit 1; }
+	@cat $(FLOW_BUILD)/macro_paths.txt
+
+.PHONY: macro-clock-pins macro-clock-pins-cts macro-paths
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow, judged in grt_report.txt.
