@@ -352,9 +352,9 @@ TDI 0. TDO reads 0x1C0E_5001 from bit 0:
 3. Load and unload: set ``scan_en`` high and pulse ``clk`` and ``pclk`` together at up to
    100 MHz, once for every flop of the longest chain (954), with ``scan_in`` applied before and
    ``scan_out`` read after each pulse. Hold ``rst_n`` and ``presetn`` high unless the pattern
-   tests them. The 16 chains hold 953 to 954 flops. Chains 10 and 11 pass from their ``pclk``
-   flops to their ``clk`` flops through one lockup latch each (``scan_lockup_10_47`` and
-   ``scan_lockup_11_17``); the other chains hold one domain each. No chain flop is clocked by
+   tests them. The 16 chains hold 954 flops each. Chain 10 passes from its ``pclk`` flops to its
+   ``clk`` flops through one lockup latch (``scan_lockup_10_64``); the other chains hold one
+   domain each. No chain flop is clocked by
    ``tck``. The chain definitions of the release (``scan_chains.txt``) are the reference.
 4. Capture: set ``scan_en`` low, wait at least one 10 ns period, give exactly one pulse on one
    clock (``clk``, ``pclk`` or ``tck``) with the other two held low, then set ``scan_en`` high
@@ -473,15 +473,47 @@ its own net, which the 6 um pattern allows anywhere over the core.
 
 The drop is signed off with the array centred on the core (6 columns by 4 rows, VDD at the
 south-west site) and each bump feeding every strap of its net under its pad. At the workload
-power of 203.6 mW at 1,333 MHz, most of it in the macros, the drop is 1.86% on VDD and 2.19% on
-VSS, against the specification's 2.4% (3% at 1.25 times the power). These figures are estimates,
-because the macros' power is only their typical Liberty energy plus the specification's 4.45 mW
-for an entry macro and 1.67 mW for a count macro. The worst nodes are at the count macros north
-of the keep-out, which draw their current from a 41 x 56 um pocket. Another placement against
-the chip's bumps must be run again with ``make ir-shifted`` or a bump list of its own. The drop
-in the bumps and the package is the chip's.
+power of 146.8 mW at 1,333 MHz the drop is 1.01% on VDD and 1.15% on VSS, against the
+specification's 2.4% (3% at 1.25 times the power); in the first BIST run, the mode of highest
+power, it is 1.34% on VDD and 1.39% on VSS at 167.0 mW. These figures are estimates, because the macros' power
+is only their typical Liberty energy plus the specification's 4.45 mW for an entry macro and
+1.67 mW for a count macro. Another placement against the chip's bumps must be run again with
+``make ir-shifted`` or a bump list of its own. The drop in the bumps and the package is the
+chip's.
 
-The block holds 215 pF of decap cells (estimate), placed before routing where its logic and clock
+Each macro's clock stops in the cycles in which it can't be accessed, and 2,820 flops load only
+through clock gates, so the power follows the activity. The hand-off's ``power.txt`` gives the
+power of each mode at TT and the leakage at each corner:
+
+.. list-table:: Power (make signoff, release 2.2)
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Mode
+     - Clock
+     - mW (TT)
+     - Source
+   * - Functional, workload
+     - 1,333 MHz
+     - 146.8
+     - sign-off power, run ``test=workload``
+   * - BIST, March C- on all macros
+     - 1,333 MHz
+     - 167.0
+     - sign-off power of the BIST configuration, first run of ``test=bist``
+   * - Scan shift and capture
+     - 100 MHz
+     - 19.1
+     - estimate from the workload's energy a cycle, flops and logic doubled, every macro clock
+       running
+   * - Leakage
+     - none
+     - 2.97 (SS), 2.62 (TT), 2.61 (FF)
+     - sign-off power at SS, TT and FF
+
+Every mode's figure includes the specification's fixed 77.9 mW of the macros at 1,333 MHz.
+
+The block holds 195 pF of decap cells (estimate), placed before routing where its logic and clock
 tree switch most. Only static drop is analysed: no dynamic drop analysis was run on the block,
 and the decap is judged by its amount and placement against the plan's section Decoupling
 capacitance. The chip's own decap and its package are the chip's.
@@ -525,9 +557,15 @@ Changes from release 2.1
 
 Release 2.2 is a drop-in for 2.1 on new base layers: the same die, pins at the same positions
 and layers, port budgets, function and cycle behaviour, and the TAP's update at the falling
-``tck`` edge of 2.1. It gates the macros' clocks in their idle cycles to save power. The gating
-is not visible at the ports, since a macro that is not clocked holds its read data as a macro
-that is clocked without an access does.
+``tck`` edge of 2.1. It gates the macros' clocks in their idle cycles and 2,820 flops on their
+load conditions, which takes the workload's power from 203.6 to 146.8 mW. The gating is not
+visible at the ports, since a macro that is not clocked holds its read data as a macro that is
+clocked without an access does. What a chip team sees change:
+
+* The power per mode above, and the BIST mode as the mode of highest power.
+* The scan chains hold 954 flops each, with one lockup latch (chain 10); 2.1 had 953 to 954
+  and two. The chain definitions of the release are the reference, as for every release.
+* The hand-off's views, rebuilt from the new layout, with the power table added.
 
 Changes from release 2.0
 ------------------------

@@ -11,6 +11,10 @@ This document states what is seen at the ports and registers. It is the referenc
 testbench and its reference model. A cycle is one period of ``clk`` unless another clock is
 named. "Edge" means a rising edge of the clock named.
 
+Release 2.2 is a drop-in for 2.1: the same ports, the same function and cycle behaviour at
+every port and register, and the TAP's updates at the falling ``tck`` edge of 2.1. Its clock
+gating is not seen at the ports or registers, so everything below holds for both.
+
 Ports
 -----
 

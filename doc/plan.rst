@@ -1256,7 +1256,9 @@ allowance. The extracted wires carry 188.9 pF (2.1: 171.3 pF by the same sum), a
 pin capacitance as 2.0's 147 pF, not measured again; 53.7 pF of it switches each cycle, and we
 count half of the rest, 141 pF. The decap cells must give 191 pF; the flow places 195 pF
 (2.0 and 2.1: 215 pF). The macros' clock energy is left out here as in every earlier derivation,
-since it is drawn inside the macros. These are estimates.
+since it is drawn inside the macros. The register gating above took the logic and tree to
+30.3 mW in the release candidate's sign-off (sign-off's wire capacitance 174.7 pF), for which the
+same method asks 119 pF; the 195 pF placed are kept, 76 pF more than that. These are estimates.
 
 Test modes
 ~~~~~~~~~~

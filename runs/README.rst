@@ -409,3 +409,33 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,459 (63.6% utilization)
      - `2026-12-25-release-2.1.rst`
+   * - Release 2.2 gate 1, macro clock gates alone, whole sign-off
+     - ``ceb4246``
+     - sign-off (FAIL: electrical, the scan-mode level's slew; record); 151.5 mW
+     - +30.6 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 76 edges
+     - 0 router, 0 deck
+     - 12,374
+     - `2026-12-26-release-2.2.rst`
+   * - Release 2.2 gate 3, with the register gating, whole sign-off
+     - ``088ea56``
+     - sign-off (FAIL: rtl, an unmapped memory); 148.1 mW
+     - +17.9 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 129 edges
+     - 0 router, 0 deck
+     - 12,979
+     - `2026-12-26-release-2.2.rst`
+   * - Release 2.2 candidate (gate 4), recorded sign-off (``--record``) and every project script
+     - ``8669d38``
+     - sign-off (PASS, 29 checks); 146.8 mW; BIST 167.0 mW
+     - +27.7 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 141 edges
+     - 0 router, 0 deck
+     - 12,596 (63.8% utilization)
+     - `2026-12-26-release-2.2.rst`

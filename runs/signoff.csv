@@ -23,20 +23,20 @@ colne_hte_1333,bench_insert_interval_alternating_cycles,2.23
 colne_hte_1333,bench_insert_interval_cycles,2.57
 colne_hte_1333,bench_insert_interval_hot_cycles,2.19
 colne_hte_1333,bench_lookup_latency_cycles,6
-colne_hte_1333,cell_area_um2,12459.4
+colne_hte_1333,cell_area_um2,12596.2
 colne_hte_1333,core_area_um2,56819.8
 colne_hte_1333,core_aspect_ratio,1.40054
 colne_hte_1333,die_area_um2,57868.8
-colne_hte_1333,excepted_endpoints,9684
+colne_hte_1333,excepted_endpoints,9840
 colne_hte_1333,exceptions,22
-colne_hte_1333,hold_slack_ns,0.008257
+colne_hte_1333,hold_slack_ns,0.008395
 colne_hte_1333,max_delays_ns,0.75
 colne_hte_1333,period_ns,0.75
-colne_hte_1333,power_mw,203.607
-colne_hte_1333,setup_slack_ns,0.032562
-colne_hte_1333,synth_cells,62536
-colne_hte_1333,timed_endpoints,134120
-colne_hte_1333,wire_length_um,909356
+colne_hte_1333,power_mw,146.798
+colne_hte_1333,setup_slack_ns,0.027732
+colne_hte_1333,synth_cells,60943
+colne_hte_1333,timed_endpoints,134538
+colne_hte_1333,wire_length_um,966231
 colne_hte_1333_eco,bench_bist_cycles,2949
 colne_hte_1333_eco,bench_insert_interval_alternating_cycles,2.23
 colne_hte_1333_eco,bench_insert_interval_cycles,2.57
