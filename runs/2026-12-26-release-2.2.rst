@@ -365,6 +365,9 @@ What stays open
 ---------------
 
 * Global route: 141 edges one track over the reserve (``signoff/pending``).
+* The placed design is at 62.0% utilization (61.995%), 0.005 point under the floorplan check's band
+  of 63% within 1 point; CI's floorplan step found it on a clean clone of the candidate, and the
+  miss stands in ``signoff/pending``. The final layout is at 63.8%.
 * The decap is 76 pF over what the final run's charge asks for.
 * The gating test judges two of the 62 register gates; its lookup and count reasons are the RTL's
   own enable terms.

@@ -89,7 +89,7 @@ can report locked files as changed; their recorded sign-offs stand.
 | TAP update edge | IEEE 1149.1: instruction and data registers at the falling edge in Update-IR and Update-DR | falling edge, as 2.1 | sign-off (bench `test=regs`) |
 | BIST start | at the third or fourth `clk` edge after the update, never before it | every copy that starts before the update is caught | `make bist-early-probe`, sign-off faults |
 | Placed cells | about 80,000 | 78,818 (taps, fill and decap left out) | sign-off |
-| Utilization | 63% | 63.8% final | `make targets`, `make check-floorplan` |
+| Utilization | 63% | 63.8% final; 62.0% placed, 0.005 point under the floorplan check's band (**listed**, `signoff/pending`) | `make targets`, `make check-floorplan` |
 | Outline and pins | die 57,810 to 57,930 um2, aspect 1.39 to 1.41; every pin as in 1.2 | 57,869 um2, 1.4005; 404 of 404 pins at their 1.2 position, layer, size and order | sign-off, `make check-pins` |
 | Core-domain skew | under 60 ps | 49.7 ps (sign-off; 2.1: 37.3), from the gated branches; own check 53.7 / 48.4 / 46.2 ps at SS / TT / FF | sign-off, `make targets` |
 | Hold buffers | under 7% of cell area | 6.20% (2.1: 5.17%) | `make targets` |
@@ -163,6 +163,8 @@ parasitics byte for byte.
 - Global route hands detailed routing 141 gcell edges one track over the reserve (2.1: 31); the
   hold buffers and the gated branches that the repairs add cause it. Detailed routing ends with
   no violation (`signoff/pending`).
+- The placed design (before the tree) is at 62.0% utilization, just under the floorplan check's
+  band of 63% within 1 point, and stands in `signoff/pending`; the final layout is at 63.8%.
 - The power goal rests on the specification's fixed macro figure plus the macros' typical Liberty
   energy; a macro model with its own power would change it. The scan modes' power is an
   estimate, not a sign-off run, since no testbench run shifts the chains at 100 MHz.
