@@ -359,7 +359,40 @@ gave SIGNOFF PASS with 29 checks passed, the power goal among them, and wrote th
 scan-sim, scan-capture, sequences-sim (update to DONE 2,951 cycles), check-pins (404 of 404),
 xcheck, reset-apb (1,901 trials), and ``make equiv`` (the final netlist against the RTL, 30 s).
 
-@RELEASE_SECTION@
+The release run
+~~~~~~~~~~~~~~~
+
+A clean clone of ``67b8eb8`` with an empty ``build/`` linked under ``/var/cache`` and the limits
+beside it ran ``make signoff SIGNOFF_FLAGS=--release`` (83.9 min, exit 0)::
+
+    SIGNOFF PASS colne_hte_1333: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The 30 checks are lock, size, placement, structure, design, grid, equiv, bench, coverage, lvs,
+macros, crossings, rtl, parasitics, electrical, slack, corners, power, ir, gatesim, drc, routing,
+mutants, exceptions, clocks, constrained, sdc, goals (the power goal among them), faults (2 of 2)
+and record (21 of 21). The synthesized netlist and the final DEF are byte-identical to those of
+the recorded sign-off. The same run's project scripts:
+
+* ``signoff-bist``: power 167.0 mW and drop 1.34% (VDD) and 1.39% (VSS), as in the recorded run;
+  ``bist-power-window``: the window covers 99.5% of the first run.
+* ``signoff-leakage`` and ``power-table``: leakage 2.971, 2.623 and 2.607 mW at SS, TT and FF;
+  ``power.txt`` as in the table above.
+* ``targets``: utilization 63.8%, hold buffers 6.20%, SLVT 2.1%, skew 53.7 / 48.4 / 46.2 ps,
+  spares passed.
+* ``scan-sim`` (16 chains of 954 flops, 1,024 bits, no mismatch), ``scan-capture`` (passed),
+  ``sequences-sim`` (all four, update to DONE 2,951 cycles), ``xcheck``, ``check-pins`` (404 of
+  404), ``reset-apb`` (1,901 trials, none failing).
+* ``handoff``: 24 files read back and listed in ``MANIFEST.sha256`` (digest d6b6755279e0), SS
+  model within 0.72 ps of flat timing on 372 ports.
+
+CI
+~~
+
+``.ci/run`` with an empty HOME on a clean clone of ``67b8eb8`` (beside the release run): 20
+passed, 1 failed, the floorplan check on the placed utilization (62.0%), which then went into
+``signoff/pending``. Again on a clean clone of ``0d4c7d9``: 21 passed, 0 failed, 27.0 min with
+installation. The steps new since 2.1 are the gating test and its probe; the ECO steps are gone.
+Later commits change only the record and documents.
 
 What stays open
 ---------------

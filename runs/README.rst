@@ -439,3 +439,13 @@ from the sign-off command's report of that layout.
      - 0 router, 0 deck
      - 12,596 (63.8% utilization)
      - `2026-12-26-release-2.2.rst`
+   * - Release 2.2, ``make signoff`` with the release bars (``--release``), clean clone
+     - ``67b8eb8``
+     - sign-off (PASS, 30 checks with lock, record and the power goal) and every project script; 146.8 mW
+     - +27.7 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 141 edges
+     - 0 router, 0 deck
+     - 12,596 (63.8% utilization)
+     - `2026-12-26-release-2.2.rst`

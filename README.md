@@ -20,13 +20,15 @@ a clock gate of its own and a buffer beside the pin (red and yellow):
 ![Macro clock gates](doc/images/gates.png)
 
 **Status: release 2.2, the 1,333 MHz part with its macro clocks gated, is a drop-in for 2.1 at
-146.8 mW at the workload against 2.1's 203.6 mW.** Its release run, `make signoff` with the release bars on a clean clone, is recorded in `runs/2026-12-26-release-2.2.rst`. The recorded sign-off of the release
-candidate gave SIGNOFF PASS: setup +27.7 ps and hold +8.4 ps over four modes and three corners,
-static IR drop 1.01% on VDD and 1.15% on VSS against 2.4% (BIST: 1.34% on VDD and 1.39% on VSS at 167.0 mW), router
-and deck DRC clean, LVS, equivalence, crossings, all twelve testbench runs on the RTL and in gate
-simulation of both netlists, coverage, the mutant bars and the early- and late-start faults, with
-the power goal of 160 mW met. Releases 2.1, 2.0 and 1.2 stay buildable from their own commits. The
-open items are listed at the end of this page.
+146.8 mW at the workload against 2.1's 203.6 mW, and is released at `67b8eb8`** (record
+`runs/2026-12-26-release-2.2.rst`). Its release run on a clean clone, `make signoff` with the
+release bars, gave SIGNOFF PASS with 30 checks passed, the lock, the record and the power goal
+of 160 mW among them, and every project script passed on the same layout. Setup is +27.7 ps and
+hold +8.4 ps over four modes and three corners, the static IR drop 1.01% on VDD and 1.15% on VSS
+against 2.4% (BIST: 1.34% and 1.39% at 167.0 mW), and router and deck DRC, LVS, equivalence,
+crossings, all twelve testbench runs on the RTL and in gate simulation of both netlists,
+coverage, the mutant bars and the early- and late-start faults pass. Releases 2.1, 2.0 and 1.2
+stay buildable from their own commits. The open items are listed at the end of this page.
 
 The macros have typical-only timing and power views, so every figure that involves them (their
 paths, power and IR drop) is an estimate. Dynamic drop is not analysed: the decap is judged by
@@ -51,16 +53,16 @@ and the keep-out black (195 pF in all).
 | 1.1 | `9ceaa80` | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | Spare-cell islands and their list in the hand-off, 200 pF of planned decap before routing, a timing ECO after routing (setup, then hold), test inputs in `tests/cases`, release run with the release bars |
 | 1.2 | `d1b58b3` | [runs/2026-12-25-release-1.2.rst](runs/2026-12-25-release-1.2.rst) | Metal-only ECO on the 1.1 base layers: rebalancer held off during a learning command's hash stage and during BIST, moves handed over before a BIST start abandoned, BIST arm state kept through a core reset, write-enable inverters observed by scan; the interface specification on commands and moves around a BIST start |
 | 2.0 | `f9ec96e` | [runs/2026-12-25-release-2.0.rst](runs/2026-12-25-release-2.0.rst) (with [runs/2026-12-25-speed-grade-2.0.rst](runs/2026-12-25-speed-grade-2.0.rst) and [runs/2026-12-25-bist-window.rst](runs/2026-12-25-bist-window.rst)) | 1,333 MHz on new base layers, a drop-in for 1.2 (same outline, pins and port budgets in ps; the lookup path and its 6 cycles unchanged, a learning command answered one cycle later): the 1.2 fixes folded into the RTL, a learning port stage, the rebalancer's CAM choice registered, the maintenance compare ahead of the bank select, the APB request synchronizer reset to the asserted level, pins from the 1.2 pin list, the entry macros' write enable through a buffer that scan observes; the testbench's BIST window counted from the TAP update, and the testbench locked as changed |
-| 2.2 | in the record | [runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst) | New base layers, a drop-in for 2.1: every macro clock pin behind its own clock gate on a registered superset of the macro's enable, hung on the tree one level above the leaf; 2,820 flops behind 62 clock gates on their load conditions; entry write data held at zero when no write is due; 203.6 to 146.8 mW at the workload; the 2.1 TAP fix folded into the RTL and the 2.1 testbench locked; the project's gating test; BIST power and drop from a second sign-off configuration; a power table in the hand-off |
+| 2.2 | `67b8eb8` | [runs/2026-12-26-release-2.2.rst](runs/2026-12-26-release-2.2.rst) | New base layers, a drop-in for 2.1: every macro clock pin behind its own clock gate on a registered superset of the macro's enable, hung on the tree one level above the leaf; 2,820 flops behind 62 clock gates on their load conditions; entry write data held at zero when no write is due; 203.6 to 146.8 mW at the workload; the 2.1 TAP fix folded into the RTL and the 2.1 testbench locked; the project's gating test; BIST power and drop from a second sign-off configuration; a power table in the hand-off |
 | 2.1 | `a7331a2` | [runs/2026-12-25-release-2.1.rst](runs/2026-12-25-release-2.1.rst) | Metal-only ECO on the 2.0 layout: the TAP's instruction register and its SCAN_MODE and BIST_RUN registers updated at the falling `tck` edge in Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1 has it, through a spare inverter; the 2.1 testbench as a patch (update at the falling edge, a BIST start watch that fails any start before the update, the standard's TAP cases, the engine's pace, CAM keys at every BIST run); the sequence player's update edge by release |
 
-Release 2.2 repeats its release run from its commit in a clean clone with `build/` linked and
+Release 2.2 repeats its release run from `67b8eb8` in a clean clone with `build/` linked and
 `make signoff SIGNOFF_FLAGS=--release`. Earlier releases build only from their release commits,
 each in a clean clone with `build/` linked:
 
 | Release | Commands |
 |---|---|
-| 2.2 | `git checkout` the commit in the record, then `make signoff SIGNOFF_FLAGS=--release` |
+| 2.2 | `git checkout 67b8eb8`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | `git checkout a7331a2`, then `make signoff SIGNOFF_FLAGS=--release`: `make final` builds the 2.0 layout into `build/flow`, `make final-eco` the ECO on it into `build/eco`, and the sign-off judges the ECO layout with `signoff/colne_hte_1333_eco.toml` |
 | 2.0 | `git checkout f9ec96e`, then `make signoff SIGNOFF_FLAGS=--release` (or `make signoff-base` at `a7331a2`, which gives the same layout) |
 | 1.2 | `git checkout d1b58b3`, then `make final-eco`, which builds the 1.1 layout and the ECO on it into `build/eco` (tried from a fresh clone on this machine: the same 74 ECO nets as the release run), and `make signoff` |
@@ -71,7 +73,8 @@ can report locked files as changed; their recorded sign-offs stand.
 
 ## Targets and results
 
-"Sign-off" is the recorded sign-off of the release candidate (`signoff run ... --record`, the layout that `make final` rebuilds from the release commit), and the project's scripts ran on the same layout (record
+"Sign-off" is the release run of a clean clone of `67b8eb8` with the release bars, and the
+project's scripts ran on the same layout in that clone (record
 `runs/2026-12-26-release-2.2.rst`). Release 2.1's figure is given where it differs.
 
 | Target | Specification | Measured (2.2) | Source |
