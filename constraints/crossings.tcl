@@ -40,5 +40,6 @@ set_false_path -hold -from [get_ports presetn]
 
 # TAP reset, which also clears the BIST run level
 set_max_delay $fastest -ignore_clock_latency -from [get_ports trst_n]
-# released while tck is stopped, as IEEE 1149.1 requires
+# released while tck is stopped or TMS is high (integration notes, Clocks and resets), when every
+# TAP flop's next state equals its reset value
 set_false_path -hold -from [get_ports trst_n]

@@ -71,7 +71,8 @@ First review
      - A TAP reset during BIST drops the raw mode bit at an arbitrary point, the collars switch
        in different cycles and the start toggle fires again; a core reset alone replays it.
      - high
-     - Fixed. One BIST run level passes a synchronizer that the core reset clears; a rise
+     - Fixed. One BIST run level passes a synchronizer, without reset so that a level left
+       set after a run starts no new run when a core reset ends (E3); a rise
        starts a run, a fall aborts it to idle, results hold, and the level is timed as an
        ordinary ``clk`` path.
      - The bench's BIST reset run (``trst_n``, ``rst_n`` and a BIST_RUN clear during a run,
@@ -317,7 +318,7 @@ against sign-off's, and what the release needs from the locked bench.
        placed); ``lrn_ready`` was made from queue, clear and BIST state (-44 ps).
      - high
      - Fixed. A port stage registers every learning input, and ``lrn_ready`` comes from a
-       flop gated only by ``rst_n``. At most two commands stay in flight.
+       flop gated only by ``rst_n``. At most two commands wait to be decided.
      - All twelve bench runs; sign-off slack on the learning ports.
    * - G6
      - The flow chose the port budgets' reference register before its wires were estimated or

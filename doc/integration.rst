@@ -32,9 +32,10 @@ Clocks and resets
      - active low
      - May be asserted at any time, alone or together. ``rst_n`` and ``presetn`` may be
        released at any time and are synchronized inside. ``trst_n`` resets the TAP
-       asynchronously and must be released while ``tck`` is stopped or TMS is high. ``clk``
-       and ``pclk`` must run while their resets are low, because the core and APB flops reset
-       synchronously.
+       asynchronously and must be released while ``tck`` is stopped or TMS is high. ``trst_n``
+       must be asserted at power-up, before ``rst_n`` and ``presetn`` are released, since the
+       TAP has no power-up reset of its own. ``clk`` and ``pclk`` must run while their resets
+       are low, because the core and APB flops reset synchronously.
 
 .. list-table:: Resets (interface specification, section Resets)
    :header-rows: 1
@@ -44,7 +45,7 @@ Clocks and resets
      - Minimum low time
      - What it clears
    * - ``rst_n``
-     - 24 ``clk`` cycles (20 ns)
+     - 24 ``clk`` cycles (18 ns)
      - The core: lookup pipeline, CAM, learning queue, engine, rebalancer, BIST controller and
        results, counters, CTRL and REBAL_IDLE. The table is then cleared in hardware, about 260
        cycles, before commands are accepted.
@@ -91,7 +92,8 @@ neighbour must meet the outside share of each port's period (plan, section Port 
    * - ``scan_*`` (scan modes)
      - 10 ns
      - 4.5 ns
- Inputs are signed off as driven by a ``BUFx4_ASAP7_75t_R``, the ``res_*``
+
+Inputs are signed off as driven by a ``BUFx4_ASAP7_75t_R``, the ``res_*``
 outputs into 5 fF and every other output into 10 fF; the chip's loads must not exceed these.
 
 Pin sides
@@ -206,7 +208,7 @@ it gives. Each was played against the final netlist by ``make sequences-sim``.
      - BIST_RUN set, 676 TCK in Run-Test/Idle (13.5 us), BIST_STATUS read, BIST_RUN cleared,
        BIST_STATUS read again
      - DONE set, every FAIL clear, every first failing address zero
-     - 1167
+     - 1093
 
 A BIST run takes 2,949 ``clk`` cycles (2.21 us at 1,333 MHz), counted by the player on the final
 netlist from the BIST_RUN update to DONE. The file waits for the specification's bound of 15,000
@@ -226,7 +228,8 @@ block has no pads, so the pull-ups that IEEE 1149.1 asks for on TMS and TDI are 
 
 **Reset.** Hold ``trst_n`` low for its minimum with TMS high, or give five edges with TMS high.
 The controller is then in Test-Logic-Reset with IDCODE selected and scan mode and the BIST run
-level cleared, from the falling edge in that state in 2.1 and from the next rising edge in 2.0. One edge with TMS low moves it to Run-Test/Idle, where every sequence below starts
+level cleared, from the falling edge in that state in 2.2 and 2.1 and from the next rising edge
+in 2.0. One edge with TMS low moves it to Run-Test/Idle, where every sequence below starts
 and ends.
 
 **Instruction load** of code b3 b2 b1 b0:
@@ -282,7 +285,7 @@ and ends.
    * - 9
      - 1
      - x
-     - Update-IR (new instruction from the falling edge in 2.1)
+     - Update-IR (new instruction from the falling edge in 2.2 and 2.1)
      -
    * - 10
      - 0
@@ -331,7 +334,7 @@ BIST_STATUS 0 0 1 0, BYPASS 1 1 1 1.
    * - n+4
      - 1
      - x
-     - Update-DR (register updated at the falling edge in 2.1)
+     - Update-DR (register updated at the falling edge in 2.2 and 2.1)
      -
    * - n+5
      - 0
@@ -371,9 +374,9 @@ lengths before functional use. A TAP reset also clears scan mode.
 and received every response, since the run overwrites the table.
 
 1. Load BIST_RUN. Scan the data register with n = 1 and d0 = 1. The TAP updates BIST_RUN at the
-   ``tck`` edge that leaves Update-DR (edge n+5 above). The run starts at the third or fourth
+   falling ``tck`` edge in Update-DR (edge n+4 above). The run starts at the third or fourth
    ``clk`` edge after it, and lookups sampled from the fourth edge on miss.
-2. Wait in Run-Test/Idle with TMS low for at least 750 ``tck`` cycles (15 us), as ``bist.svf``
+2. Wait in Run-Test/Idle with TMS low for at least 676 ``tck`` cycles (13.5 us), as ``bist.svf``
    does. A run takes 2,949 ``clk`` cycles; the wait covers the specification's bound of 15,000.
 3. Load BIST_STATUS and scan the data register with n = 173 and TDI 0. Bit 0 is DONE; if it reads
    0, wait again and repeat this step.
@@ -594,7 +597,7 @@ than in 2.0 and 1.2, counted from the same TMS and TDI; the run's length from it
 is the same 2,951 ``clk`` cycles, so DONE comes half a period earlier too. A program that stops
 ``tck`` low in Update-DR sees the new state at once in 2.1 and only after the next rising edge in
 2.0. The SVF files are the same for every release. The 1.2 GHz part keeps the old edge, as does
-2.0; only 2.1 has the standard's.
+2.0; only 2.2 and 2.1 have the standard's.
 
 Release 2.1 is made at the commit named in the README's release table (record
 ``runs/2026-12-25-release-2.1.rst``), and its hand-off views come from the ECO layout. The spare
@@ -613,7 +616,7 @@ Release 2.0 is built to be a drop-in for the 1.2 GHz part. What a chip team sees
 * A learning command is answered one cycle later than in 1.2, and ``lrn_ready`` follows the
   queue, the clear and a BIST start one cycle late, because every learning input now goes into
   a register and ``lrn_ready`` comes from one. The interface specification fixes no response
-  latency, and at most two commands are in flight, as before. The lookup path and its 6 cycles
+  latency. At most six commands are taken and not yet answered. The lookup path and its 6 cycles
   are unchanged.
 * Power at the workload is 203.6 mW against 182.8 mW, and the static drop 1.86% and 2.19% against
   1.53% and 2.05%, with the same grid and bump pattern.

@@ -193,7 +193,7 @@ unit may drive ``lrn_valid`` in any cycle and must hold the command until it is 
 ``lrn_ready`` does not depend on ``lrn_valid``: it comes from a flop, gated only by ``rst_n``,
 and every command input goes straight into a flop. Every command gets exactly one response, and
 responses leave in command order. A response is given only after every table and count write of
-its command has landed.
+its command has landed. At most six commands are taken and not yet answered.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -230,9 +230,9 @@ slot there. If all four buckets hold two entries, the entry goes to the lowest f
 (INSERTED_CAM). If the CAM is full too, the status is FULL.
 
 Inserting a key that is already present is an error of the learning unit, but it is defined: both
-copies stay, a lookup returns the action of the copy that comes first in the priority order, and
-one delete removes both. A rebalancer move of one copy can change which copy comes first, so
-after a duplicate insert a lookup may return either action.
+copies stay and one delete removes both; from the edge that takes the second insert until the
+second edge after the response of the delete that removes them, a lookup may return either
+copy's action.
 
 Delete
 ~~~~~~
@@ -244,12 +244,15 @@ earlier insert, and no later command is decided before its invalidations have la
 Ordering
 ~~~~~~~~
 
-Commands take effect in the order they were taken. For a lookup and a command on the same key:
+Commands on one key take effect in the order they were taken; across keys, a lookup inside two
+commands' windows may see the later change first. For a lookup and a command on the same key:
 
+* a lookup sampled at or before the edge that takes a command sees the old state;
 * a lookup sampled at the second edge after the edge that registers the command's response
   (``lrn_rsp_valid`` high), or later, sees the change;
 * a lookup sampled between the command being taken and its response may see either the old or
-  the new state, and sees each key in exactly one of them;
+  the new state, and sees each key in exactly one of them (copies of a duplicate insert: see
+  Insert);
 * a lookup is never answered with a miss for a key that is present throughout, even while a
   move of that key is in progress.
 
@@ -262,8 +265,9 @@ The following cases have fixed outcomes:
    * - Case
      - Outcome
    * - Two inserts back to back to one bucket or one count word
-     - The second sees the first's occupancy; two inserts to an empty bucket fill slot 0 then slot
-       1, a third goes to the next least-loaded bucket
+     - The second sees the first's occupancy; two inserts to an empty bucket of sub-table 0 fill
+       slot 0 then slot 1, a third goes to the next least-loaded bucket (keys whose other buckets
+       hold one entry each)
    * - Delete of a key with an insert of the same key still pending ahead of it
      - The insert lands first; the delete then removes it and answers DELETED
    * - Insert of a key right behind its delete
@@ -309,12 +313,14 @@ earlier command has been answered. It moves a CAM entry to one of its key's buck
 free slot (the least-loaded, lowest sub-table on a tie), or the slot-1 entry of a full bucket to
 another of its key's buckets that is empty. The copy is written first and the original is
 invalidated only after the copy has landed, so a lookup finds the key throughout. A move changes
-no action, status or counter other than ``MOVE_COUNT``. A move of a CAM entry frees that CAM
-entry. The search alternates: after a pass over the CAM that finds no move it scans the buckets,
-so every legal move is made while the port stays idle, whatever CAM entries cannot move. After
+no action, response status or counter other than ``MOVE_COUNT``. A move of a CAM entry frees
+that CAM entry. The search alternates: after a pass over the CAM that finds no move it scans the
+buckets, so every legal move is made while the port stays idle, whatever CAM entries cannot move.
+After
 each change of the table every CAM entry and every full bucket is tried once, at about 9 and
-12 cycles an attempt, so a possible move is made within about 17,000 idle cycles of a full
-table.
+12 cycles an attempt, so a possible move is made within 2,048 x 12 + ``CAM_DEPTH`` x 9 idle
+cycles (about 25,000 with every bucket full). If ``REBAL_EN`` is cleared, or ``REBAL_IDLE``
+raised, while a move is in progress, the move finishes, or is dropped before it writes anything.
 
 APB
 ---
@@ -360,7 +366,7 @@ Registers are 32 bits. Unlisted bits read as zero and ignore writes.
      - RO
      - 0x0000_0001
      - bit 0 INIT_BUSY, bit 1 BIST_ACTIVE, bit 2 CAM_FULL, bits 15:8 CAM_USED (valid CAM
-       entries)
+       entries two cycles earlier)
    * - 0x010
      - LOOKUP_COUNT
      - RO
@@ -442,9 +448,9 @@ Test-Logic-Reset entered by ``tap_tms`` loads IDCODE and clears the two register
 
 A tester that keeps ``tck`` running sees the same data on ``tap_tdo`` from both, since an
 instruction first acts at Capture-DR, but a BIST run starts, and scan mode is set or cleared,
-half a ``tck`` period earlier in 2.1. A tester that stops ``tck`` low in Update-DR or
-Test-Logic-Reset sees the new state of 2.1 at once, and that of 2.0 only after the next rising
-edge. ``trst_n`` resets the TAP's registers at once in every release.
+half a ``tck`` period earlier in 2.2 and 2.1. A tester that stops ``tck`` low in Update-DR or
+Test-Logic-Reset sees the new state of 2.2 and 2.1 at once, and that of 2.0 only after the next
+rising edge. ``trst_n`` resets the TAP's registers at once in every release.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -499,21 +505,25 @@ all ones. A run takes 2,949 cycles, which ``BIST_CYCLES`` reads back after a run
 aborted. Clearing BIST_RUN before the end aborts the run; clearing it after the end has no
 effect on the results, which hold until the next run starts or the core is reset. An aborted run
 leaves DONE clear. A core reset during a run stops it; if BIST_RUN is still set when the reset
-ends, a new run starts.
+ends, a new run starts. BIST_RUN set while ``rst_n`` is low starts a run when the reset ends.
 
 The TAP updates BIST_RUN at the ``tck`` edge that the table above gives: the falling edge in
-Update-DR since release 2.1, the rising edge that leaves Update-DR in 2.0. The level enters the core
-domain through two synchronizer stages, so a run starts at the third ``clk`` edge after that
-``tck`` edge, or at the fourth where the first stage resolves late, and never before the update.
-``STATUS.BIST_ACTIVE`` is set from the start, and ``lrn_ready`` falls in the cycle after it. Every lookup sampled at the start edge or later returns a miss, so every lookup
-sampled at the fourth ``clk`` edge after the update or later does. A lookup sampled earlier may
+Update-DR in releases 2.2 and 2.1, the rising edge that leaves Update-DR in 2.0. The level
+enters the core domain through two synchronizer stages, so a run starts at the third ``clk``
+edge after that ``tck`` edge, or at the fourth where the first stage resolves late, and never
+before the update.
+``STATUS.BIST_ACTIVE`` is set from the start, and ``lrn_ready`` falls in the cycle after it.
+Every lookup sampled at the start edge or later returns a miss, so every lookup sampled at the
+fourth ``clk`` edge after the update or later does. A lookup sampled before the first ``clk``
+edge after the update is answered normally; one sampled at the first, second or third edge may
 hit or miss. One sampled at the edge before the start misses if its key is in a sub-table, because
 its read meets the macros taken by BIST, and hits if its key is in the CAM. These counts are in
 ``clk`` cycles and hold at any ratio of ``clk`` to ``tck``.
 
 From the cycle after the start of a run until the table has been cleared after it (about 260
 cycles after the run ends or is aborted), ``lrn_ready`` is low. The table is empty afterwards, as
-after a core reset.
+after a core reset. ``STATUS.CAM_USED`` and ``STATUS.CAM_FULL`` keep their values through a run
+and are cleared by the clear that follows it.
 
 The learning unit should stop offering commands and wait for every response before it sets
 BIST_RUN. Commands taken before the start are still defined, and each gets exactly one response,
@@ -558,6 +568,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+``trst_n`` must be asserted at power-up, before ``rst_n`` and ``presetn`` are released, since the
+TAP has no power-up reset of its own.
 
 .. list-table::
    :header-rows: 1
@@ -595,16 +607,18 @@ Behaviour at the ports around a reset:
      - Either taken (a miss) or not taken
    * - Lookup sampled from the fourth edge after ``rst_n`` rises
      - Taken; a miss until the clear has ended
-   * - Results in flight when ``rst_n`` falls
-     - ``res_valid`` is low from the first edge at which ``rst_n`` is low; those results are lost
+   * - Results and responses in flight when ``rst_n`` falls
+     - ``res_valid`` and ``lrn_rsp_valid`` are low from the first edge at which ``rst_n`` is low;
+       those results and responses are lost
    * - Learning command during and after ``rst_n``
      - ``lrn_ready`` is low while ``rst_n`` is low and until the clear has ended
-   * - APB access while ``rst_n`` is low
+   * - APB access that starts and completes while ``rst_n`` is low
      - Completes with ``apb_pslverr`` set, no effect
    * - APB access in progress when ``rst_n`` falls
      - Completes. With ``apb_pslverr`` set it had no effect; without it, it was performed before
        the reset (and a register write then cleared by it) or after the reset
-   * - APB access starting within 6 ``pclk`` cycles after ``rst_n`` rises
+   * - APB access in progress when ``rst_n`` rises, or starting within 6 ``pclk`` cycles after it
+       rises
      - Either completes with ``apb_pslverr`` set and no effect, or completes normally
    * - APB access in progress when ``presetn`` falls
      - Dropped; the core may or may not have performed it

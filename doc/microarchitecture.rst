@@ -269,7 +269,8 @@ for the next change.
 BIST and test
 -------------
 
-``mbist`` receives ``bist_run`` synchronized into ``clk`` (``sync_2ff``, reset by ``rst``). A
+``mbist`` receives ``bist_run`` synchronized into ``clk`` by a ``sync_2ff`` without reset, so
+that a level left set after a run starts no new run when a core reset ends (review E3). A
 rise starts a run, a fall before the end aborts it. Outputs to every collar: ``bist_active``,
 ``bist_addr[7:0]``, ``bist_we``, ``bist_re``, ``bist_data`` (the data bit, replicated by the
 collar), ``bist_check``, ``bist_expect``; to the count collars also ``bist_wmask[1:0]`` (mask

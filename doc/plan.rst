@@ -360,7 +360,8 @@ the registers; this offset is deliberate and is confirmed at the first clock tre
        handshake
    * - ``tck`` to ``clk``
      - BIST run level
-     - Two-flop synchronizer cleared by the core reset; then an ordinary ``clk`` path
+     - Two-flop synchronizer without reset, so that a level left set after a run starts no new
+       run when a core reset ends (review E3); then an ordinary ``clk`` path
    * - ``tck`` to all
      - scan mode
      - Static; held by case analysis in every mode's SDC
@@ -942,7 +943,7 @@ cut in the RTL:
   ``lrn_ready`` was made from the queue count, the clear and the BIST state (-44 ps). Every
   learning input now goes into a port register, and ``lrn_ready`` comes from a register that
   counts the commands in the port stage, the input stage and the queue for the next cycle (at
-  most two in flight, as before). It is gated only by ``rst_n``, because the core reset's buffer
+  most two waiting to be decided, as before). It is gated only by ``rst_n``, because the core reset's buffer
   tree put it 7 ps late. The rebalancer and the engine see an offered command one cycle later.
   A command takes one more cycle to its response; the insert interval at full lookup load stays
   near 2.6 cycles.

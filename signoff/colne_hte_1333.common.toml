@@ -45,7 +45,7 @@ reason = "scan mode bypasses the reset synchronizers, and the tester drives the 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's flops are reset asynchronously by trst_n, which IEEE 1149.1 releases while tck is stopped"
+reason = "the TAP's flops are reset asynchronously by trst_n, which is released while tck is stopped or TMS is high, when every TAP flop's next state equals its reset value"
 
 # Scan mode leaves the TAP through u_tap.u_scan_mode_buffer.u_buf, whose output every mode holds
 # by case analysis, so its static crossing into clk and pclk is not searched and needs no entry.

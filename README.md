@@ -206,8 +206,8 @@ parasitics byte for byte.
 - Lookups that read one bank of a sub-table with a new bucket in every cycle hold writes to that
   bank back for as long as they last (the interface specification's worst case); there is no
   forced write access.
-- Bucket-to-bucket moves: the rebalancer finds a possible move within about 17,000 idle cycles
-  of a full table, not sooner, and the workload run's idle phase makes no moves on any seed.
+- Bucket-to-bucket moves: the rebalancer finds a possible move within 2,048 x 12 + CAM_DEPTH x 9
+  idle cycles (about 25,000 with every bucket full), not sooner, and the workload run's idle phase makes no moves on any seed.
 - The scan capture and sequence simulations run without cell delays; timing of the scan modes is
   sign-off's.
 - The timing model leaves out exceptions given with `-through` or `-to` (the crossing bounds and
